@@ -150,7 +150,7 @@ A configuration slot uses payload words 0 and 1 (``payload[63:0]`` and
 ``payload[127:64]``). Word 0 has the layout of beat 0 of a management request
 (opcode, target, tag, address), and in a response also the status in bit 32.
 Word 1 holds the write data of a request or the read data of a response. The
-rest of the payload is zero.
+rest of the payload has no meaning.
 
 Slot handling in a stop
 ~~~~~~~~~~~~~~~~~~~~~~~
