@@ -8,9 +8,9 @@ odb = "build/ring_stop/6_final.odb"
 gds = "build/ring_stop/6_final.gds"
 
 # Memories
-# The group table uses the kit's model, whose OR-ing write the sign-off corrects.
 [[macro]]
 name = "fakeram7_256x32"
+model = ["views/fakeram7_256x32.v"]
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -10,6 +10,7 @@ gds = "build/ring_top/6_final.gds"
 # Memories inside the stops
 [[macro]]
 name = "fakeram7_256x32"
+model = ["views/fakeram7_256x32.v"]
 
 [[macro]]
 name = "fakeram7_64x256"
