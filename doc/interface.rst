@@ -12,7 +12,8 @@ written from it alone.
 Constants
 ---------
 
-The names below are those of the package ``ring_pkg``.
+The names below are those of the package ``ring_pkg``, apart from
+``EGRESS_DEPTH``, which is a parameter of ``ring_stop``.
 
 =======================  =======  ==================================================
 Name                     Value    Meaning
@@ -415,7 +416,7 @@ idle latency is *W* minus the edge at which the last receive beat was taken.
 The farthest receiver is the source stop itself (*d* = 8, *w* = 2), so a lone
 cell has an idle latency of 23. When both ports of one stop finish a cell in
 the same cycle, the port 0 cell is inserted first and reaches its farthest
-receiver at *W* = 23, and the port 1 cell at *W* = 25.
+receiver at *W* = 23, and the port 1 cell at *W* = 24.
 
 The ring loop is measured with one cell from stop 0 whose fanout holds a port
 of stop 0 and a port of stop 1. The loop is *W* at stop 0 minus *W* at stop

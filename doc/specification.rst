@@ -336,10 +336,12 @@ Edge   Lone cell into an empty queue on an idle ring
 23     bank write
 =====  ==============================================================
 
-When both ports finish a cell in the same cycle, the port 1 cell is written
-into the queue at edge 1, read at edge 2 and loaded at edge 3, enters stage B
-at edge 4 and is written at edge 25. That case has no margin, so no stage may
-be added on this path (Design Review, DR1 and DR13).
+When both ports finish a cell in the same cycle, the port 1 cell loads the
+queue's write register at edge 1. The insert register takes it from that
+register, bypassing the SRAM, at the edge at which the port 0 cell leaves
+(edge 2 on an idle ring), so it enters stage B at edge 3 and is written at
+edge 24. The plan allowed a queue write and read (edge 25), which leaves no
+margin, so no stage may be added on this path (Design Review, DR1 and DR13).
 
 Hop load
 ~~~~~~~~
