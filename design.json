@@ -94,7 +94,8 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/ring_top/flow.sdc"
+      "constraints/ring_top/func.sdc",
+      "constraints/ring_top/shift.sdc"
     ]
   },
   "goal": {

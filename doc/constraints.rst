@@ -1,0 +1,216 @@
+Constraints
+===========
+
+The ring runs on one core clock of 1.125 GHz (888.8 ps) from the fabric PLL.
+The stop partition ``ring_stop`` is timed alone against port budgets, and the
+top level ``ring_top`` against the customer's budgets at its own ports. Every
+constraint file is in ps and fF and lives under ``constraints/``, one folder
+for each level, with one file for each clock and each interface.
+
+Modes and files
+---------------
+
+Each mode has one entry file, which sources the clock, the case analysis, the
+environment and then the interfaces, in that order. The port budgets call
+``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, so they must come after
+clocks, case analysis and loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Entry file
+     - Clock on ``clk`` or its source
+     - Case analysis
+   * - ``ring_stop``
+     - functional
+     - ``ring_stop/func.sdc``
+     - ``core_clk``, 888.8 ps, port ``clk``
+     - ``scan_en`` = 0
+   * - ``ring_stop``
+     - scan shift
+     - ``ring_stop/shift.sdc``
+     - ``scan_clk``, 10,000 ps, port ``clk``
+     - none, ``scan_en`` is free
+   * - ``ring_stop``
+     - flow
+     - ``ring_stop/flow.sdc``
+     - ``core_clk``, 888.8 ps, port ``clk``
+     - none
+   * - ``ring_top``
+     - functional
+     - ``ring_top/func.sdc``
+     - ``core_clk`` 888.8 ps on ``u_pll/clk_out``, ``ref_clk`` 8,000 ps on port ``ref_clk``
+     - ``scan_mode`` = 0, ``scan_en`` = 0
+   * - ``ring_top``
+     - scan shift
+     - ``ring_top/shift.sdc``
+     - ``scan_clk``, 10,000 ps, port ``scan_clk``, and ``ref_clk`` at the PLL
+     - ``scan_mode`` = 1
+   * - ``ring_top``
+     - flow
+     - ``ring_top/flow.sdc``
+     - as functional
+     - ``scan_mode`` = 0
+
+The flow files leave ``scan_en`` free, so that placement and timing repair see
+the shift paths at the core clock's period, which covers the 10 ns scan clock.
+The sign-off modes hold the test inputs by case analysis. In the stop,
+``scan_mode`` reaches no logic and has no case analysis. Note that ``scan_en``
+is left free in the stop's shift mode as well, so that both the shift and the
+capture paths are timed at the scan clock. Holding it at 1 would also stop
+OpenSTA from passing clock edges through the ICG cells, whose ``SE`` it feeds.
+
+Every mode sets 30 ps setup and 8 ps hold uncertainty (which includes the
+PLL's 12 ps period jitter) and derates of 5% early and late on cells and nets.
+The SRAM macros have a typical view only, so their cells are derated by 10%.
+The clock pins have no driving cell, because a timing model written from the
+file would otherwise count the driver into every arc. After the clock tree is
+built, the flow sets ``clock_tree_built`` to 1 and reads the file again, which
+propagates the clocks and moves each port budget's reference to the register
+nearest the mean clock arrival.
+
+Stop port budgets
+-----------------
+
+Every budget counts from the mean clock arrival at the stop's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay max / min (ps)
+     - Output delay max / min (ps)
+     - Left inside the stop (ps)
+   * - ``ring_in_*``
+     - 450 / 30
+     -
+     - 408.8
+   * - ``ring_out_*``
+     -
+     - 450 / -30
+     - 408.8
+   * - ``rx*_data``, ``rx*_valid``, ``rx*_last``, ``tx*_ready``
+     - 380 / 0
+     -
+     - 478.8
+   * - ``rx*_ready``, ``tx*_data``, ``tx*_valid``, ``tx*_last``
+     -
+     - 380 / 0
+     - 478.8
+   * - ``rst_n``
+     - 250 / 30
+     -
+     - 608.8
+   * - ``scan_en``, ``scan_mode``, ``scan_in*``
+     - 400 / 30
+     -
+     - 458.8
+   * - ``scan_out*``
+     -
+     - 400 / -30
+     - 458.8
+   * - ``stop_id*``
+     - 0 / 0
+     -
+     - 858.8
+
+Ring hop
+   Stage B of one stop and stage A of the next both sit in their stops' hop
+   columns, so a hop crosses half of each stop and the channel of at most
+   10 um between them. The period less setup uncertainty is 858.8 ps. The
+   channel gets 40 ps (the output buffer, the 10 um wire and the next stop's
+   pin load), and each stop gets half of the rest, 408.8 ps, for clock to
+   output and about 93 um of buffered wire. The arrival at ``ring_in`` is
+   then 408.8 + 40 = 448.8 ps, rounded up to 450, and the same figure is the
+   output delay of ``ring_out``. The two budgets add up to the period:
+   408.8 + 450 = 858.8 ps. For hold, a sending stop must hold ``ring_out``
+   for 30 ps after the edge (output delay -30 ps), and the receiving stop takes
+   30 ps as its earliest arrival.
+
+Line ports
+   The customer's budget is 355 ps at the top's own ports, and the top's wire
+   from its pin to the stop's north edge adds 25 ps, so each line port of the
+   stop has 380 ps outside. ``tx*_ready`` drives the output registers' load
+   enable directly (a registered copy would lose or repeat a beat), which
+   leaves 888.8 - 380 - 30 = 478.8 ps for the enable's fanout of 66 flops.
+
+Reset and test
+   The top's last reset stage for each stop must stand in the spine below the
+   stop's ``rst_n`` pin, so that clock to output and about 30 um of wire
+   arrive within 250 ps. That leaves 608.8 ps for the reset's fanout to the
+   stop's 7,700 flops, which the synthesis tree needs (runs ``place-01`` to
+   ``place-04``). The scan ports come from the top's test registers beside
+   the spine, about 100 um away, and 400 ps outside leaves 458.8 ps for the
+   scan enable tree. ``stop_id`` is tied to constants at the top, so it
+   arrives with the edge and never changes.
+
+Loads are 2 fF on ``ring_out`` (the next stop's pin and the channel) and 4 fF
+on the line and scan outputs. Data inputs are driven by ``BUFx4_ASAP7_75t_R``.
+
+Top level
+---------
+
+The top's ``core_clk`` is created on the PLL's output pin ``u_pll/clk_out``,
+and the clock root muxes pass it in functional mode, selected by
+``scan_mode`` = 0. ``ref_clk`` (8,000 ps) is created on its port, and
+``scan_clk`` (10,000 ps) on its port in shift mode, where ``scan_mode`` = 1
+makes both muxes pass it. ``core_clk_out`` is a generated clock of the same
+period as its master, ``core_clk`` in functional mode and ``scan_clk`` in
+shift mode. Line ports (``rx*``, ``tx*``) have 355 ps and the management
+stream (``mgmt_*``) 480 ps of input and output delay, with 0 ps as the least,
+from the mean arrival of ``core_clk`` at the top's registers. The scan ports
+have 1,000 ps against the mode's clock.
+
+Exceptions
+----------
+
+Each exception below has its reason written above it in the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Where
+     - Reason
+   * - ``set_case_analysis 0`` on ``scan_en``
+     - ``ring_stop/func.sdc``
+     - The top holds scan off in functional mode.
+   * - ``set_case_analysis`` on ``scan_mode`` and ``scan_en``
+     - ``ring_top/func.sdc``, ``ring_top/shift.sdc``, ``ring_top/flow.sdc``
+     - They select the clock root muxes and hold scan off, as the tester does in each mode.
+   * - ``set_max_delay 500 -ignore_clock_latency`` and ``set_false_path -hold`` from ``u_pll/lock``
+     - ``ring_top/crossings.sdc``
+     - Lock is asynchronous and feeds only synchronizers beside the PLL.
+   * - ``set_max_delay 888.8 -ignore_clock_latency`` and ``set_false_path -hold`` from ``core_rst_n`` and ``ref_rst_n``
+     - ``ring_top/crossings.sdc``
+     - Both resets assert their synchronizers asynchronously.
+   * - ``set_false_path`` from ``scan_in*`` and to ``scan_out*``
+     - ``ring_top/func.sdc``, ``ring_top/flow.sdc``
+     - With ``scan_en`` low no register captures ``scan_in``, and nothing samples ``scan_out``.
+
+What was run
+------------
+
+The stop's flow file was read by every placement run in ``runs/``, and
+``make check-flow`` reads it and the functional and shift files on the placed
+database. It fails on a name that matches nothing, on any warning of
+``check_setup`` (unconstrained endpoints among them) and on a supply pin off
+its net. All three files read without a warning and with a clean
+``check_setup`` on the database of ``place-06``, whose placed timing with the
+flow file met the period (WNS +6.8 ps, TNS 0). The reset's tightest path has
+6.8 ps to spare in its 608.8 ps, the ring inputs 215 ps and the ring outputs
+67 ps.
+
+The top's files were read in OpenSTA, one session for each mode, against a
+rough top netlist synthesized with the stops as black boxes. That showed
+three faults, which are open:
+
+* ``u_pll/lock is not a valid start point`` (STA-1554), because the PLL's
+  Liberty has no arc to ``lock``, so neither exception on it applies.
+* ``check_setup`` lists ``core_rst_n`` and ``ref_rst_n`` as inputs without
+  an input delay (a ``set_max_delay`` alone does not count) and
+  ``core_clk_out`` as an output without an output delay.
+* The black-box stops leave 2,083 endpoints unconstrained there, which the
+  stop's timing model will settle.
