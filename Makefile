@@ -21,7 +21,7 @@ endif
 
 export FLOW_HOME THREADS
 
-.PHONY: all synth floorplan place image ci-flow check-flow check-floorplan check-floorplan-bad clean-stop FORCE
+.PHONY: all synth floorplan place image ci ci-flow check-flow check-floorplan check-floorplan-bad clean-stop FORCE
 
 all: place
 
@@ -131,6 +131,10 @@ check-floorplan-bad: $(STOP)/3_place.odb
 	fi
 
 ci-flow: check-flow check-floorplan check-floorplan-bad
+
+# Test command of the continuous integration
+ci:
+	scripts/ci.sh
 
 clean-stop:
 	rm -rf $(STOP)/*.odb $(STOP)/*.v $(STOP)/*.hash $(STOP)/reports $(STOP)/logs

@@ -94,8 +94,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/ring_top/func.sdc",
-      "constraints/ring_top/shift.sdc"
+      "constraints/ring_top/func.sdc"
     ]
   },
   "goal": {

@@ -81,7 +81,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/ring_stop/flow.sdc"
+      "constraints/ring_stop/func.sdc"
     ]
   },
   "goal": {

@@ -28,3 +28,46 @@ sdc = ["constraints/ring_stop/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ring_stop/shift.sdc"]
+
+# Port budgets of the partition, derived in the Constraints document
+[[timing.port]]
+name = "ring_*"
+input_ns = [0.03, 0.45]
+output_ns = [-0.03, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "rx*"
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "tx*"
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.03, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.03, 0.4]
+output_ns = [-0.03, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "stop_id*"
+input_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"

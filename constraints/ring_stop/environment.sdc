@@ -15,11 +15,12 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x256 */fakeregfile_128x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x256 */fakeregfile_128x64}]
 
-# Drive data inputs like a neighbour's port buffer
-# The clock pin has no driving cell, so that a timing model written from this
-# file counts no driver into its arcs.
-set data_inputs [get_ports -filter "direction == input && name != clk"]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+# Drive every input like a neighbour's port buffer
+# The partition's timing views are written with views_without_drivers set,
+# because a timing model counts the clock pin's driver into every arc.
+if {![info exists ::views_without_drivers]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # Load outputs with the next stop's input and the channel wire
 set_load 2 [get_ports {ring_out_payload[*] ring_out_header[*]}]

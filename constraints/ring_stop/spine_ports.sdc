@@ -18,6 +18,7 @@ set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -30 [get_ports {scan_out[*]}]
 
 # Stop number
-# The top ties stop_id to constants, so it arrives with the edge and never changes.
-set_input_delay {*}$outside -max 0 [get_ports {stop_id[*]}]
+# The top ties stop_id to constants, so it never changes. The budget is that of
+# a port beside the spine, which the tie cells meet with room to spare.
+set_input_delay {*}$outside -max 100 [get_ports {stop_id[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {stop_id[*]}]
