@@ -7,6 +7,7 @@ Multicast Cell Ring
    specification
    interface
    floorplan
+   floorplan_top
    constraints
    protocol_model
    integration

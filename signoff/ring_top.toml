@@ -2,6 +2,9 @@
 include = "signoff/ring_top.limits.toml"
 design = "design.json"
 
+[vars]
+stop_views = "build/ring_stop/views"
+
 [files]
 synth = "build/ring_top/1_synth.v"
 odb = "build/ring_top/6_final.odb"
@@ -28,11 +31,12 @@ lib = { slow = "views/fabric_pll/fabric_pll_ss.lib", typical = "views/fabric_pll
 model = ["views/fabric_pll/fabric_pll.v"]
 
 # Stop partition, hardened
+# Early runs point stop_views at the abstract written from the placed stop.
 [[macro]]
 name = "ring_stop"
-lef = "build/ring_stop/views/ring_stop.lef"
+lef = "$stop_views/ring_stop.lef"
 gds = "build/ring_stop/6_final.gds"
-lib = { slow = "build/ring_stop/views/ring_stop_ss.lib", fast = "build/ring_stop/views/ring_stop_ff.lib" }
+lib = { slow = "$stop_views/ring_stop_ss.lib", typical = "$stop_views/ring_stop_tt.lib", fast = "$stop_views/ring_stop_ff.lib" }
 
 # Modes
 [[mode]]
@@ -42,3 +46,42 @@ sdc = ["constraints/ring_top/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ring_top/shift.sdc"]
+
+# Reference clock in shift mode, where the clock root passes scan_clk to the
+# reference domain and the PLL still sees ref_clk
+[[timing.clock]]
+name = "ref_clk"
+modes = ["shift"]
+period_ns = 8.0
+uncertainty_ns = [0.008, 0.030]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan ports against the scan clock
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# Line and management ports keep their budgets in shift mode
+[[timing.port]]
+name = "rx*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "tx*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "mgmt_*"
+modes = ["shift"]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.480]

@@ -1,0 +1,23 @@
+# PLL lock and asynchronous resets
+
+# Bound the PLL lock
+# Lock has no arc in the PLL's Liberty and may change at any time. It feeds a
+# two-flop synchronizer in each domain and the clear of the core reset
+# synchronizer, all placed beside the PLL, so 500 ps leaves most of a core
+# cycle for the first stages to resolve.
+set_max_delay -ignore_clock_latency 500 -from [get_pins u_pll/lock]
+
+# Leave the PLL lock without a hold check
+# Every stage that samples it is a synchronizer, so no hold relation exists.
+set_false_path -hold -from [get_pins u_pll/lock]
+
+# Bound the reset pins
+# core_rst_n and ref_rst_n are asynchronous and reach only the clears of the
+# core and reference reset synchronizers. One core period bounds the wire from
+# the west edge to the synchronizers beside the PLL.
+set_max_delay -ignore_clock_latency 888.8 -from [get_ports {core_rst_n ref_rst_n}]
+
+# Leave the reset pins without a removal check
+# Their release is taken up by the synchronizers' stages, so no removal
+# relation to a clock edge exists at the pins.
+set_false_path -hold -from [get_ports {core_rst_n ref_rst_n}]

@@ -1,0 +1,129 @@
+Top floorplan
+=============
+
+The top level ``ring_top`` places the eight hardened stops in two rows of
+four, with the spine between them. The top row (``u_stop0`` to ``u_stop3``,
+west to east) is placed R0 and carries the ring from west to east. The bottom
+row is placed R180, so ``u_stop4`` stands at the east end under ``u_stop3``
+and ``u_stop7`` at the west end under ``u_stop0``, and the ring runs back from
+east to west. Each stop's ``ring_out`` pins face the next stop's ``ring_in``
+pins at the same height, so the 560-bit hops cross the channels as straight
+M6 wires. The wrap stations close the ring in columns at both ends of the
+die.
+
+.. figure:: ../runs/ring_top_place.png
+   :width: 100%
+
+   The placed top of run ``top-place-01``, cells coloured by unit: west wrap
+   station red, east wrap station orange, configuration injector blue, reset
+   distribution green, PLL control cyan, clock root white. Stops are violet
+   (R0) and pink (R180), the PLL keep-out and the channels dark red, the M9
+   straps faint, and the bumps yellow.
+
+The scripts are in ``flow/ring_top/``: ``floorplan.tcl`` derives the outline
+and builds rows, tracks and scan flops, ``macros.tcl`` places the stops and
+the PLL, ``pins.tcl`` the pins, ``keepout.tcl`` the PLL's keep-out and the
+channel blockages, ``pdn.tcl`` the grid and the bumps, ``global_place.tcl``
+and ``place.tcl`` the top's own cells. Every object is found by query: stops
+and the PLL by instance name, their pins through the database, and the line
+port pins by the name of the stop pin that each one feeds.
+
+Outline
+-------
+
+You build the outline from the stop's abstract, so it follows the stop's
+outline whenever that changes. Positions are kept on the site grid (0.054 um)
+and row grid (0.27 um), and every stop's pins must land on the top's tracks
+(M5 at 0.048 um, M6 at 0.064 um). A stop rotated by 180 degrees puts a pin at
+the mirrored offset, so the bottom row's origin takes another residue than
+the top row's, and the two rows stand 0.108 um apart in x.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Reason
+   * - Stop outline
+     - 186.30 x 93.15
+     - read from the stop's database (abstract of ``3_place.odb``)
+   * - Channel between stops in a row
+     - 5.076
+     - at least 5 um and at most 10 um, with a stop pitch that is a whole
+       number of sites and M5 tracks (191.376 = 443 x 0.432)
+   * - Wrap station column
+     - 21.6 (400 sites)
+     - the 560-bit bus between the two stages runs upright on M3, M5 and M7
+       (64 tracks per um), and half of those tracks carry it in 17.5 um
+   * - Spine
+     - 64.8
+     - the PLL (30 um) with its 8 um halo is 46 um, with a routing band of at
+       least 9 um above and below, rounded up to the next row position whose
+       M6 tracks fit the top row's pins
+   * - Port strip above and below the stop rows
+     - 5.13 to 5.40
+     - 16 rows for the line port buffers and 4 rows for the pins
+   * - Die
+     - 806.112 x 262.710
+     - 2 x (1.08 + 21.6) + 4 x 186.30 + 3 x 5.076, snapped, by
+       6.21 + 93.15 + 64.80 + 93.15 + 5.40
+
+The core is 209,470 um2, and the stops take 138,830 um2 of it (66.3%) and the
+PLL 1,200 um2.
+
+Spine
+-----
+
+The PLL sits at the centre of the spine, R0, with its pins facing north. Its
+origin takes the M5 track offset, because its pins are centred on multiples
+of the M5 pitch. The keep-out is the PLL and an 8 um halo
+(56 x 46 um). It holds a hard placement blockage, no rows, and routing
+obstructions on M1 to M7. On M5 the north halo keeps a slot, one micron wider
+than the PLL's row of pins on each side, through which only the PLL's pin
+nets enter. Signals never use M8 and M9.
+
+The clock root and the core reset synchronizer are fixed in the row just above
+the keep-out, at the centre of the die, where the PLL's clock and lock leave
+it. The core tree and the reset synchronizer's output (the gate of the ports'
+``ready`` and ``valid``) reach every edge of the die, and the west-edge
+management ports have the least budget (378.8 ps), so the centre is the one
+place that serves both ends. The configuration injector and the token logic
+settle at the west end, beside the management pins and the west station.
+
+Pins
+----
+
+================  ======  ======================================================
+Ports             Layer   Place
+================  ======  ======================================================
+``rx0``-``rx7``,  M5      north edge, each pin straight above the stop pin that
+``tx0``-``tx7``           it feeds
+``rx8``-``rx15``, M5      south edge, each pin straight below its stop pin, port
+``tx8``-``tx15``          8 at the east end
+scan, clocks,     M6      west edge in the spine, north to south: ``scan_in``,
+resets,                   ``scan_out``, ``scan_en``, ``scan_mode``,
+management                ``scan_clk``, ``ref_clk``, ``ref_rst_n``,
+                          ``core_rst_n``, ``mgmt_rx_*``, ``core_clk_out``,
+                          ``mgmt_tx_*``, four tracks apart
+================  ======  ======================================================
+
+Power
+-----
+
+The grid uses M1 and M2 rails along the rows, M7 straps (0.544 um, a VDD and
+VSS pair every 10.8 um) over the stops and the top's rows, and a mesh of M8
+and M9 straps (1.6 um, a pair every 21.6 um). The M7 straps cross every
+stop's M6 supply straps and join them by vias 78 nm apart. The core grid is
+cut back to the keep-out's edge on every layer. Inside the keep-out the M9
+straps that cross the PLL carry ``VDD_PLL`` (over the PLL only) and ``VSS``,
+and single-cut vias join them to the PLL's M8 pins. The ``VSS`` straps carry
+on across the halo and tie the PLL's ground to the core's.
+
+The bumps are block pins of 1.6 um on M9. Each rail has a bump on every other
+M9 strap of its net, every 43.2 um along it, with the ``VSS`` rows halfway
+between the ``VDD`` rows, so each bump feeds about 1,870 um2 and no point of
+the core is more than about 30 um from a bump of its rail. ``VDD_PLL`` has one
+bump of its own, over the PLL. ``build/ring_top/reports/bumps.txt`` lists
+every bump (net, layer, x, y) for the sign-off's feed points. The drop has not
+been analysed yet. The top's budget is 2% of the core rail and 2% on the PLL
+rail.

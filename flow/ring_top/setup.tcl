@@ -1,0 +1,55 @@
+# ring_top settings
+
+set design ring_top
+set build $::env(BUILD)
+set reports $build/reports
+file mkdir $reports
+set abstract $build/abstract
+
+# Top views
+set top_lefs [list $abstract/ring_stop.lef views/fabric_pll/fabric_pll.lef]
+foreach corner {ss ff} {
+  read_liberty -corner $corner $abstract/ring_stop_$corner.lib
+  read_liberty -corner $corner views/fabric_pll/fabric_pll_$corner.lib
+}
+
+# Layers
+# Signals route on M1 to M7 at the top, and M8 and M9 carry power only.
+set max_signal_layer M7
+
+# Site grid and tracks, in nm
+set site_width 54
+set row_height 270
+set m5_pitch 48
+set m5_offset 12
+set m6_pitch 64
+set m6_offset 16
+
+# Outline margins, in nm
+# The die edge keeps four rows for the pins. Above and below the stop rows,
+# 16 more rows hold the line ports' buffers. Each wrap station is a column of
+# 400 sites. The spine holds the PLL's keep-out and a routing band of at least
+# 9 um above and below it.
+set core_margin [expr {4 * $row_height}]
+set port_strip [expr {16 * $row_height}]
+set wrap_width [expr {400 * $site_width}]
+set channel_least 5000
+set channel_limit 10000
+set pll_halo 8000
+set routing_band 9000
+
+# Scan
+# The top's own core registers form chains 16 and 17. The reference domain
+# (u_pll_ctrl) keeps plain flops, because a chain through it would join
+# ref_clk and core_clk in functional mode, and so do the synchronizer first
+# stages. The list is filled from the netlist in the floorplan.
+set scan_chains 2
+set scan_first_chain 16
+set scan_exempt_patterns {u_pll_ctrl/* u_lock_sync.meta*}
+set scan_column_width 10.0
+
+# Constraints read by the flow
+set flow_sdc constraints/ring_top/flow.sdc
+
+# Placement
+set place_density 0.55
