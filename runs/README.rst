@@ -6,8 +6,10 @@ figures are at the slow corner (SS) with 5% OCV, 30 ps setup uncertainty and
 ideal clocks after placement, from ``report_worst_slack`` and ``report_tns``
 on the flow's constraints. Hold is the worst hold slack over both corners
 before the clock tree, with ideal clocks. Utilization counts standard cells,
-taps and macros over the core. No run has reached global routing yet, so
-overflow and DRC counts are not available. The SRAM views are typical only,
+taps and macros over the core. Rows from the clock tree on are timed with
+propagated clocks, and their hold is after hold repair. Overflow is the
+global router's total, and no run has reached detailed routing yet, so DRC
+counts are not available. The SRAM views are typical only,
 so every figure that involves a macro's timing rests on them.
 
 .. list-table::
@@ -103,6 +105,56 @@ so every figure that involves a macro's timing rests on them.
      - not run
      - not run
      - 68%
+   * - ``top-place-02`` (top)
+     - detailed placement
+     - 10,863
+     - 882.14 x 280.80
+     - +5.5
+     - 0
+     - -47.4
+     - not run
+     - not run
+     - 70%
+   * - ``top-cts-01`` (top)
+     - clock tree and repair
+     - 10,863
+     - 882.14 x 280.80
+     - -31.1
+     - -1,007.6
+     - -81.2
+     - not run
+     - not run
+     - 70%
+   * - ``top-route-01`` (top)
+     - global route (detailed route not finished)
+     - 10,863
+     - 882.14 x 280.80
+     - -291.3
+     - -5,570.1
+     - -67.4
+     - 0
+     - not run
+     - 70%
+   * - ``cts-01``
+     - clock tree and repair, on ``place-06``
+     - 35,255
+     - 205.20 x 102.60
+     - -4.7
+     - -31.6
+     - +1.1
+     - not run
+     - not run
+     - 63%
+   * - ``route-01``
+     - global route on ``place-06``, before the tree
+     - 35,255
+     - 205.20 x 102.60
+     - not timed
+     - not timed
+     - not timed
+     - 38
+     - not run
+     - 57%
 
 Records:
 
@@ -111,12 +163,23 @@ Records:
 * ``place-03.rst``: two failed attempts at the reset and scan enable trees.
 * ``place-04.rst``: the scan enable tree and the derived outline.
 * ``top-place-01.rst``: first placement of the top on the stop's early abstract.
+* ``top-place-02.rst``: the top on the stop's derived outline, with a copy of
+  the port gate beside each group of ports.
+* ``top-cts-01.rst``: the top's clock tree, balanced to the stops' flops.
+* ``top-route-01.rst``: global routing of the top and the start of its
+  detailed route.
 * ``place-06.rst``: placed timing met, worst paths and checks.
+* ``cts-01.rst``: the stop's clock tree, its latency and the hold repair.
+* ``route-01.rst``: global routing, the layer adjustments and the queue
+  channel.
 
 ``ring_stop_place.png`` is the layout of ``place-06``, made by ``make image``
 (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``) from its
 placed database.
 
-``ring_top_place.png`` is the layout of ``top-place-01``, made by
+``ring_stop_cts.png`` is the layout of ``cts-01`` after timing repair, made
+with the same two scripts from ``4_cts.odb``.
+
+``ring_top_place.png`` is the layout of ``top-place-02``, made by
 ``make top-image`` (``flow/ring_top/layout_boxes.tcl`` and
 ``flow/ring_top/layout_image.py``) from its placed database.

@@ -1,0 +1,231 @@
+# ring_stop clock tree
+source flow/common.tcl
+source flow/ring_stop/setup.tcl
+
+read_db $build/3_place.odb
+prepare_design
+read_sdc $flow_sdc
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5
+# The platform's clock estimate is 51 ohm/um, while the tree is routed on
+# M5 and above at about 19 ohm/um.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Take the SRAM clock pins off the clock net
+# The tree builder puts macros on a separate macro tree, which clocks them
+# well apart from their registers. They are hung on the register tree below.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      lappend sram_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: took [llength $sram_clock_pins] SRAM clock pins off the clock net"
+
+# Upsize the clock gates
+# Synthesis maps every gate to ICGx1, which then drives a subtree of up to
+# 513 flops through its own buffers.
+set clock_gate ICGx4_ASAP7_75t_L
+set gate_master [[ord::get_db] findMaster $clock_gate]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "cts: upsized $gates clock gates to $clock_gate"
+
+# Split large clock gates by place
+# The egress write gate clocks 513 flops across all eight banks, and its
+# subtree alone was deeper than the stop's whole latency budget. Each gate
+# over the limit is cloned into groups of neighbouring flops, sorted by x.
+set gate_limit 80
+set gate_group 64
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks [list $iterm [lindex [$iterm getAvgXY] 1]]
+    }
+  }
+  if {[llength $sinks] <= $gate_limit} {
+    continue
+  }
+  set sinks [lmap entry [lsort -integer -index 1 $sinks] {lindex $entry 0}]
+  set groups [expr {int(ceil(double([llength $sinks]) / $gate_group))}]
+  set size [expr {int(ceil(double([llength $sinks]) / $groups))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {$group == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split$group]
+      set net [odb::dbNet_create $block [$gated_net getName]_split$group]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$gate findITerm GCLK] connect $net
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    lassign [centre_of $members] x y
+    $gate setLocation [expr {int($x)}] [expr {int($y)}]
+    $gate setPlacementStatus PLACED
+  }
+  puts "cts: split [$inst getName] over [llength $sinks] flops into $groups gates"
+}
+
+# Build the tree from BUFx12f and larger on M5
+# Clusters of 20 flops within 25 um and buffers every 40 um gave the least
+# skew of the trees tried (cts-01).
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 25
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers 40 -repair_clock_nets
+
+# Find the leaf nets of the ungated tree
+# The walk goes down from the clock port through buffers and inverters only,
+# so that no SRAM lands behind a clock gate.
+set leaves {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    } elseif {[[$inst getMaster] isSequential] && ![string match ICG* $master]} {
+      incr flops
+    }
+  }
+  if {$flops > 0} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [[$driver getInst] getLocation] x y
+      lappend leaves [list $net $x $y]
+    }
+  }
+}
+puts "cts: [llength $leaves] leaf nets on the ungated tree"
+
+# Give each SRAM its own buffer beside the nearest leaf buffer
+# The buffer takes the leaf's input, so the SRAM is clocked with that leaf's
+# flops. Hung on the leaf itself, the two 25 fF clock pins of a regfile
+# slowed its flops by about 100 ps.
+set macro_clocks [dict create]
+set sram_buffers 0
+foreach iterm $sram_clock_pins {
+  dict lappend macro_clocks [[$iterm getInst] getName] $iterm
+}
+dict for {name iterms} $macro_clocks {
+  lassign [centre_of $iterms] pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  incr sram_buffers
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$sram_buffers]
+  set net [odb::dbNet_create $block clknet_sram_$sram_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clocked by %s beside %s, %.1f um away" $name [$buffer getName] [$leaf_buffer getName] [expr {$best_distance / 1000.0}]]
+}
+
+# Legalize the tree buffers
+detailed_placement -max_displacement {1000 200}
+estimate_parasitics -placement
+
+# Read the constraints again on the built tree
+# Port budgets then count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+estimate_parasitics -placement
+
+# Report the tree
+file delete $reports/cts_skew.rpt
+foreach corner {ss ff} {
+  tee -quiet -append -file $reports/cts_skew.rpt "report_clock_skew -setup -scenes $corner -digits 1"
+  tee -quiet -append -file $reports/cts_skew.rpt "report_clock_skew -hold -scenes $corner -digits 1"
+  tee -quiet -append -file $reports/cts_skew.rpt "report_clock_latency -scenes $corner -digits 1"
+}
+report_worst_slack -max -digits 1 > $reports/cts_pre_repair.rpt
+report_tns -digits 1 >> $reports/cts_pre_repair.rpt
+report_worst_slack -min -digits 1 >> $reports/cts_pre_repair.rpt
+
+# Repair setup, then hold with a margin
+# The margin covers the few ps that flat timing loses inside the stop.
+set repair_utilization 75
+set hold_margin 10
+repair_timing -setup -setup_margin 0 -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+detailed_placement -max_displacement {1000 200}
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Report by corner
+set timing_file [open $reports/cts_timing.rpt w]
+foreach corner {ss ff} {
+  puts $timing_file [format "%s setup wns %.1f tns %.1f hold wns %.1f tns %.1f mean latency %.1f" $corner \
+    [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+    [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min] \
+    [mean_clock_arrival core_clk $corner]]
+}
+close $timing_file
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $reports/cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $reports/cts_paths.rpt
+tee -file $reports/cts_area.rpt {report_design_area}
+
+write_db $build/4_cts.odb

@@ -1,0 +1,150 @@
+# ring_stop routing
+source flow/common.tcl
+source flow/ring_stop/setup.tcl
+
+# Global route first, detailed route from its database in a second session
+set step global
+if {[info exists ::env(ROUTE_STEP)]} {
+  set step $::env(ROUTE_STEP)
+}
+
+if {$step eq "global"} {
+  read_db $build/4_cts.odb
+  prepare_design
+  set ::clock_tree_built 1
+  read_sdc $flow_sdc
+
+  # Reserve tracks for pin access and detailed routing
+  # Over the macros only M5 and M6 are free, and the SRAM pin escapes and the
+  # ring buses overflowed there, so those two layers keep almost all their
+  # tracks. M2 and M3 keep a reserve for pin access in the flop rows.
+  set layer_adjustments {M2 0.30 M3 0.20 M4 0.15 M5 0.05 M6 0.05}
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+
+  # Free the queue channel
+  # About 1,000 pins of the two queue SRAMs escape through the channel
+  # between them, and the only overflow left at placement was there, so the
+  # channel keeps every vertical track. The region stays one tile inside the
+  # macros, where M4 has no capacity, because an adjustment over a tile of
+  # no capacity underflows (GRT-0113) and leaves the tile unbounded.
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set queue_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+      lappend queue_boxes [$inst getBBox]
+    }
+  }
+  lassign [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $queue_boxes] west_queue east_queue
+  set tile 1.0
+  set channel [list [expr {double([$west_queue xMax]) / $dbu + $tile}] [expr {double([$west_queue yMin]) / $dbu + $tile}] \
+    [expr {double([$east_queue xMin]) / $dbu - $tile}] [expr {double([$west_queue yMax]) / $dbu - $tile}]]
+  foreach layer {M3 M5} {
+    set_global_routing_region_adjustment $channel -layer $layer -adjustment 0
+  }
+  puts "route: queue channel $channel keeps every vertical track"
+
+  # Route globally
+  file delete $reports/route_congestion.rpt $reports/route_congestion_repair.rpt
+  # Overflow left here is written to the report and stops the detailed step.
+  global_route -congestion_iterations 30 -congestion_report_file $reports/route_congestion.rpt -allow_congestion -verbose
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1 > $reports/grt_pre_repair.rpt
+  report_tns -digits 1 >> $reports/grt_pre_repair.rpt
+  report_worst_slack -min -digits 1 >> $reports/grt_pre_repair.rpt
+
+  # Repair on global route parasitics
+  set repair_utilization 75
+  set hold_margin 10
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0 -max_utilization $repair_utilization
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+  detailed_placement -max_displacement {1000 200}
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -global_routing
+
+  # Check antennas on the global routes
+  check_antennas -report_file $reports/grt_antennas.rpt
+
+  # Report by corner
+  set timing_file [open $reports/grt_timing.rpt w]
+  foreach corner {ss ff} {
+    puts $timing_file [format "%s setup wns %.1f tns %.1f hold wns %.1f tns %.1f" $corner \
+      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+      [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+  }
+  close $timing_file
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $reports/grt_paths.rpt
+  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $reports/grt_paths.rpt
+  file delete $reports/grt_skew.rpt
+  foreach corner {ss ff} {
+    tee -quiet -append -file $reports/grt_skew.rpt "report_clock_skew -setup -scenes $corner -digits 1"
+    tee -quiet -append -file $reports/grt_skew.rpt "report_clock_skew -hold -scenes $corner -digits 1"
+    tee -quiet -append -file $reports/grt_skew.rpt "report_clock_latency -scenes $corner -digits 1"
+  }
+  tee -file $reports/grt_area.rpt {report_design_area}
+
+  # Count the overflowing tiles
+  set overflow 0
+  foreach report [list $reports/route_congestion.rpt $reports/route_congestion_repair.rpt] {
+    if {[file exists $report]} {
+      set report_file [open $report]
+      set overflow [regexp -all -line {^violation type} [read $report_file]]
+      close $report_file
+    }
+  }
+  set overflow_file [open $reports/grt_overflow.rpt w]
+  puts $overflow_file $overflow
+  close $overflow_file
+  puts "route: $overflow tiles overflow after global route"
+
+  write_db $build/5_1_grt.odb
+  exit
+}
+
+# Refuse a global route with overflow
+set overflow_file [open $reports/grt_overflow.rpt]
+set overflow [string trim [read $overflow_file]]
+close $overflow_file
+if {$overflow > 0} {
+  error "route: global route left $overflow tiles overflowing, detailed route not started"
+}
+
+read_db $build/5_1_grt.odb
+prepare_design
+
+# Route in detail on M1 to M6
+# A run that has not converged by the last iteration is stopped there and
+# fails below, so that its markers can be read.
+set route_iterations 40
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/route_maze.log \
+  -bottom_routing_layer M1 -top_routing_layer $max_signal_layer \
+  -droute_end_iter $route_iterations -drc_report_iter_step 10 -verbose 1
+
+# Count the markers
+set markers 0
+if {[file exists $reports/route_drc.rpt]} {
+  set drc_file [open $reports/route_drc.rpt]
+  foreach line [split [read $drc_file] \n] {
+    if {[string match "violation type*" $line]} {
+      incr markers
+    }
+  }
+  close $drc_file
+}
+puts "route: $markers router markers"
+
+# Check antennas on the routed wires
+set antennas [check_antennas -report_file $reports/route_antennas.rpt]
+puts "route: $antennas nets break antenna rules"
+
+if {$markers > 0 || ![design_is_routed]} {
+  write_db $build/5_route_failed.odb
+  error "route: detailed route left $markers markers"
+}
+write_db $build/5_route.odb
