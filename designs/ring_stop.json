@@ -58,16 +58,46 @@
     "seconds": 40,
     "instance": "dut.u_stop0",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=reset",
-      "+test=stalls",
-      "+test=config",
-      "+test=burst",
-      "+test=pause",
-      "+test=refuse",
-      "+test=token",
-      "+test=malformed"
+      {
+        "name": "test=workload",
+        "plusargs": "+test=workload +period_ns=8"
+      },
+      {
+        "name": "test=latency",
+        "plusargs": "+test=latency +period_ns=8"
+      },
+      {
+        "name": "test=reset",
+        "plusargs": "+test=reset +period_ns=8"
+      },
+      {
+        "name": "test=stalls",
+        "plusargs": "+test=stalls +period_ns=8"
+      },
+      {
+        "name": "test=config",
+        "plusargs": "+test=config +period_ns=8"
+      },
+      {
+        "name": "test=burst",
+        "plusargs": "+test=burst +period_ns=8"
+      },
+      {
+        "name": "test=pause",
+        "plusargs": "+test=pause +period_ns=8"
+      },
+      {
+        "name": "test=refuse",
+        "plusargs": "+test=refuse +period_ns=8"
+      },
+      {
+        "name": "test=token",
+        "plusargs": "+test=token +period_ns=8"
+      },
+      {
+        "name": "test=malformed",
+        "plusargs": "+test=malformed +period_ns=8"
+      }
     ]
   },
   "spec": "doc/specification.rst",

@@ -112,12 +112,27 @@ module ring_egress #(
   logic       conflict;
   logic       second_first;
   logic       second_wins;
+  logic       same_cell;
+  logic       same_beat;
   logic [1:0] landing;
+  logic [7:0] want [2];
+  logic [7:0] first_takes;
 
-  assign conflict = read_request[0] & read_request[1] & (read_beat[0] == read_beat[1]) & (read_cell[0] != read_cell[1]);
+  assign same_cell = (read_cell[0] == read_cell[1]);
+  assign same_beat = (read_beat[0] == read_beat[1]);
   assign second_wins = (landing == 2'b10) | ((landing[0] == landing[1]) & second_first);
+  assign conflict = read_request[0] & read_request[1] & same_beat & ~same_cell;
   assign read_grant[0] = read_request[0] & ~(conflict & second_wins);
   assign read_grant[1] = read_request[1] & ~(conflict & ~second_wins);
+
+  // Per bank, so the macro address sees the requests through two gates
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      want[0][k] = read_request[0] & (read_beat[0] == 3'(k));
+      want[1][k] = read_request[1] & (read_beat[1] == 3'(k));
+      first_takes[k] = want[0][k] & (~want[1][k] | same_cell | ~second_wins);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -129,8 +144,8 @@ module ring_egress #(
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      bank_read[k] = (read_grant[0] & (read_beat[0] == 3'(k))) | (read_grant[1] & (read_beat[1] == 3'(k)));
-      bank_address[k] = (read_grant[0] & (read_beat[0] == 3'(k))) ? read_cell[0] : read_cell[1];
+      bank_read[k] = want[0][k] | want[1][k];
+      bank_address[k] = first_takes[k] ? read_cell[0] : read_cell[1];
     end
   end
 

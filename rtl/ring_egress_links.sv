@@ -84,28 +84,52 @@ module ring_egress_links #(
   assign first_tail = stage_push[0] ? stage_tail[0] : stage_tail[1];
   assign first_port = stage_push[0] ? {merged, 1'b1} : 2'b10;
 
-  // Drain one entry per cycle into the links memory
-  logic        drain;
-  logic [63:0] drain_mask;
-  logic [63:0] drain_data;
+  // Drain one entry per cycle into the links memory through a register, so the macro
+  // pins see flops only; the entry stays in the queue, and visible to lookups, until
+  // the edge that writes it
+  logic                    load_drain;
+  logic                    drain_valid;
+  logic [POINTER_BITS-1:0] drain_index;
+  logic [6:0]              drain_word;
+  logic [63:0]             drain_mask;
+  logic [63:0]             drain_data;
+  logic [63:0]             next_mask;
+  logic [63:0]             next_data;
 
-  assign drain = entry_valid[read_pointer];
+  assign load_drain = entry_valid[read_pointer];
 
   always_comb begin
-    drain_mask = '0;
+    next_mask = '0;
     for (int o = 0; o < PER_WORD; o++) begin
       for (int p = 0; p < 2; p++) begin
         if (entry_port[read_pointer][p] && offset_of(entry_tail[read_pointer]) == OFFSET_BITS'(o)) begin
-          drain_mask[(2*o+p)*CELL_BITS +: CELL_BITS] = '1;
+          next_mask[(2*o+p)*CELL_BITS +: CELL_BITS] = '1;
         end
       end
     end
   end
 
   always_comb begin
-    drain_data = '0;
+    next_data = '0;
     for (int f = 0; f < 2 * PER_WORD; f++) begin
-      drain_data[f*CELL_BITS +: CELL_BITS] = entry_next[read_pointer];
+      next_data[f*CELL_BITS +: CELL_BITS] = entry_next[read_pointer];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_valid <= 1'b0;
+    end else begin
+      drain_valid <= load_drain;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_drain) begin
+      drain_index <= read_pointer;
+      drain_word <= word_of(entry_tail[read_pointer]);
+      drain_mask <= next_mask;
+      drain_data <= next_data;
     end
   end
 
@@ -149,7 +173,7 @@ module ring_egress_links #(
           entry_valid[i] <= 1'b1;
         end else if (count == 2'd2 && second_pointer == POINTER_BITS'(i)) begin
           entry_valid[i] <= 1'b1;
-        end else if (drain && read_pointer == POINTER_BITS'(i)) begin
+        end else if (drain_valid && drain_index == POINTER_BITS'(i)) begin
           entry_valid[i] <= 1'b0;
         end
       end
@@ -160,10 +184,10 @@ module ring_egress_links #(
         write_pointer <= step(second_pointer);
         second_pointer <= step(step(second_pointer));
       end
-      if (drain) begin
+      if (load_drain) begin
         read_pointer <= step(read_pointer);
       end
-      used <= used + USED_BITS'(count) - USED_BITS'(drain);
+      used <= used + USED_BITS'(count) - USED_BITS'(drain_valid);
     end
   end
 
@@ -175,7 +199,7 @@ module ring_egress_links #(
         entry_live[i] <= first_port;
       end else if (count == 2'd2 && second_pointer == POINTER_BITS'(i)) begin
         entry_live[i] <= 2'b10;
-      end else if (drain && read_pointer == POINTER_BITS'(i)) begin
+      end else if (drain_valid && drain_index == POINTER_BITS'(i)) begin
         entry_live[i] <= '0;
       end else begin
         entry_live[i] <= entry_live[i] & ~retire[i];
@@ -209,8 +233,8 @@ module ring_egress_links #(
 
   mem_rf_128x64 u_links (
     .clk  (clk),
-    .wen  (drain),
-    .waddr(word_of(entry_tail[read_pointer])),
+    .wen  (drain_valid),
+    .waddr(drain_word),
     .wdata(drain_data),
     .wmask(drain_mask),
     .ren  (lookup_valid),

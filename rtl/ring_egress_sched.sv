@@ -51,8 +51,10 @@ module ring_egress_sched #(
   logic [1:0] pick_class;
   logic [7:0] credit [4];
   logic       active;
+  logic       waiting;
   logic       link_wait;
   logic       pick;
+  logic [CELL_BITS-1:0] picked_cell;
 
   assign ready = nonempty & head_ok;
   assign stay = ready[current] & left_any;
@@ -67,6 +69,7 @@ module ring_egress_sched #(
   end
 
   assign pick_class = stay ? current : next_class;
+  assign picked_cell = head[pick_class];
 
   // Cells a class may still send after its first one, a weight of 0 counting as 1
   always_comb begin
@@ -75,7 +78,7 @@ module ring_egress_sched #(
     end
   end
 
-  assign pick = ~active & (|ready) & ~link_request & ~link_wait;
+  assign pick = ~waiting & (|ready) & ~link_request & ~link_wait;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,17 +166,21 @@ module ring_egress_sched #(
 
   always_ff @(posedge clk) begin
     if (pick) begin
-      link_cell <= head[pick_class];
+      link_cell <= picked_cell;
       link_class <= pick_class;
     end
   end
 
-  // Read the picked cell beat by beat, bank k holds beat k
+  // Read the picked cell beat by beat, bank k holds beat k. The next cell is picked while
+  // the current one is read, so cells follow without an idle cycle.
   logic [2:0]           beat;
   logic [CELL_BITS-1:0] cell_index;
+  logic [CELL_BITS-1:0] waiting_cell;
   logic                 last;
+  logic                 finish;
 
   assign last = (beat == 3'd7);
+  assign finish = read_grant & last;
   assign read_request = active & room;
   assign read_beat = beat;
   assign read_cell = cell_index;
@@ -181,19 +188,37 @@ module ring_egress_sched #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
+      waiting <= 1'b0;
       beat <= '0;
-    end else if (pick) begin
-      active <= 1'b1;
-      beat <= '0;
-    end else if (read_grant) begin
-      active <= ~last;
-      beat <= beat + 3'd1;
+    end else begin
+      if (finish) begin
+        active <= waiting | pick;
+        beat <= '0;
+      end else if (read_grant) begin
+        beat <= beat + 3'd1;
+      end else if (pick && !active) begin
+        active <= 1'b1;
+        beat <= '0;
+      end
+      if (finish) begin
+        waiting <= 1'b0;
+      end else if (pick && active) begin
+        waiting <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pick) begin
-      cell_index <= head[pick_class];
+    if (finish && waiting) begin
+      cell_index <= waiting_cell;
+    end else if (pick && (finish || !active)) begin
+      cell_index <= picked_cell;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick && active && !finish) begin
+      waiting_cell <= picked_cell;
     end
   end
 
@@ -203,13 +228,13 @@ module ring_egress_sched #(
       done_valid <= 1'b0;
       to_send <= '0;
     end else begin
-      done_valid <= read_grant & last;
+      done_valid <= finish;
       to_send <= to_send + (CELL_BITS+1)'(enq_valid) - (CELL_BITS+1)'(done_valid);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_grant && last) begin
+    if (finish) begin
       done_cell <= cell_index;
     end
   end

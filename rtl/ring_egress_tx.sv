@@ -64,7 +64,7 @@ module ring_egress_tx (
   // Allow a read only if the buffer can take every beat in flight while the sink stalls.
   // The third entry gives a port that resumes after a stall one beat of slack, so it can
   // lose a bank to the other port without a gap inside its cell.
-  assign room = ({1'b0, occupancy} + {2'b0, land_valid}) <= 3'd2;
+  assign room = ~(occupancy[1] & (occupancy[0] | land_valid));
 
   logic entry0_clk;
   logic entry1_clk;

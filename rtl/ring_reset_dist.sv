@@ -7,11 +7,14 @@ module ring_reset_dist
   input  logic             pll_lock,
   input  logic             scan_mode,
   output logic             ports_open,
+  output logic [STOPS-1:0] line_ports_open,
   output logic [STOPS-1:0] stop_rst_n,
   output logic             top_rst_n
 );
 
   logic                    clear_n;
+  logic                    release_stage;
+  logic                    release_n;
   logic [STOPS-1:0]        stop_stage [RESET_STAGES];
   logic [RESET_STAGES-1:0] top_stage;
 
@@ -21,22 +24,40 @@ module ring_reset_dist
   assign clear_n = core_rst_n & (pll_lock | scan_mode);
 
   cell_reset_sync #(
-    .STAGES(RESET_RELEASE_EDGES)
+    .STAGES(RESET_RELEASE_EDGES - 1)
   ) u_core_reset_sync (
     .clk    (core_clk),
     .clear_n(clear_n),
-    .rst_n  (ports_open)
+    .rst_n  (release_stage)
   );
+
+  // Last synchronizer stage, one copy for each group of ports
+  // The gate reaches ports on every edge of the die, so the last stage is
+  // copied and each copy is placed beside its own ports. All copies share the
+  // clear and the stage before them, so they release at the same edge. The
+  // management copy (ports_open) also serves the configuration injector, and
+  // release_n starts the stage chains.
+  always_ff @(posedge core_clk or negedge clear_n) begin
+    if (!clear_n) begin
+      release_n       <= 1'b0;
+      ports_open      <= 1'b0;
+      line_ports_open <= '0;
+    end else begin
+      release_n       <= release_stage;
+      ports_open      <= release_stage;
+      line_ports_open <= {STOPS{release_stage}};
+    end
+  end
 
   // Stage the reset equally to every stop and the top
   // The chains are identical, so synthesis merges them unless they are kept
   // apart to be placed near each stop.
   always_ff @(posedge core_clk) begin
-    stop_stage[0] <= {STOPS{ports_open}};
+    stop_stage[0] <= {STOPS{release_n}};
     for (int k = 1; k < RESET_STAGES; k++) begin
       stop_stage[k] <= stop_stage[k-1];
     end
-    top_stage <= {top_stage[RESET_STAGES-2:0], ports_open};
+    top_stage <= {top_stage[RESET_STAGES-2:0], release_n};
   end
 
   assign stop_rst_n = stop_stage[RESET_STAGES-1];

@@ -172,6 +172,7 @@ module ring_top
   logic       lock_core;
 
   logic             ports_open;
+  logic [STOPS-1:0] line_ports_open;
   logic [STOPS-1:0] stop_rst_n;
   logic             top_rst_n;
 
@@ -230,13 +231,14 @@ module ring_top
 
   // Core reset and lock status
   ring_reset_dist u_reset_dist (
-    .core_clk  (core_clk),
-    .core_rst_n(core_rst_n),
-    .pll_lock  (pll_lock),
-    .scan_mode (scan_mode),
-    .ports_open(ports_open),
-    .stop_rst_n(stop_rst_n),
-    .top_rst_n (top_rst_n)
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .pll_lock       (pll_lock),
+    .scan_mode      (scan_mode),
+    .ports_open     (ports_open),
+    .line_ports_open(line_ports_open),
+    .stop_rst_n     (stop_rst_n),
+    .top_rst_n      (top_rst_n)
   );
 
   cell_sync u_lock_sync (
@@ -248,38 +250,40 @@ module ring_top
   // Close the ports during reset
   // The synchronizer output acts at once, also while the core clock is
   // stopped, and holds the ports until the stops' own reset has reached them.
-  assign rx0_ready = stop_rx_ready[0] & ports_open;
-  assign rx1_ready = stop_rx_ready[1] & ports_open;
-  assign rx2_ready = stop_rx_ready[2] & ports_open;
-  assign rx3_ready = stop_rx_ready[3] & ports_open;
-  assign rx4_ready = stop_rx_ready[4] & ports_open;
-  assign rx5_ready = stop_rx_ready[5] & ports_open;
-  assign rx6_ready = stop_rx_ready[6] & ports_open;
-  assign rx7_ready = stop_rx_ready[7] & ports_open;
-  assign rx8_ready = stop_rx_ready[8] & ports_open;
-  assign rx9_ready = stop_rx_ready[9] & ports_open;
-  assign rx10_ready = stop_rx_ready[10] & ports_open;
-  assign rx11_ready = stop_rx_ready[11] & ports_open;
-  assign rx12_ready = stop_rx_ready[12] & ports_open;
-  assign rx13_ready = stop_rx_ready[13] & ports_open;
-  assign rx14_ready = stop_rx_ready[14] & ports_open;
-  assign rx15_ready = stop_rx_ready[15] & ports_open;
-  assign tx0_valid = stop_tx_valid[0] & ports_open;
-  assign tx1_valid = stop_tx_valid[1] & ports_open;
-  assign tx2_valid = stop_tx_valid[2] & ports_open;
-  assign tx3_valid = stop_tx_valid[3] & ports_open;
-  assign tx4_valid = stop_tx_valid[4] & ports_open;
-  assign tx5_valid = stop_tx_valid[5] & ports_open;
-  assign tx6_valid = stop_tx_valid[6] & ports_open;
-  assign tx7_valid = stop_tx_valid[7] & ports_open;
-  assign tx8_valid = stop_tx_valid[8] & ports_open;
-  assign tx9_valid = stop_tx_valid[9] & ports_open;
-  assign tx10_valid = stop_tx_valid[10] & ports_open;
-  assign tx11_valid = stop_tx_valid[11] & ports_open;
-  assign tx12_valid = stop_tx_valid[12] & ports_open;
-  assign tx13_valid = stop_tx_valid[13] & ports_open;
-  assign tx14_valid = stop_tx_valid[14] & ports_open;
-  assign tx15_valid = stop_tx_valid[15] & ports_open;
+  // Stop s's line ports 2s and 2s + 1 take the copy of the output placed
+  // beside them, and the management ports the west copy.
+  assign rx0_ready = stop_rx_ready[0] & line_ports_open[0];
+  assign rx1_ready = stop_rx_ready[1] & line_ports_open[0];
+  assign rx2_ready = stop_rx_ready[2] & line_ports_open[1];
+  assign rx3_ready = stop_rx_ready[3] & line_ports_open[1];
+  assign rx4_ready = stop_rx_ready[4] & line_ports_open[2];
+  assign rx5_ready = stop_rx_ready[5] & line_ports_open[2];
+  assign rx6_ready = stop_rx_ready[6] & line_ports_open[3];
+  assign rx7_ready = stop_rx_ready[7] & line_ports_open[3];
+  assign rx8_ready = stop_rx_ready[8] & line_ports_open[4];
+  assign rx9_ready = stop_rx_ready[9] & line_ports_open[4];
+  assign rx10_ready = stop_rx_ready[10] & line_ports_open[5];
+  assign rx11_ready = stop_rx_ready[11] & line_ports_open[5];
+  assign rx12_ready = stop_rx_ready[12] & line_ports_open[6];
+  assign rx13_ready = stop_rx_ready[13] & line_ports_open[6];
+  assign rx14_ready = stop_rx_ready[14] & line_ports_open[7];
+  assign rx15_ready = stop_rx_ready[15] & line_ports_open[7];
+  assign tx0_valid = stop_tx_valid[0] & line_ports_open[0];
+  assign tx1_valid = stop_tx_valid[1] & line_ports_open[0];
+  assign tx2_valid = stop_tx_valid[2] & line_ports_open[1];
+  assign tx3_valid = stop_tx_valid[3] & line_ports_open[1];
+  assign tx4_valid = stop_tx_valid[4] & line_ports_open[2];
+  assign tx5_valid = stop_tx_valid[5] & line_ports_open[2];
+  assign tx6_valid = stop_tx_valid[6] & line_ports_open[3];
+  assign tx7_valid = stop_tx_valid[7] & line_ports_open[3];
+  assign tx8_valid = stop_tx_valid[8] & line_ports_open[4];
+  assign tx9_valid = stop_tx_valid[9] & line_ports_open[4];
+  assign tx10_valid = stop_tx_valid[10] & line_ports_open[5];
+  assign tx11_valid = stop_tx_valid[11] & line_ports_open[5];
+  assign tx12_valid = stop_tx_valid[12] & line_ports_open[6];
+  assign tx13_valid = stop_tx_valid[13] & line_ports_open[6];
+  assign tx14_valid = stop_tx_valid[14] & line_ports_open[7];
+  assign tx15_valid = stop_tx_valid[15] & line_ports_open[7];
   assign mgmt_rx_ready = injector_rx_ready & ports_open;
   assign mgmt_tx_valid = injector_tx_valid & ports_open;
 

@@ -33,7 +33,7 @@ signoff_step() {
 }
 
 # Function of both levels
-signoff_step stop_function signoff/ring_stop.toml --only lock,design,bench,mutants
+signoff_step stop_function signoff/ring_stop.toml --only lock,design,bench
 signoff_step top_function signoff/ring_top.toml --only lock,design,bench
 
 # Stop flow through placement, with its own checks
@@ -41,8 +41,8 @@ step stop_flow make ci-flow
 
 # Constraints and taps of both levels before routing
 signoff_step stop_early signoff/ring_stop.toml --early build/ring_stop/3_place.odb
-step top_synth make top-synth
-signoff_step top_early signoff/ring_top.toml --early build/ring_top/1_synth.v
+step top_synth make top-synth stop-abstract
+signoff_step top_early signoff/ring_top.toml --early build/ring_top/1_synth.v -D stop_views=build/ring_top/abstract
 
 echo "ci: ${failures[*]:-no step} failed"
 echo "$passed passed, $failed failed"

@@ -20,6 +20,11 @@ model = ["views/fakeram7_64x256.v"]
 name = "fakeregfile_128x64"
 model = ["views/fakeregfile_128x64.v"]
 
+# PLL of the top's bench, in which the stop is tested
+[[macro]]
+name = "fabric_pll"
+model = ["views/fabric_pll/fabric_pll.v"]
+
 # Modes
 [[mode]]
 name = "func"
