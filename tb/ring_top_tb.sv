@@ -1671,6 +1671,10 @@ module ring_top_tb;
     tx_ready_pct[port_of(target, 0)] = 70;
     tx_ready_pct[port_of(target, 1)] = 100;
     wait_cycles(1500);
+
+    // Drain at full rate
+    // The backlog owed to the 70% port takes longer than the drain limit at that rate.
+    tx_ready_pct[port_of(target, 0)] = 100;
     drain(8000, undelivered);
     if (undelivered != 0) begin
       fail($sformatf("%0d cells not delivered after refusals", undelivered));
@@ -1684,7 +1688,6 @@ module ring_top_tb;
     if (refused == 0) begin
       fail("no refusal provoked, so the order rule went untested");
     end
-    tx_ready_pct[port_of(target, 0)] = 100;
     read_all_counters();
   endtask
 
