@@ -1,0 +1,86 @@
+# Multicast cell ring
+
+This repository holds the multicast cell ring of a switch ASIC, from RTL to layout on ASAP7 at 1.125 GHz. Sixteen 25G line ports on eight stops share one slotted ring of 20 slots. A cell is stored once with a 16-port fanout bitmap, copied by every stop whose ports are set, and kept in each receiving stop's output-queued egress buffer. A stop whose ingress queue passes a threshold reserves a slot when the circulating token passes, and every stop writes threshold backpressure into each slot. The stop partition `ring_stop` (12 SRAM macros) is hardened once and placed eight times. The top level `ring_top` holds the two wrap stations, the configuration injector, the token generator, the PLL control, the clock root and the `fabric_pll` black box.
+
+![Placed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_place.png)
+
+The design is **not signed off**. The bench figures below were measured on the commit that carries this README. The layout figures come from the runs named in each row, made on earlier states of the same day's RTL, and are recorded in `runs/`. They will be measured again at RTL freeze.
+
+## Targets and results
+
+| Target (requirements) | Limit | Measured | Run |
+|---|---|---|---|
+| Stop throughput | at least 0.087 cells per cycle per stop | 0.087 | bench `+test=workload` |
+| Load on the busiest hop | at most 0.70 slots per cycle | 0.556 | bench `+test=workload` |
+| Dropped cells | 0 | 0 | bench `+test=workload` |
+| Ring loop | exactly 20 cycles | 20 | bench `+test=latency` |
+| Last ingress beat to the farthest buffer, idle ring | at most 25 cycles | 24 (lone cell 23) | bench `+test=latency` |
+| Bench runs passing | all | 10 of 10 at both levels | `signoff run --only lock,design,bench` |
+| Stop cells | about 22,000 (ceiling 44,000) | 35,255 at synthesis | `place-06` |
+| Top's own cells | about 13,000 (ceiling 26,000) | 10,863 at synthesis | `top-place-02` |
+| SRAM macros and PLL | 12 per stop, 96 in all, and the PLL | 12 per stop, 96, PLL placed | `place-06`, `top-place-02` |
+| Stop utilization | 56% | 57.2% in a 205.20 x 102.60 um outline | `place-06` |
+| Stop setup at 888.8 ps, SS, 5% OCV, 30 ps | slack not negative | +6.8 ps placed, -4.7 ps after the tree | `place-06`, `cts-01` |
+| Stop hold, 8 ps | slack not negative | +16.8 ps SS, +1.1 ps FF after the tree | `cts-01` |
+| Stop clock tree | 250 ps insertion and 80 ps skew budgets | 333 ps mean, 417 ps max, 129 ps skew (SS) | `cts-01` |
+| Top setup, placed | slack not negative | +5.5 ps | `top-place-02` |
+| Clock insertion, PLL output to any flop | at most 595 ps | 815 ps at SS (estimate on the stop's abstract) | `top-cts-01` |
+| Clock skew across levels | at most 100 ps | 183 ps in the stop's tree alone, plus the offset of the means | `top-cts-01` |
+| SLVT share | at most 28% of cells | 0.7% stop, 0.0% top | `checks` on `cts-01` and `top-place-02` |
+| PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes on the placed top | `checks` on `top-place-02` |
+| Stop routing | no overflow, no DRC marker | global route did not converge after the tree (38 overflow before it) | `route-01` |
+| Static IR drop | 3% core (1% stop, 2% top), 2% PLL rail | not run | none |
+| Sign-off | SIGNOFF PASS at both levels | not run past the function and early checks | none |
+
+
+## What is done and what is open
+
+Landed and working:
+
+* The specification in `doc/`: the plan with floorplan and clocking and the derived sizes and margins, the interface and register specification, the constraints, both floorplans, the protocol models, integration notes and the design review table (the plan's findings DR1 to DR13 and four cases of a second reading).
+* The RTL of both levels at full size, with every memory, clock gate, synchronizer and clock mux behind a wrapper, the PLL's LEF, Liberty and behavioural model, and own models of the SRAMs.
+* The top-level testbench (ten runs, about 15 s of simulation) and its reference model. Every run passes on the RTL at both levels.
+* Two Rumur models of the slot protocol (`make model`, all eight configurations pass). Their findings are in the RTL: the stop's own congested bits come from local state, and the links write queue level takes part in the congested bits.
+* The flow through placement at both levels with met setup timing, the stop's clock tree, and the project's own checks (four-state reset, scan shift through every chain, utilization and Vt mix, PLL keep-out) passing on the placed design.
+* CI (`make ci`): the function checks of both levels, the stop's flow through placement with the floorplan and flow checks (the floorplan check is also seen to fail on a bad database), and the early constraint checks of both levels.
+
+Open, in the order in which they hold the design back:
+
+* The stop does not route. After the clock tree, global routing does not converge in the channel between the two queue SRAMs, where about 1,000 SRAM pins face 16.2 um. The floorplan must widen that channel or split the pins before the outline is frozen (`route-01`). No routed database, GDS, hand-off view or full sign-off run exists yet for either level, and RTL freeze is not declared.
+* Clock insertion and skew miss the targets. The stop's tree (333 ps mean against 250 ps) and the top's tree to the stop pins (342 to 353 ps against 300 ps) add to 815 ps against 595 ps. A hand-built trunk in the stop and a shorter top trunk are the next attempts (`cts-01`, `top-cts-01`).
+* The top's timing after global routing misses setup and hold on the line ports into the stops, on the PLL's control inputs, and on the lock's bound to the copies of the port gate (`top-route-01`).
+* The stop is 35,255 cells against about 22,000. `EGRESS_DEPTH` stays 128, because depth 64 gives 33,355 cells, still far from 22,000, and depth 256 needs 17 egress macros. Most of the size is the 7,800 flops of the planned registers.
+* Mutants, coverage, gate-level simulation, equivalence, crossings, IR drop, DRC and LVS have not been run. Flat timing and the clock tree across both levels wait for the routed levels (`checks/README.rst`).
+* No lockup latches stand yet where the top's chains cross a stop's boundary.
+
+
+## Building and testing
+
+You need the tools installed on the project's machine: Yosys (with its built-in `read_slang`), OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, the ORFS ASAP7 platform at `$FLOW_HOME` (`/opt/orfs/flow`), Rumur for `make model`, and the `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command of the continuous integration: the function checks of both levels (`signoff run --only lock,design,bench`), the stop's flow through placement with the floorplan and flow checks, the early constraint checks of both levels; ends with `N passed, N failed` |
+| `make place` | `ring_stop` through synthesis, scan flops, floorplan, placement |
+| `make stop-cts stop-route stop-final stop-views` | the stop's clock tree, routing, GDS and hand-off views |
+| `make top-place top-cts top-route top-final` | the same for `ring_top`, on the stop's views |
+| `make stop-signoff top-signoff` | the full sign-off run of each level |
+| `make checks` | the project's own checks (four-state reset, scan shift, flat timing, clock tree, utilization and Vt mix, PLL keep-out), see `checks/README.rst` |
+| `make model` | the Rumur models of the ring protocol (outside CI, about 13 minutes) |
+
+Every stage saves its database under `build/<level>/` and is redone when the content of its inputs changes. `build/` may be a link to a cache folder; `make` rebuilds every result from committed files.
+
+## Repository
+
+| Path | Content |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; memories, clock gates, synchronizers and clock muxes behind wrappers |
+| `views/` | own models of the SRAM macros and the PLL's LEF, Liberty and behavioural model |
+| `tb/` | the self-checking top-level testbench and its reference model |
+| `model/` | Rumur models of the slot protocol |
+| `constraints/` | SDC by level, mode, clock and interface |
+| `flow/` | the Tcl flow library and each level's stage scripts |
+| `checks/` | the project's own checks |
+| `signoff/` | sign-off configurations, the locked limits and the list of open items (`signoff/pending`) |
+| `doc/` | the specification (`doc/index.rst`): plan, interface, floorplans, constraints, protocol models, integration notes, design review |
+| `runs/` | run records with report excerpts and layout pictures |
