@@ -152,16 +152,80 @@ on the line and scan outputs. Data inputs are driven by ``BUFx4_ASAP7_75t_R``.
 Top level
 ---------
 
-The top's ``core_clk`` is created on the PLL's output pin ``u_pll/clk_out``,
-and the clock root muxes pass it in functional mode, selected by
-``scan_mode`` = 0. ``ref_clk`` (8,000 ps) is created on its port, and
-``scan_clk`` (10,000 ps) on its port in shift mode, where ``scan_mode`` = 1
-makes both muxes pass it. ``core_clk_out`` is a generated clock of the same
-period as its master, ``core_clk`` in functional mode and ``scan_clk`` in
-shift mode. Line ports (``rx*``, ``tx*``) have 355 ps and the management
-stream (``mgmt_*``) 480 ps of input and output delay, with 0 ps as the least,
-from the mean arrival of ``core_clk`` at the top's registers. The scan ports
-have 1,000 ps against the mode's clock.
+The top's files are in ``constraints/ring_top/``, one for each clock and
+each interface, and each mode's entry file sources them in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``func.sdc``
+     - functional mode: ``core_clk.sdc``, ``ref_clk.sdc``, ``scan_mode`` = 0
+       and ``scan_en`` = 0, then ``environment.sdc``, the port files,
+       ``crossings.sdc`` and the cut of the scan data ports
+   * - ``shift.sdc``
+     - scan shift mode: ``scan_clk.sdc``, ``ref_clk.sdc``, ``scan_mode`` = 1
+       with ``scan_en`` free, then the same files as functional mode
+   * - ``flow.sdc``
+     - read by the flow, which sources ``func.sdc`` unchanged
+   * - ``core_clk.sdc``
+     - ``core_clk`` (888.8 ps) on the PLL's output pin ``u_pll/clk_out``,
+       30 ps setup and 8 ps hold uncertainty, and ``core_clk_out`` as a
+       generated clock of the same period on its port
+   * - ``ref_clk.sdc``
+     - ``ref_clk`` (8,000 ps) on its port, with the same uncertainty
+   * - ``scan_clk.sdc``
+     - ``scan_clk`` (10,000 ps) on its port, with the same uncertainty, and
+       ``core_clk_out`` generated from it
+   * - ``environment.sdc``
+     - propagated clocks once the tree is built, derates of 5% early and
+       late on cells and nets, ``BUFx4_ASAP7_75t_R`` driving every input
+       (clocks too) and 4 fF on every output
+   * - ``line_ports.sdc``
+     - line ports (``rx*``, ``tx*``)
+   * - ``mgmt_ports.sdc``
+     - management stream (``mgmt_*``)
+   * - ``test_ports.sdc``
+     - ``scan_in*``, ``scan_en`` and ``scan_out*``
+   * - ``crossings.sdc``
+     - bounds on the PLL's lock and the two reset pins
+
+The clock root's muxes pass the PLL output and ``ref_clk`` when
+``scan_mode`` is 0, and ``scan_clk`` to both domains when it is 1. Each file
+that sets port delays sets ``port_clock`` first, ``core_clk`` in functional
+mode and ``scan_clk`` in shift mode, and every budget counts from the mean
+arrival of that clock at the top's registers (``at_mean_arrival``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay max / min (ps)
+     - Output delay max / min (ps)
+   * - ``rx*_data``, ``rx*_valid``, ``rx*_last``, ``tx*_ready``
+     - 355 / 0
+     -
+   * - ``rx*_ready``, ``tx*_data``, ``tx*_valid``, ``tx*_last``
+     -
+     - 355 / 0
+   * - ``mgmt_rx_data``, ``mgmt_rx_valid``, ``mgmt_rx_last``, ``mgmt_tx_ready``
+     - 480 / 0
+     -
+   * - ``mgmt_rx_ready``, ``mgmt_tx_data``, ``mgmt_tx_valid``, ``mgmt_tx_last``
+     -
+     - 480 / 0
+   * - ``scan_in*``, ``scan_en``
+     - 1,000 / 0
+     -
+   * - ``scan_out*``
+     -
+     - 1,000 / 0
+
+The line and management budgets are the same in both modes, as the top's
+sign-off configuration requires. The reset pins (``core_rst_n``,
+``ref_rst_n``) and ``scan_mode`` have no input delay, and ``core_clk_out``
+has no output delay.
 
 Exceptions
 ----------
@@ -178,16 +242,18 @@ Each exception below has its reason written above it in the file.
      - ``ring_stop/func.sdc``
      - The top holds scan off in functional mode.
    * - ``set_case_analysis`` on ``scan_mode`` and ``scan_en``
-     - ``ring_top/func.sdc``, ``ring_top/shift.sdc``, ``ring_top/flow.sdc``
+     - ``ring_top/func.sdc`` (and so ``ring_top/flow.sdc``), ``ring_top/shift.sdc``
      - They select the clock root muxes and hold scan off, as the tester does in each mode.
-   * - ``set_max_delay 500 -ignore_clock_latency`` and ``set_false_path -hold`` from ``u_pll/lock``
+   * - ``set_max_delay 888.8 -ignore_clock_latency`` and ``set_false_path -hold`` from ``u_pll/lock``
      - ``ring_top/crossings.sdc``
-     - Lock is asynchronous and feeds only synchronizers beside the PLL.
+     - Lock is asynchronous and feeds the lock synchronizers beside the PLL and the clear of the
+       core reset synchronizer, whose last stage has copies beside the ports. A copy's input stays
+       low for four edges after the clear ends, so a late release can't move the ports' opening edge.
    * - ``set_max_delay 888.8 -ignore_clock_latency`` and ``set_false_path -hold`` from ``core_rst_n`` and ``ref_rst_n``
      - ``ring_top/crossings.sdc``
      - Both resets assert their synchronizers asynchronously.
    * - ``set_false_path`` from ``scan_in*`` and to ``scan_out*``
-     - ``ring_top/func.sdc``, ``ring_top/flow.sdc``
+     - ``ring_top/func.sdc`` (and so ``ring_top/flow.sdc``)
      - With ``scan_en`` low no register captures ``scan_in``, and nothing samples ``scan_out``.
 
 What was run
@@ -203,14 +269,30 @@ flow file met the period (WNS +6.8 ps, TNS 0). The reset's tightest path has
 6.8 ps to spare in its 608.8 ps, the ring inputs 215 ps and the ring outputs
 67 ps.
 
-The top's files were read in OpenSTA, one session for each mode, against a
-rough top netlist synthesized with the stops as black boxes. That showed
-three faults, which are open:
+The flow reads the top's ``flow.sdc`` at every stage, against the stop's
+abstract. On the placed top of ``top-place-02``, ``check_setup`` reports the
+following, which are open:
 
-* ``u_pll/lock is not a valid start point`` (STA-1554), because the PLL's
-  Liberty has no arc to ``lock``, so neither exception on it applies.
-* ``check_setup`` lists ``core_rst_n`` and ``ref_rst_n`` as inputs without
-  an input delay (a ``set_max_delay`` alone does not count) and
-  ``core_clk_out`` as an output without an output delay.
-* The black-box stops leave 2,083 endpoints unconstrained there, which the
-  stop's timing model will settle.
+* ``core_rst_n``, ``ref_rst_n`` and ``scan_clk`` have no input delay, and
+  ``core_clk_out`` has no output delay. The reset pins are bounded by
+  ``set_max_delay`` alone, and ``scan_clk`` reaches no register in
+  functional mode.
+* 21 endpoints are unconstrained: ``core_clk_out``, the first ``SI`` pin of
+  each of the top's two chains and the 16 ``scan_in`` pins of the stops
+  (all fed from the cut ``scan_in`` ports), and the ``D`` pins of the two
+  lock synchronizers' first stages.
+
+Reading ``crossings.sdc`` prints ``'u_pll/lock' is not a valid start point``
+(STA-1554), because the PLL's Liberty has no arc to ``lock``. The placed top
+is timed from ``u_pll/lock`` all the same, to the clears of the core reset
+synchronizer and its copies. Against the first bound of 500 ps the farthest
+copy had 5.5 ps at placement and missed by 291.3 ps at global route, where
+its clear runs through a channel between stops. The bound is now one core
+period, as for the reset pins.
+
+An early sign-off run on the placed top (``signoff run --early`` with the
+stop's abstract) read both modes with the current files and passed the SDC,
+constraint and exception checks. It notes that ``core_rst_n`` and
+``ref_rst_n`` are timed by ``set_max_delay`` alone, and that the hold false
+path from ``u_pll/lock`` needs the project's proof. Shift mode has not been
+timed on the top's layout with parasitics.

@@ -26,8 +26,9 @@ that covers it. Rows S1 to S4 come from a second reading of the fixed plan.
      - A multicast arrival for two non-empty port queues needs three writes to
        the single-write-port links memory in one cycle.
      - Serious
-     - Links write queue, one write per cycle, sized for one lap, counted in
-       admission and read through by the dequeue side.
+     - At most two link writes per arrival, through a links write queue of
+       35 entries that drains one write per cycle, is counted in admission
+       and the congested bits, and is read through by the dequeue side.
      - ``+test=links``
    * - DR3
      - A configuration cell has zero fanout, so the first stop frees it and
@@ -81,7 +82,7 @@ that covers it. Rows S1 to S4 come from a second reading of the fixed plan.
      - Both ports start different cells and need the same bank. A cell could
        be read in the cycle of its own write.
      - Minor
-     - Bank reads arbitrated (one read serves both for one cell), two-beat
+     - Bank reads arbitrated (one read serves both for one cell), three-beat
        output buffers, a cell visible only after its bank write.
      - ``+test=banks``
    * - DR11

@@ -14,7 +14,7 @@ die.
 .. figure:: ../runs/ring_top_place.png
    :width: 100%
 
-   The placed top of run ``top-place-01``, cells coloured by unit: west wrap
+   The placed top of run ``top-place-02``, cells coloured by unit: west wrap
    station red, east wrap station orange, configuration injector blue, reset
    distribution green, PLL control cyan, clock root white. Stops are violet
    (R0) and pink (R180), the PLL keep-out and the channels dark red, the M9
@@ -36,7 +36,7 @@ outline whenever that changes. Positions are kept on the site grid (0.054 um)
 and row grid (0.27 um), and every stop's pins must land on the top's tracks
 (M5 at 0.048 um, M6 at 0.064 um). A stop rotated by 180 degrees puts a pin at
 the mirrored offset, so the bottom row's origin takes another residue than
-the top row's, and the two rows stand 0.108 um apart in x.
+the top row's, and the two rows stand 0.216 um apart in x.
 
 .. list-table::
    :header-rows: 1
@@ -45,12 +45,12 @@ the top row's, and the two rows stand 0.108 um apart in x.
      - Size (um)
      - Reason
    * - Stop outline
-     - 186.30 x 93.15
-     - read from the stop's database (abstract of ``3_place.odb``)
+     - 205.20 x 102.60
+     - read from the stop's database (abstract of ``3_place.odb``, 372 rows)
    * - Channel between stops in a row
-     - 5.076
+     - 5.184
      - at least 5 um and at most 10 um, with a stop pitch that is a whole
-       number of sites and M5 tracks (191.376 = 443 x 0.432)
+       number of sites and M5 tracks (210.384 = 487 x 0.432)
    * - Wrap station column
      - 21.6 (400 sites)
      - the 560-bit bus between the two stages runs upright on M3, M5 and M7
@@ -61,14 +61,14 @@ the top row's, and the two rows stand 0.108 um apart in x.
        least 9 um above and below, rounded up to the next row position whose
        M6 tracks fit the top row's pins
    * - Port strip above and below the stop rows
-     - 5.13 to 5.40
+     - 5.40
      - 16 rows for the line port buffers and 4 rows for the pins
    * - Die
-     - 806.112 x 262.710
-     - 2 x (1.08 + 21.6) + 4 x 186.30 + 3 x 5.076, snapped, by
-       6.21 + 93.15 + 64.80 + 93.15 + 5.40
+     - 882.144 x 280.800
+     - 2 x (1.08 + 21.6) + 4 x 205.20 + 3 x 5.184, snapped, by
+       5.40 + 102.60 + 64.80 + 102.60 + 5.40
 
-The core is 209,470 um2, and the stops take 138,830 um2 of it (66.3%) and the
+The core is 245,199 um2, and the stops take 168,428 um2 of it (68.7%) and the
 PLL 1,200 um2.
 
 Spine
@@ -84,11 +84,34 @@ nets enter. Signals never use M8 and M9.
 
 The clock root and the core reset synchronizer are fixed in the row just above
 the keep-out, at the centre of the die, where the PLL's clock and lock leave
-it. The core tree and the reset synchronizer's output (the gate of the ports'
-``ready`` and ``valid``) reach every edge of the die, and the west-edge
-management ports have the least budget (378.8 ps), so the centre is the one
-place that serves both ends. The configuration injector and the token logic
-settle at the west end, beside the management pins and the west station.
+it. The synchronizer's output gates the ports' ``ready`` and ``valid`` on
+every edge of the die, so its last stage has a copy for each group of ports,
+and each copy is fixed beside its ports before global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Gates
+     - Place
+   * - ``ports_open``
+     - ``mgmt_rx_ready``, ``mgmt_tx_valid``
+     - west edge, between the two pins
+   * - ``line_ports_open[s]``, s = 0 to 3
+     - ``rx<2s>_ready``, ``rx<2s+1>_ready``, ``tx<2s>_valid``,
+       ``tx<2s+1>_valid``
+     - first row below the north edge, at the centre of those pins
+   * - ``line_ports_open[s]``, s = 4 to 7
+     - the same ports of stop s
+     - first row above the south edge, at the centre of those pins
+   * - ``release_n``
+     - the stage chains to the stops and the top's logic
+     - over the PLL, with the synchronizer
+
+Each stop's chain of reset stages is kept apart in synthesis, so that the
+placer can put its last stage below the stop's ``rst_n`` pin, whose budget is
+250 ps. The configuration injector and the token logic settle at the west
+end, beside the management pins and the west station.
 
 Pins
 ----

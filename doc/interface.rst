@@ -23,7 +23,8 @@ Name                     Value    Meaning
                                   stop *p* div 2
 ``RING_SLOTS``           20       slots on the ring, equal to the loop in cycles
 ``BEATS``                8        64-bit beats in a cell
-``EGRESS_DEPTH``         128      cells in the egress buffer of each stop
+``EGRESS_DEPTH``         128      cells in the egress buffer of each stop (64, 128
+                                  or 256)
 ``RESET_STAGES``         3        register stages from the core reset synchronizer
                                   to each stop and to the top's own logic
 ``RESET_RELEASE_EDGES``  6        core edges from the end of a reset to the
@@ -165,27 +166,32 @@ stop applies these steps to it in that cycle, in this order.
    ``slot_id`` at its head, the buffer has a free cell, and the links write
    queue has room for the cell's writes. A refused ``slot_id`` that is not yet
    in the list is appended to it (at most 20 entries).
-#. Free. A data slot whose ``fanout`` is zero after receive is freed. A
-   configuration request whose target equals ``stop_id`` is taken and freed.
-   A configuration response is never freed by a stop.
+#. Free. A data slot whose ``fanout`` is zero after receive is freed. It
+   leaves with ``fanout`` 0 and its ``kind`` unchanged. A configuration
+   request whose target equals ``stop_id`` is taken and freed. A configuration response is never freed by a stop.
 #. Insert. A slot that is free, and unreserved or reserved for this stop,
    takes the stop's waiting configuration response, or else its head data
    cell. The head cell is held while its fanout names a congested port. The
    stop reads congestion from the arriving ``congested`` bits, with its own
    two bits replaced by its current local state. Filling a slot reserved for
    this stop clears ``reserved``. A free slot reserved for this stop with
-   nothing to insert is released (``reserved`` cleared).
+   nothing to insert is released (``reserved`` cleared). ``owner`` keeps its
+   value when ``reserved`` clears.
 #. Reserve. When the slot in stage A carries the token, the stop may reserve.
    It does so when ``INGRESS_LEVEL`` is at or above ``RESERVE_THRESHOLD``, it
-   holds no reservation, and its head cell is not held by congestion. It then
-   marks the first slot leaving it that is not already reserved (this slot
-   included) with ``reserved`` and ``owner`` set to its ``stop_id``, unless it
-   fills that slot. A stop holds at most one reservation, which ends when the
+   holds no reservation, and it has a valid head cell that is not held by
+   congestion. It then marks the first slot leaving it that is not already
+   reserved (this slot included) with ``reserved`` and ``owner`` set to its
+   ``stop_id``, unless it fills that slot. A stop holds at most one reservation, which ends when the
    reserved slot comes back to it.
 #. Congestion. The stop writes its own two ``congested`` bits into every slot
-   leaving stage B. Local port *p* is congested when its cells still to send
-   reach ``PORT_THRESHOLD`` or the free buffer cells are at or below
-   ``FREE_THRESHOLD``.
+   leaving stage B. The bits reflect the state of the previous cycle. Local
+   port *p* is congested when any of these holds:
+
+   * the cells written for *p* whose last beat has not been read reach
+     ``PORT_THRESHOLD``,
+   * the free buffer cells are at or below ``FREE_THRESHOLD``,
+   * the links write queue holds 8 or more writes, queued or staged.
 
 ``token`` and ``slot_id`` pass through a stop unchanged. The east wrap
 station passes every slot unchanged. The west wrap station numbers the slots
@@ -205,8 +211,10 @@ and ``ready`` are high. Bits 7:0 of beat 0 carry the multicast group number
 (0 to 255). The whole cell, beat 0 included, is the payload and leaves
 unchanged on every transmit port of its fanout.
 
-The stop looks up the group table with beat 0. The entry gives the fanout
-bitmap and the class (see `Stop registers`_). A cell is then queued in the
+The stop looks up the group table with the group number of beat 0, starting
+when beat 1 is taken without ``last``. A cell of one or two beats never uses
+the table. The entry gives the fanout bitmap and the class (see
+`Stop registers`_). A cell is then queued in the
 ingress queue of its stop, and ``RX0_CELLS`` or ``RX1_CELLS`` counts it.
 
 A cell ends at the beat that carries ``last``. A cell of any length other
@@ -225,18 +233,20 @@ Transmit
 
 A copy leaves ``tx<p>_*`` as eight beats with ``last`` on beat 7. Once
 ``valid`` is high, ``data`` and ``last`` stay stable until the beat is taken.
-The beats of one cell follow back to back while ``tx<p>_ready`` is high, and
-a low ``ready`` holds the current beat, so no beat is lost or repeated.
+The beats of one cell, and successive cells, follow back to back while
+``tx<p>_ready`` is high, and a low ``ready`` holds the current beat, so no
+beat is lost or repeated.
 ``TX0_CELLS`` or ``TX1_CELLS`` counts a cell when its last beat is taken.
 
 Each transmit port serves its four class queues in weighted round robin by
-whole cells, with the weights in ``CLASS_WEIGHTS`` (a weight of 0 counts as
-1). Cells from one ingress port to one egress port in one class leave in the
-order in which they entered. Across classes or across ingress ports the order
-is free, and a testbench must not check it.
+whole cells, with the weights in ``CLASS_WEIGHTS``. A class keeps its turn
+for max(weight, 1) cells. Cells from one ingress port to one egress port in
+one class leave in the order in which they entered. Across classes or across
+ingress ports the order is free, and a testbench must not check it.
 
-A buffer entry is freed once every local port of its fanout has sent its
-copy.
+A buffer entry is freed when the last local port of its fanout has read the
+cell's last beat from the banks. Up to four beats of the cell may then still
+wait in that port's output path.
 
 Management packets
 ------------------
@@ -277,7 +287,7 @@ A packet of other than two beats is dropped without a response and counted in
 is answered by the injector with status 1 and has no effect. A write to a
 read-only or unmapped address is answered with status 1 and has no effect. A
 read of an unmapped address returns 0 with status 1. A read of a write-only
-register returns 0 with status 0.
+register (``TOKEN_TEST``, ``COUNTER_CLEAR``) returns 0 with status 0.
 
 Every well-formed request gets exactly one response, unless a reset
 intervenes.
@@ -296,7 +306,8 @@ Address        Name                   Access  Reset           Meaning
 0x001          ``RESERVE_THRESHOLD``  RW      8               [6:0] ingress level (cells) at or above
                                                               which the stop reserves
 0x002          ``PORT_THRESHOLD``     RW      40              [7:0] a port is congested when its cells
-                                                              still to send reach this value
+                                                              written and not yet read reach this
+                                                              value
 0x003          ``FREE_THRESHOLD``     RW      24              [7:0] both ports are congested when free
                                                               buffer cells are at or below this value
 0x004          ``CLASS_WEIGHTS``      RW      0x01010101      [8c+7:8c] weight of class *c*
@@ -363,7 +374,7 @@ stop executes the access and inserts the response cell (``kind`` 2) into the
 next slot that is free and either unreserved or reserved for it, ahead of its
 own data. The west wrap station removes every response cell, frees its slot
 and writes the response into its reserved entry. The response queue sends
-entries on ``mgmt_tx_*`` in the order in which they completed.
+entries on ``mgmt_tx_*`` in request order, across all targets.
 
 At most one request is outstanding for each stop. ``mgmt_rx_ready`` is low
 in these cases:
@@ -377,8 +388,9 @@ in these cases:
 ``mgmt_rx_ready`` can fall at any beat, so a management source must hold a
 beat until it is taken. A stalled ``mgmt_tx_ready`` therefore stops the
 management input after eight responses but never holds a ring slot or loses a
-response. Responses of one target return in request order. Across targets the
-order is free, and the tag identifies each response.
+response. The interface promises request order only for the responses of
+one target. Across targets a testbench must accept any order, and the tag
+identifies each response.
 
 Latency anchors
 ---------------
@@ -397,7 +409,10 @@ insert register loads                        1
 cell in stage B of the source stop           2
 cell in stage A of a receiving stop          *a*
 egress write register loads                  *a* + 1
-bank write, the buffer write edge *W*        *a* + 2
+bank write and class queue update, the       *a* + 2
+buffer write edge *W*
+cell registered by the transmit port         *W* + 1
+bank 0 read                                  *W* + 2
 transmit register loads beat 0               *W* + 3
 beat 0 taken by the sink                     *W* + 4
 ===========================================  =====================================
@@ -411,7 +426,8 @@ source itself), with *w* wrap stations passed on the way,
 
    *W* = 3 + 2\ *d* + 2\ *w*.
 
-A testbench measures *W* as the edge at which beat 0 is taken minus 4. The
+A testbench measures *W* as the edge at which beat 0 is taken minus 4. Beat
+*k* is read from its bank at *W* + 2 + *k*. The
 idle latency is *W* minus the edge at which the last receive beat was taken.
 The farthest receiver is the source stop itself (*d* = 8, *w* = 2), so a lone
 cell has an idle latency of 23. When both ports of one stop finish a cell in
@@ -515,20 +531,21 @@ both receive ports and the insert         Every accepted cell is queued. When bo
 register on the single-port cell queue    a cell in the same cycle, the port 0 cell is inserted
                                           first. Otherwise the order between ports is free
                                           within the latency anchors.
-configuration write against a lookup      A lookup in the cycle of the write sees the old entry.
-on the same group entry                   Every lookup that starts later sees the new entry, in
-                                          particular every cell whose beat 0 is taken after the
-                                          write's response. Lookups have priority, and a
-                                          configuration access waits for a cycle without one.
+configuration write against a lookup      A cell whose last beat is taken before the write
+on the same group entry                   reaches the stop sees the old entry. A cell whose beat
+                                          0 is taken after the write's response has been sent
+                                          sees the new entry. In between, the order is free.
+                                          Lookups have priority, and a configuration access
+                                          takes only a cycle with no lookup.
 links write queue                         Writes drain in order, one per cycle. A link read sees
                                           the newest write to its address, whether still queued
                                           or written. A cell is admitted only when the queue has
                                           room for all of its writes.
 egress bank reads by both transmit ports  One read serves both ports when they start the same
                                           cell. Otherwise the bank is granted to one port at a
-                                          time, which can delay a cell's first beat by a cycle
-                                          but never splits a cell. Which port goes first is
-                                          free.
+                                          time. The port that read in the previous cycle wins,
+                                          and otherwise the priority alternates, so only a
+                                          cell's first beat can be delayed, by a cycle.
 configuration write against a counter     A counter reads 0 just after ``COUNTER_CLEAR``. Events
                                           in the cycle of the clear are not counted. Because a
                                           testbench cannot see that cycle, it should compare

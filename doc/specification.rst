@@ -9,8 +9,8 @@ inserted into a passing slot and is copied by every stop whose ports are set
 in the slot's fanout bitmap. Each stop keeps its own output-queued egress
 buffer.
 
-The design is built as one hardened stop partition (``ring_stop``, about
-22,000 cells and 12 SRAM macros) placed eight times, and a top level
+The design is built as one hardened stop partition (``ring_stop``, planned at
+about 22,000 cells, with 12 SRAM macros) placed eight times, and a top level
 (``ring_top``, about 13,000 cells of its own) that holds the two wrap
 stations, the configuration injector, the token generator, the PLL with its
 control, the clock root and the reset distribution. With the stops this makes
@@ -25,8 +25,10 @@ Ingress
 ~~~~~~~
 
 Each stop has two receive ports with registered ``ready`` outputs, backed by
-two-beat skid buffers. The ingress assembles each cell into two 256-bit halves
-and looks up the group table with beat 0 while the rest of the cell arrives.
+two-beat skid buffers. The ingress assembles each cell into two 256-bit halves.
+It starts the group lookup when beat 1 is taken without ``last`` and
+completes it while the rest of the cell arrives, so a cell of one or two
+beats never uses the table.
 The table is one single-port 256 x 32 memory (``fakeram7_256x32``) that holds
 the fanout bitmap and class of every group. Both ports share one 64-cell queue
 made of two single-port 64 x 256 memories (``fakeram7_64x256``), which hold
@@ -69,16 +71,16 @@ Reservation
 
 A stop normally inserts into the first free slot that reaches it, so a stop
 downstream of heavy inserters can see few free slots. Reservation restores
-fairness. One token rides the ring in the ``token`` header bit. When it passes a stop
-whose ingress level has reached ``RESERVE_THRESHOLD``, that stop reserves the
-next slot leaving it that is not already reserved. Downstream stops may still
-receive from the reserved slot, but none may fill it once it frees, so it
-returns to its owner. Reservation driven by queue occupancy and carried by a
-circulating token follows the queue occupancy based link reservation of
-*Design and Analysis of a Scalable Terabit Multicast Switch*, Chapter 5
-(Section 5.2.2, Link Reservation, and Section 5.3, REQ-QOBDLR Algorithm). The
-ring uses a single token and at most one reservation per stop, which keeps the
-decision inside the one-cycle hop.
+fairness. One token rides the ring in the ``token`` header bit. When it passes
+a stop whose ingress level has reached ``RESERVE_THRESHOLD``, that stop
+reserves the next slot leaving it that is not already reserved. Downstream
+stops may still receive from the reserved slot, but none may fill it once it
+frees, so it returns to its owner. Reservation driven by queue occupancy and
+carried by a circulating token follows the queue occupancy based link
+reservation of *Design and Analysis of a Scalable Terabit Multicast Switch*,
+Chapter 5 (Section 5.2.2, Link Reservation, and Section 5.3, REQ-QOBDLR
+Algorithm). The ring uses a single token and at most one reservation per stop,
+which keeps the decision inside the one-cycle hop.
 
 The west wrap station injects the token after reset and watches for it. If
 the token is missing for ``TOKEN_TIMEOUT`` laps, the watchdog injects a new
@@ -90,10 +92,11 @@ Backpressure
 Each egress port has a ``congested`` bit in every slot header. A stop writes
 its own two bits into every slot that leaves it, so every other stop sees
 every port's state at most one lap old. The bit of a local port is set from
-the port's own count of cells still to send (``PORT_THRESHOLD``) and from the
-free space of the whole buffer (``FREE_THRESHOLD``). An ingress does not
-insert a head cell whose fanout names a congested port, and a stop whose head
-cell is held this way does not reserve.
+the count of cells written for the port whose last beat has not been read
+(``PORT_THRESHOLD``), from the free space of the whole buffer
+(``FREE_THRESHOLD``) and from the level of the links write queue. An ingress
+does not insert a head cell whose fanout names a congested port, and a stop
+whose head cell is held this way does not reserve.
 
 This is the threshold backpressure of *ΩSwitch: A High Speed ATM Switch for
 Multicast and Unicast*, Section 3.3 (Output Queues and Backpressure
@@ -111,24 +114,33 @@ edge later into the buffer of eight 128 x 64 register files
 (``fakeregfile_128x64``, 1R1W), with beat *k* of every cell in bank *k*. The
 cell is stored once. Its buffer address is linked into one of four class
 queues for each local port of its fanout, and a per-cell count of local ports
-still to send frees the buffer entry after the last copy has left. This is
-the buffer organisation of *Design and Analysis of a Scalable Terabit
-Multicast Switch*, Section 3.2.1, with one linked list per output and the
-cell address freed when every copy has been delivered, applied at the output
-as in its Section 3.2.2. Queuing at
-the output follows *ΩSwitch: A High Speed ATM Switch for Multicast and
-Unicast*, Section 2.1.2 (Output-Queued switches).
+frees the buffer entry when the last of them has read the cell's last beat
+from the banks. This is the buffer organisation of *Design and Analysis of a
+Scalable Terabit Multicast Switch*, Section 3.2.1, with one linked list per
+output and the cell address freed when every copy has been delivered, applied
+at the output as in its Section 3.2.2. Queuing at the output follows *ΩSwitch:
+A High Speed ATM Switch for Multicast and Unicast*, Section 2.1.2
+(Output-Queued switches).
 
-The links and lengths sit in a ninth register file with one write port. One
-arrival needs up to three writes at different addresses (the tail links of
-port 0 and port 1 and the cell's own entry), so the writes pass through the
-links write queue, which drains one write per cycle. Admission counts its free
-room, and the dequeue side reads through it for links not yet written.
+The links sit in a ninth register file with one write port. The entry of
+each buffer cell holds the next cell for port 0 and for port 1. Lengths are
+not stored, because every cell is eight beats. An arrival needs at most two
+link writes, the tail links of the ports that admit it. The new cell's own
+entry needs no write, because the end of a queue is known from its tail
+register. When both ports' tails are the same cell, the two links merge into
+one masked write. The writes pass through the links write queue, which drains
+one write per cycle. Admission counts its room, and the dequeue side reads
+through it for links not yet written.
 
-Each transmit port serves its class queues in weighted round robin. Each bank
-read is arbitrated between the two ports, one read serves both when they send
-the same cell, and a two-beat output buffer per port absorbs the arbitration.
-A cell becomes visible to the transmit scheduler only after its bank write.
+Each transmit port serves its class queues in weighted round robin, in which
+a class keeps its turn for max(weight, 1) cells. The scheduler picks one cell
+ahead, so cells leave back to back, and a class whose head link is still
+being fetched is skipped for that pick. Each bank read is arbitrated between
+the two ports, and one read serves both when they send the same cell. On a
+conflict the port that read in the previous cycle wins, and otherwise the
+priority alternates, so only the first beat of a cell can be delayed, by one
+cycle. A three-beat output buffer per port absorbs the arbitration. A cell
+becomes visible to the transmit scheduler only after its bank write.
 The ``ready`` input of a transmit port drives its output register's load
 enable directly, because a registered copy would lose or repeat a beat.
 
@@ -183,14 +195,17 @@ Reset and start-up
 
 The core reset synchronizer clears asynchronously on ``core_rst_n`` or on a
 low PLL lock, because the core clock may have stopped, and its output closes
-the ports directly. ``RESET_STAGES`` register stages carry its output to
-every stop and to the top's own logic, so every stop leaves reset in the same
-cycle. The synchronizer releases ``RESET_RELEASE_EDGES`` = ``RESET_STAGES`` + 3
-edges after its clear ends. A clear of any length, however short, has
-therefore passed the register stages and put every stop in reset before the
-ports reopen. The stops then clear their group tables in 256 cycles, which is
-why ``mgmt_rx_ready`` stays low for ``INIT_CYCLES``. The Interface Specification
-gives the edges and what each reset loses.
+the ports directly. ``RESET_STAGES`` register stages carry its output to every
+stop and to the top's own logic, so every stop leaves reset in the same cycle.
+The synchronizer's last stage has one copy for each group of ports (the
+management port and the line ports of each stop) and one that starts the stage
+chains. Because all copies share the clear and the stage before them, every
+port opens at the same edge. The synchronizer releases ``RESET_RELEASE_EDGES``
+= ``RESET_STAGES`` + 3 edges after its clear ends. A clear of any length,
+however short, has therefore passed the register stages and put every stop in
+reset before the ports reopen. The stops then clear their group tables in 256
+cycles, which is why ``mgmt_rx_ready`` stays low for ``INIT_CYCLES``. The
+Interface Specification gives the edges and what each reset loses.
 
 Floorplan
 ---------
@@ -309,14 +324,16 @@ Total                    12                                   5,991
 =======================  =====  ===============  ===========  ==========
 
 The standard cells of about 22,000 instances, with scan and tap cells, are
-estimated at 3,600 um2. At 56% utilization the core area is
-(5,991 + 3,600) / 0.56 = 17,130 um2, which at an aspect ratio of 2:1 gives
-185 x 92.5 um. The planned outline is therefore about 186 x 93 um, snapped to
-the row and site grid, with the 186 um sides along the ring. Utilization is
-counted as standard cells plus macros over the core area, after placement with
-scan flops and before the clock tree. The outline is fixed at RTL freeze from
-the trial placement and never grows. The README and runs/ give the measured
-cell area and utilization.
+estimated at 3,600 um2. At 56% utilization the core area is (5,991 + 3,600) /
+0.56 = 17,130 um2, which at an aspect ratio of 2:1 gives 185 x 92.5 um. The
+planned outline is therefore about 186 x 93 um, snapped to the row and site
+grid, with the 186 um sides along the ring. Trial synthesis gave 33,355 cells
+at an ``EGRESS_DEPTH`` of 64, about 35,000 at 128 and 40,612 at 256, against
+the planned 22,000, and the README gives the counts. Utilization is counted as
+standard cells plus macros over the core area, after placement with scan flops
+and before the clock tree. The outline is fixed at RTL freeze from the trial
+placement and never grows. The README and runs/ give the measured cell area
+and utilization.
 
 Latency
 ~~~~~~~
@@ -361,42 +378,49 @@ Congestion thresholds
 
 A stop writes its bits into every slot that leaves it, so another stop learns
 of a change within one lap, and every cell that it inserted before then
-arrives within that lap. At most one slot arrives at a stop per cycle, so at
-most 20 cells arrive after a bit is set. A stop replaces its own two bits by
-its local state when it inserts or reserves. Without that, its own cells
-would be held only after its bits had gone round the ring, and then need a
-second lap to arrive, which doubles the headroom to 40.
+arrives within that lap. At most one slot arrives at a stop per cycle, and the
+bits reflect the previous cycle, so at most 21 cells arrive after a bit is
+set. A stop replaces its own two bits by its local state when it inserts or
+reserves. Without that, its own cells would be held only after its bits had
+gone round the ring, and then need a second lap to arrive, which doubles the
+headroom to 41.
 
 * Free space. Both ports become congested when the free cells fall to
-  ``FREE_THRESHOLD`` = 24. At most 20 more cells arrive, so at least 4 cells
-  stay free. These 4 cover the register stages between the free count and the
-  header bits, and no cell is refused for want of a buffer.
+  ``FREE_THRESHOLD``. At most 21 more cells arrive, so ``FREE_THRESHOLD``
+  must be at least 21 for no cell to be refused for want of a buffer. The
+  reset value of 24 leaves three cells of margin.
 * Per port. A port whose sink has stopped holds at most
-  ``PORT_THRESHOLD`` + 20 = 60 cells, so two such ports hold at most 120 of
-  the 128. With one stalled port at 60, the sibling can hold
-  128 - 60 - 24 = 44 cells before the free space congests it, which is above
+  ``PORT_THRESHOLD`` + 21 = 61 cells, so two such ports hold at most 122 of
+  the 128. With one stalled port at 61, the sibling can hold
+  128 - 61 - 24 = 43 cells before the free space congests it, which is above
   its own threshold of 40. A healthy port is therefore held back only by its
   own backlog.
+* Links write queue. Both ports become congested when the queue holds 8 or
+  more writes, queued or staged. The Protocol Models document (section
+  Findings) shows that this term is needed, because without it a long burst
+  fills the queue before the buffer and cells are refused.
 
-If you set another ``EGRESS_DEPTH``, keep ``FREE_THRESHOLD`` at 24 or more,
-and 2 x ``PORT_THRESHOLD`` + 20 at or below ``EGRESS_DEPTH`` -
-``FREE_THRESHOLD``, so that a stalled port and a sibling at its own threshold
-stay clear of the free-space limit together. With a depth of 256,
-``EGRESS_FREE`` saturates at 255 because the field has eight bits.
+``EGRESS_DEPTH`` can be 64, 128 or 256. At 256 each bank needs two macros, 17
+egress macros in all, and 128 is therefore the depth that keeps twelve macros
+per stop.
+If you set another depth, keep ``FREE_THRESHOLD`` at 21 or more, and
+2 x ``PORT_THRESHOLD`` + 21 at or below ``EGRESS_DEPTH`` - ``FREE_THRESHOLD``,
+so that a stalled port and a sibling at its own threshold stay clear of the
+free-space limit together. With a depth of 256, ``EGRESS_FREE`` saturates at
+255 because the field has eight bits.
 
 Links write queue
 ~~~~~~~~~~~~~~~~~
 
-.. admonition:: Links write queue size (derived figure, to be matched by the RTL)
-
-   One lap brings at most 20 arrivals to a stop, and each needs up to three
-   writes, 60 in all. The queue drains one write per cycle, 20 over the lap,
-   so it must hold 60 - 20 = **40 entries**. This is the derived size. The
-   egress RTL sets the implemented size, and where it departs from 40 this
-   box gives the implemented figure and the reason.
-
-A longer run of back-to-back arrivals than one lap fills the queue, and the
-next cell is refused and retried on the next lap, never lost.
+The links write queue holds 35 entries. A cell is admitted only when the
+queued entries, the staged entries, two for each arrival still in flight
+(including the one being decided) and two more add up to at most 35. An
+arrival adds at most two writes and one write drains each cycle, so the total
+rises by at most one per cycle while the queue drains. When the queue level
+first reaches the congestion level of 8 entries, the total is at most 8 + 5.
+Because the last cell that can still arrive is decided 21 cycles later, the
+queue needs 8 + 27 = 35 entries. A cell that finds too little room is refused
+and retried on the next lap, never lost.
 
 Other sizes
 ~~~~~~~~~~~

@@ -2,10 +2,12 @@
 
 # Bound the PLL lock
 # Lock has no arc in the PLL's Liberty and may change at any time. It feeds a
-# two-flop synchronizer in each domain and the clear of the core reset
-# synchronizer, all placed beside the PLL, so 500 ps leaves most of a core
-# cycle for the first stages to resolve.
-set_max_delay -ignore_clock_latency 500 -from [get_pins u_pll/lock]
+# two-flop synchronizer in each domain, placed beside the PLL, and the clear
+# of the core reset synchronizer, whose last stage has copies beside the
+# ports at the die's edges. One core period bounds the wire to the farthest
+# copy. A copy's D input stays low for four more edges after the clear ends,
+# so a late release at a copy can't move the edge at which the ports open.
+set_max_delay -ignore_clock_latency 888.8 -from [get_pins u_pll/lock]
 
 # Leave the PLL lock without a hold check
 # Every stage that samples it is a synchronizer, so no hold relation exists.

@@ -26,10 +26,19 @@ puts "abstract: [llength [get_cells *]] instances from $::env(STOP_DB), corner $
 
 # Constrain the model
 # No driving cell is set, because write_timing_model adds its delay to every
-# arc. The clock stays ideal, so the arcs count from a balanced tree. The
-# macros keep their 10% derate, since they have a typical view only, and the
-# top applies its own 5% to the model's arcs.
+# arc. The macros keep their 10% derate, since they have a typical view only,
+# and the top applies its own 5% to the model's arcs.
 create_clock -name core_clk -period 888.8 [get_ports clk]
+
+# Propagate the clock of a stop with a built tree
+# The arcs then hold the stop's own latency, as the routed views will, and
+# the top's tree is balanced against it. A placed stop has no tree, and its
+# clock stays ideal. The tree is found by the clock port's fanout.
+set clock_sinks [llength [get_pins -of_objects [get_nets clk] -filter "direction == input"]]
+if {$clock_sinks < 100} {
+  set_propagated_clock [get_clocks core_clk]
+}
+puts "abstract: clk drives $clock_sinks pins, clock [expr {$clock_sinks < 100 ? "propagated" : "ideal"}]"
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x256 */fakeregfile_128x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x256 */fakeregfile_128x64}]
 set_load 2 [get_ports {ring_out_payload[*] ring_out_header[*]}]

@@ -36,6 +36,9 @@ foreach inst [$block getInsts] {
     put_box $out macro_[$inst getOrient] [$inst getBBox]
     continue
   }
+  if {[string match FILLER* [$master getName]]} {
+    continue
+  }
   set kind other
   if {[string match TAPCELL* [$master getName]]} {
     set kind tap

@@ -6,7 +6,7 @@ TOP_UNITS := ring_wrap_west ring_wrap_east ring_cfg_injector ring_pll_ctrl ring_
 TOP_ENV = DESIGN=ring_top BUILD=$(TOP) LIB_CACHE=$(STOP)/lib
 PLL_VIEWS := views/fabric_pll/fabric_pll.lef $(wildcard views/fabric_pll/fabric_pll_*.lib)
 
-.PHONY: stop-abstract top-synth top-floorplan top-place top-image top-early
+.PHONY: stop-abstract stop-abstract-cts top-synth top-floorplan top-place top-image top-early
 
 # Typical Liberty for the stop's typical view
 TYPICAL_LIBS := $(foreach vt,LVT RVT SLVT, \
@@ -25,22 +25,39 @@ $(TOP)/lib/.done:
 	done
 	@touch $@
 
-# Early abstract of the stop, one session for each corner
+# Early abstracts of the stop, one session for each corner
+# The placed stop's abstract, with an ideal clock, serves the top up to
+# placement. The abstract of the stop after its clock tree has its latency in
+# every arc and serves the top's back end until the stop's routed views are
+# written. The stop's databases are hashed, never named as prerequisites, so
+# that a make of the top does not rebuild the stop's stages in its folder.
 ABSTRACT := $(TOP)/abstract
 ABSTRACT_SOURCE ?= $(STOP)/3_place.odb
+ABSTRACT_CTS := $(TOP)/abstract_cts
+ABSTRACT_CTS_SOURCE ?= $(STOP)/4_cts.odb
 
-$(ABSTRACT)/abstract.hash: $(ABSTRACT_SOURCE) FORCE
-	$(call stamp,$@,$(ABSTRACT_SOURCE) flow/ring_top/abstract.tcl,$(TOOLS))
-
-$(ABSTRACT)/ring_stop.lef: $(ABSTRACT)/abstract.hash $(STOP)/lib/.done $(TOP)/lib/.done
+define write_abstract
 	@mkdir -p $(TOP)/logs
 	@for corner in ss tt ff; do \
 	  cache=$(STOP)/lib; [ $$corner = tt ] && cache=$(TOP)/lib; \
-	  echo "abstract: $$corner from $(ABSTRACT_SOURCE)"; \
-	  LIB_CACHE=$$cache CORNER=$$corner ABSTRACT_DIR=$(ABSTRACT) STOP_DB=$(ABSTRACT_SOURCE) \
-	    openroad -no_init -exit flow/ring_top/abstract.tcl > $(TOP)/logs/abstract_$$corner.log 2>&1 \
-	    || { tail -30 $(TOP)/logs/abstract_$$corner.log; exit 1; }; \
+	  echo "abstract: $$corner from $2"; \
+	  LIB_CACHE=$$cache CORNER=$$corner ABSTRACT_DIR=$1 STOP_DB=$2 \
+	    openroad -no_init -exit flow/ring_top/abstract.tcl > $(TOP)/logs/$(notdir $1)_$$corner.log 2>&1 \
+	    || { tail -30 $(TOP)/logs/$(notdir $1)_$$corner.log; exit 1; }; \
 	done
+endef
+
+$(ABSTRACT)/abstract.hash: FORCE
+	$(call stamp,$@,$(ABSTRACT_SOURCE) flow/ring_top/abstract.tcl,$(TOOLS))
+
+$(ABSTRACT)/ring_stop.lef: $(ABSTRACT)/abstract.hash $(STOP)/lib/.done $(TOP)/lib/.done
+	$(call write_abstract,$(ABSTRACT),$(ABSTRACT_SOURCE))
+
+$(ABSTRACT_CTS)/abstract.hash: FORCE
+	$(call stamp,$@,$(ABSTRACT_CTS_SOURCE) flow/ring_top/abstract.tcl,$(TOOLS))
+
+$(ABSTRACT_CTS)/ring_stop.lef: $(ABSTRACT_CTS)/abstract.hash $(STOP)/lib/.done $(TOP)/lib/.done
+	$(call write_abstract,$(ABSTRACT_CTS),$(ABSTRACT_CTS_SOURCE))
 
 # Synthesis of the top's own logic, the stop and the PLL as black boxes
 $(TOP)/synth.hash: FORCE
@@ -88,6 +105,7 @@ $(TOP)/3_place.png: $(TOP)/image.hash $(TOP)/3_place.odb
 	$(PYTHON_EXE) flow/ring_top/layout_image.py $(TOP)/3_place.boxes $@
 
 stop-abstract: $(ABSTRACT)/ring_stop.lef
+stop-abstract-cts: $(ABSTRACT_CTS)/ring_stop.lef
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb $(TOP)/3_place.png
@@ -101,3 +119,65 @@ TOP_EARLY ?= $(TOP)/1_synth.v
 top-early: $(TOP_EARLY) $(ABSTRACT)/ring_stop.lef
 	@if [ ! -f signoff/ring_top.toml ]; then echo "top-early: signoff/ring_top.toml is missing"; exit 1; fi
 	signoff run signoff/ring_top.toml --early $(TOP_EARLY)
+
+# Back end: clock tree, routing, final layout and sign-off
+# Every back-end stage runs on the same number of threads, because detailed
+# routing differs with the thread count. The stop's routed views replace the
+# abstract of the stop after its clock tree as soon as they are written.
+.PHONY: top-cts top-grt top-route top-final top-signoff
+
+TOP_BACK_THREADS := 4
+STOP_ROUTED_VIEW_DIR := $(STOP)/views
+TOP_STOP_VIEWS ?= $(if $(and $(wildcard $(STOP_ROUTED_VIEW_DIR)/ring_stop_ss.lib),$(wildcard $(STOP_ROUTED_VIEW_DIR)/ring_stop_ff.lib)),$(STOP_ROUTED_VIEW_DIR),$(ABSTRACT_CTS))
+TOP_BACK_ENV = $(TOP_ENV) THREADS=$(TOP_BACK_THREADS) STOP_VIEWS=$(TOP_STOP_VIEWS)
+TOP_BACK_COMMON := $(TOP_COMMON) $(wildcard $(TOP_STOP_VIEWS)/ring_stop_ss.lib $(TOP_STOP_VIEWS)/ring_stop_ff.lib)
+
+# Clock tree, balance to the stops' flops, timing repair and legalization
+$(TOP)/cts.hash: FORCE
+	$(call stamp,$@,$(TOP_BACK_COMMON) flow/ring_top/cts.tcl,$(TOOLS) $(TOP_BACK_THREADS) $(TOP_STOP_VIEWS))
+
+$(TOP)/4_cts.odb: $(TOP)/cts.hash $(TOP)/3_place.odb
+	$(TOP_BACK_ENV) openroad -no_init -exit flow/ring_top/cts.tcl > $(TOP)/logs/4_cts.log 2>&1 || (tail -30 $(TOP)/logs/4_cts.log; false)
+	@grep "^cts:" $(TOP)/logs/4_cts.log | tail -6
+	@cat $(TOP)/reports/cts_timing.rpt
+
+# Global route, with slew and load repair on its parasitics
+$(TOP)/route.hash: FORCE
+	$(call stamp,$@,$(TOP_BACK_COMMON) flow/ring_top/route.tcl,$(TOOLS) $(TOP_BACK_THREADS) $(TOP_STOP_VIEWS))
+
+$(TOP)/5_1_grt.odb: $(TOP)/route.hash $(TOP)/4_cts.odb
+	$(TOP_BACK_ENV) ROUTE_STEP=global openroad -no_init -exit flow/ring_top/route.tcl > $(TOP)/logs/5_1_grt.log 2>&1 || (tail -30 $(TOP)/logs/5_1_grt.log; false)
+	@cat $(TOP)/reports/grt_timing.rpt
+
+# Detailed route
+$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
+	$(TOP_BACK_ENV) ROUTE_STEP=detail openroad -no_init -exit flow/ring_top/route.tcl > $(TOP)/logs/5_route.log 2>&1 || (tail -30 $(TOP)/logs/5_route.log; false)
+	@grep "^route:" $(TOP)/logs/5_route.log
+
+# Fill, final database, DEF, netlist, GDS with the stop's, and parasitics
+$(TOP)/final.hash: FORCE
+	$(call stamp,$@,$(TOP_BACK_COMMON) flow/ring_top/final.tcl flow/ring_top/merge_gds.py $(wildcard $(STOP)/6_final.gds),$(TOOLS) $(TOP_BACK_THREADS))
+
+$(TOP)/6_final.odb: $(TOP)/final.hash $(TOP)/5_route.odb
+	$(TOP_BACK_ENV) openroad -no_init -exit flow/ring_top/final.tcl > $(TOP)/logs/6_final.log 2>&1 || (tail -30 $(TOP)/logs/6_final.log; false)
+	@grep -h "^final:\|ERROR" $(TOP)/logs/6_final.log $(TOP)/logs/6_gds.log || true
+	@cat $(TOP)/reports/final_timing.rpt
+
+$(TOP)/6_final.gds $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
+
+# Layout picture of the final top
+$(TOP)/6_final.png: $(TOP)/image.hash $(TOP)/6_final.odb
+	$(TOP_ENV) IMAGE_DB=$(TOP)/6_final.odb IMAGE_BOXES=$(TOP)/6_final.boxes openroad -no_init -exit flow/ring_top/layout_boxes.tcl
+	$(PYTHON_EXE) flow/ring_top/layout_image.py $(TOP)/6_final.boxes $@
+
+top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/6_final.odb $(TOP)/6_final.png
+
+# Sign-off of the top, every check
+# The stop's routed views are named in the configuration. Until they exist,
+# give TOP_SIGNOFF_VIEWS an abstract of the stop, as an early run that can't pass.
+TOP_SIGNOFF_VIEWS ?=
+top-signoff: $(TOP)/6_final.odb $(TOP)/1_synth.v
+	signoff run signoff/ring_top.toml --out build/signoff/ring_top $(if $(TOP_SIGNOFF_VIEWS),-D stop_views=$(TOP_SIGNOFF_VIEWS))

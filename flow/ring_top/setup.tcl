@@ -7,9 +7,15 @@ file mkdir $reports
 set abstract $build/abstract
 
 # Top views
+# STOP_VIEWS names the stop's timing views from the clock tree on, either
+# the abstract of the stop after its tree or its routed views.
+set stop_views $abstract
+if {[info exists ::env(STOP_VIEWS)]} {
+  set stop_views $::env(STOP_VIEWS)
+}
 set top_lefs [list $abstract/ring_stop.lef views/fabric_pll/fabric_pll.lef]
 foreach corner {ss ff} {
-  read_liberty -corner $corner $abstract/ring_stop_$corner.lib
+  read_liberty -corner $corner $stop_views/ring_stop_$corner.lib
   read_liberty -corner $corner views/fabric_pll/fabric_pll_$corner.lib
 }
 

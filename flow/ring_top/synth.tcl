@@ -48,15 +48,18 @@ if {[string trim [tee -q -s result.string select -list-mod =ring_stop]] ne "ring
   error "no ring_stop black box"
 }
 
-# Keep the reset stages apart
-# The stage chains to the stops are equal, and each must stay a chain of its
-# own so that its last stage can be placed at its stop. The registers are
-# mapped to flops and split into bits first, because synthesis merges equal
-# bits of one register.
+# Keep the reset stages and the port gate copies apart
+# Synthesis merges equal registers, so the eight stage chains would become
+# one, and the copies of the synchronizer's last stage one flop. Each stop's
+# last stage must sit below its own rst_n pin, whose budget is 250 ps, and
+# each copy beside its own ports. The registers are mapped to flops and split
+# into bits first, because synthesis also merges equal bits of one register.
+# The frontend reads the copies, which have an asynchronous clear, as
+# async-load flops ($aldff).
 yosys proc
 memory ring_reset_dist
-simplemap ring_reset_dist/t:\$dff
-setattr -set keep 1 ring_reset_dist/t:\$_DFF_*
+simplemap ring_reset_dist/t:\$dff ring_reset_dist/t:\$aldff
+setattr -set keep 1 ring_reset_dist/t:\$_DFF_* ring_reset_dist/t:\$_ALDFF_*
 
 # Elaborate and flatten the rest
 synth -top $top -flatten -run :fine

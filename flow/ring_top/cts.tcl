@@ -1,0 +1,360 @@
+# ring_top clock tree
+source flow/common.tcl
+source flow/ring_top/setup.tcl
+
+read_db $build/3_place.odb
+prepare_design
+read_sdc $flow_sdc
+set block [ord::get_db_block]
+
+# Estimate clock wires on M6
+# The platform's clock estimate is 51 ohm/um, while the long trunks of this
+# tree run on M4 to M7 at 12 to 20 ohm/um.
+set_wire_rc -clock -layer M6
+estimate_parasitics -placement
+
+# Read the stop's internal latency
+# The top's registers are balanced to a stop's clk pin arrival plus the
+# stop's mean internal latency, taken midway between the shortest and longest
+# clock tree paths of its timing view at the slow corner.
+set stop_lib [open $stop_views/ring_stop_ss.lib]
+set stop_text [read $stop_lib]
+close $stop_lib
+foreach kind {min max} {
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+  if {![regexp $pattern $stop_text -> stop_tree($kind)]} {
+    error "cts: no ${kind}_clock_tree_path in $stop_views/ring_stop_ss.lib"
+  }
+}
+set stop_latency [expr {($stop_tree(min) + $stop_tree(max)) / 2.0}]
+puts [format "cts: stop tree %.1f to %.1f ps, balanced to %.1f ps" $stop_tree(min) $stop_tree(max) $stop_latency]
+
+# Find the core clock root
+# The clock root's mux drives the stops' clk pins, the top's registers and
+# the port buffer of core_clk_out.
+set root_net [[[$block findInst u_stop0] findITerm clk] getNet]
+set root_driver [$root_net getFirstOutput]
+lassign [[$root_driver getInst] getLocation] root_x root_y
+puts "cts: core clock root [$root_net getName] from [[$root_driver getInst] getName]"
+
+# Take the stops' clk pins and core_clk_out off the root
+set stop_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ring_stop"} {
+    set pin [$inst findITerm clk]
+    if {[$pin getNet] ne $root_net} {
+      error "cts: [$inst getName]/clk is not on [$root_net getName]"
+    }
+    $pin disconnect
+    lappend stop_pins $pin
+  }
+}
+set forward_buffer [[[[$block findBTerm core_clk_out] getNet] getFirstOutput] getInst]
+[$forward_buffer findITerm A] disconnect
+puts "cts: took [llength $stop_pins] stop clk pins and [$forward_buffer getName] off the root"
+
+# Add a buffer between two nets
+proc add_clock_buffer {name master input_net x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# Buffer the root
+# The clock root's mux is a small cell, so one strong buffer beside it takes
+# the stop tree and the register chains.
+set clock_buffer BUFx24_ASAP7_75t_L
+set core_root_net [add_clock_buffer clkbuf_core_root $clock_buffer $root_net $root_x $root_y]
+
+# Add a chain of buffers along a straight line, the last one at its end
+proc add_clock_chain {name master input_net x0 y0 x1 y1 stages} {
+  set net $input_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$x0 + ($x1 - $x0) * $stage / double($stages)}]
+    set y [expr {$y0 + ($y1 - $y0) * $stage / double($stages)}]
+    set net [add_clock_buffer ${name}_$stage $master $net $x $y]
+  }
+  return $net
+}
+
+# Build the stop tree
+# Each column holds a top-row stop and the rotated stop below it, whose clk
+# pins face each other across the spine. A buffer midway between them drives
+# both pins, a branch buffer midway between two columns drives both column
+# buffers, and a chain from the root reaches each branch with a buffer at
+# most every 100 um. Both halves get the same number of stages, so every stop
+# pin is the same number of buffers and about the same wire from the root.
+set column_buffer BUFx16f_ASAP7_75t_L
+set stage_length 100000
+foreach column {0 1 2 3} {
+  set pins [list [[$block findInst u_stop$column] findITerm clk] [[$block findInst u_stop[expr {7 - $column}]] findITerm clk]]
+  lassign [[lindex $pins 0] getAvgXY] found x0 y0
+  lassign [[lindex $pins 1] getAvgXY] found x1 y1
+  set column_pins($column) $pins
+  set column_x($column) [expr {($x0 + $x1) / 2}]
+  set column_y($column) [expr {($y0 + $y1) / 2}]
+}
+set longest 0
+foreach side {west east} columns {{0 1} {2 3}} {
+  lassign $columns first second
+  set branch_x($side) [expr {($column_x($first) + $column_x($second)) / 2}]
+  set branch_y($side) [expr {($column_y($first) + $column_y($second)) / 2}]
+  set longest [expr {max($longest, abs($branch_x($side) - $root_x) + abs($branch_y($side) - $root_y))}]
+}
+set trunk_stages [expr {int(ceil(double($longest) / $stage_length))}]
+set stop_root_net [add_clock_buffer clkbuf_stop_root $clock_buffer $core_root_net $root_x $root_y]
+foreach side {west east} columns {{0 1} {2 3}} {
+  set branch_net [add_clock_chain clkbuf_stop_$side $clock_buffer $stop_root_net $root_x $root_y \
+    $branch_x($side) $branch_y($side) $trunk_stages]
+  foreach column $columns {
+    set column_net [add_clock_buffer clkbuf_stop_column$column $column_buffer $branch_net $column_x($column) $column_y($column)]
+    foreach pin $column_pins($column) {
+      $pin connect $column_net
+    }
+  }
+  puts [format "cts: %s branch at %.1f %.1f um, %d stages from the root, columns %s" $side \
+    [expr {$branch_x($side) / 1000.0}] [expr {$branch_y($side) / 1000.0}] $trunk_stages $columns]
+}
+
+# Split the registers into groups by place
+# One tree over the whole die, whose ends hold the two wrap stations, gave
+# leaves 1,000 um from their parents and 2.7 ns of skew, and one tree for
+# each half still 870 ps, because the tree builder hangs a tall column of
+# registers and a few far ones on one H-tree. The die is cut into columns
+# about 110 um wide and three bands (north ports, spine, south ports), and
+# each group gets a tap buffer at the centre of its registers, reached from
+# the root by a chain with a buffer at most every 100 um.
+set die_right [[$block getDieArea] xMax]
+set group_columns 8
+set band_south [[[$block findInst u_stop7] getBBox] yMax]
+set band_north [[[$block findInst u_stop0] getBBox] yMin]
+set register_loads {}
+foreach iterm [$root_net getITerms] {
+  if {![$iterm isOutputSignal] && ![string match clkbuf_* [[$iterm getInst] getName]]} {
+    lappend register_loads $iterm
+  }
+}
+set groups {}
+foreach iterm $register_loads {
+  lassign [$iterm getAvgXY] found x y
+  set column [expr {min($group_columns - 1, $x * $group_columns / $die_right)}]
+  set band [expr {$y < $band_south ? "south" : ($y > $band_north ? "north" : "spine")}]
+  set group ${band}$column
+  if {$group ni $groups} {
+    lappend groups $group
+    set members($group) {}
+    set sum_x($group) 0.0
+    set sum_y($group) 0.0
+  }
+  lappend members($group) $iterm
+  set sum_x($group) [expr {$sum_x($group) + $x}]
+  set sum_y($group) [expr {$sum_y($group) + $y}]
+}
+set tap_nets {}
+foreach group $groups {
+  set count [llength $members($group)]
+  set tap_x [expr {$sum_x($group) / $count}]
+  set tap_y [expr {$sum_y($group) / $count}]
+  set stages [expr {max(1, int(ceil((abs($tap_x - $root_x) + abs($tap_y - $root_y)) / $stage_length)))}]
+  set tap_net [add_clock_chain clkbuf_${group}_tap $clock_buffer $core_root_net $root_x $root_y $tap_x $tap_y $stages]
+  foreach iterm $members($group) {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  lappend tap_nets [$tap_net getName]
+  set group_instances($group) [lmap iterm $members($group) {$iterm getInst}]
+  puts [format "cts: group %s tap at %.1f %.1f um, %d stages, %d registers" $group [expr {$tap_x / 1000.0}] \
+    [expr {$tap_y / 1000.0}] $stages $count]
+}
+
+# Build the register trees of both clocks from BUFx12f and larger
+# The tree builder gets the tap nets and the reference clock's net only, so
+# the chains and the stop tree are left as they are.
+foreach inst [$block getInsts] {
+  if {[string match u_pll_ctrl/* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set reference_net [[$inst findITerm CLK] getNet]
+    break
+  }
+}
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffers \
+  -clk_nets [concat $tap_nets [list [$reference_net getName]]] \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
+  -distance_between_buffers 40
+
+# Legalize the tree buffers
+# The clocks are propagated here and the constraints read again only after
+# balancing, because a port delay with a reference pin can't be replaced.
+detailed_placement -max_displacement {1000 200}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Return the mean clock arrival of the rising edge at the slow corner, in ps
+proc mean_arrival {pins} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ ss \S+ core_clk \^ \(clock prop\)} [$path tag]]} {
+        set total [expr {$total + [$path arrival] * 1e12}]
+        break
+      }
+    }
+    $paths finish
+  }
+  expr {$total / [llength $pins]}
+}
+
+proc stop_clock_pins {} {
+  get_pins -of_objects [get_cells -filter "ref_name == ring_stop"] -filter "name == clk"
+}
+
+# Collect each group's register clock pins for the timer
+foreach group $groups {
+  set group_pins($group) {}
+  foreach inst $group_instances($group) {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend group_pins($group) [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+}
+
+# Balance the register groups to the stops' flops
+# The target is a stop pin's arrival plus the stop's latency, or the latest
+# group if that is later, and is fixed from the first measurement. Each round
+# adds one buffer ahead of the stop tree's root buffer or a group's chain
+# wherever that stands more than half a buffer's delay early.
+set delay_buffer BUFx4_ASAP7_75t_L
+set balance_tolerance 12.0
+set delay_buffers 0
+for {set round 0} {$round < 40} {incr round} {
+  set arrival(stop) [expr {[mean_arrival [stop_clock_pins]] + $stop_latency}]
+  foreach group $groups {
+    set arrival($group) [mean_arrival $group_pins($group)]
+  }
+  if {$round == 0} {
+    set target [tcl::mathfunc::max {*}[lmap item [concat stop $groups] {set arrival($item)}]]
+  }
+  puts [format "cts: stop flops %.1f ps, groups %.1f to %.1f ps, target %.1f ps" $arrival(stop) \
+    [tcl::mathfunc::min {*}[lmap group $groups {set arrival($group)}]] \
+    [tcl::mathfunc::max {*}[lmap group $groups {set arrival($group)}]] $target]
+  set early {}
+  foreach item [concat stop $groups] {
+    if {$arrival($item) < $target - $balance_tolerance} {
+      lappend early [expr {$item eq "stop" ? "clkbuf_stop_root" : "clkbuf_${item}_tap_1"}]
+    }
+  }
+  if {[llength $early] == 0} {
+    break
+  }
+  foreach name $early {
+    set input [[$block findInst $name] findITerm A]
+    set input_net [$input getNet]
+    $input disconnect
+    incr delay_buffers
+    $input connect [add_clock_buffer clkbuf_delay_$delay_buffers $delay_buffer $input_net $root_x $root_y]
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $delay_buffers delay buffers"
+
+# Hang core_clk_out on the register tree
+# A buffer beside the leaf nearest the west edge takes that leaf's input, so
+# the forwarded clock leaves with the management registers' latency.
+set forward_pin [lindex [[$block findBTerm core_clk_out] getBPins] 0]
+set forward_box [$forward_pin getBBox]
+set best ""
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      incr flops
+    }
+  }
+  if {$flops == 0} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x y
+  set distance [expr {abs($x - [$forward_box xMin]) + abs($y - [$forward_box yMin])}]
+  if {$best eq "" || $distance < $best_distance} {
+    set best [$driver getInst]
+    set best_distance $distance
+  }
+}
+lassign [$best getLocation] x y
+set forward_net [add_clock_buffer clkbuf_forward [[$best getMaster] getName] [[$best findITerm A] getNet] $x $y]
+[$forward_buffer findITerm A] connect $forward_net
+puts [format "cts: core_clk_out beside %s, %.1f um from its pin" [$best getName] [expr {$best_distance / 1000.0}]]
+
+# Legalize the added buffers
+detailed_placement -max_displacement {1000 200}
+estimate_parasitics -placement
+
+# Report the tree
+report_clock_skew -setup -digits 1 > $reports/cts_skew.rpt
+report_clock_skew -hold -digits 1 >> $reports/cts_skew.rpt
+report_clock_latency -digits 1 > $reports/cts_latency.rpt
+set balance_file [open $reports/cts_balance.rpt w]
+puts $balance_file [format "stop internal latency %.1f ps (%.1f to %.1f)" $stop_latency $stop_tree(min) $stop_tree(max)]
+puts $balance_file [format "stop clk pins, mean %.1f ps" [mean_arrival [stop_clock_pins]]]
+foreach group $groups {
+  puts $balance_file [format "%s registers, mean %.1f ps" $group [mean_arrival $group_pins($group)]]
+}
+puts $balance_file "delay buffers $delay_buffers"
+foreach pin [stop_clock_pins] {
+  puts $balance_file [format "%s %.1f ps" [get_full_name $pin] [mean_arrival [list $pin]]]
+}
+close $balance_file
+report_worst_slack -max -digits 1 > $reports/cts_pre_repair.rpt
+report_tns -digits 1 >> $reports/cts_pre_repair.rpt
+report_worst_slack -min -digits 1 >> $reports/cts_pre_repair.rpt
+
+# Read the constraints again on the built tree
+# Port budgets then count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+estimate_parasitics -placement
+
+# Repair setup, then hold with a margin
+set repair_utilization 75
+set hold_margin 10
+repair_timing -setup -setup_margin 0 -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+detailed_placement -max_displacement {1000 200}
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Report by corner
+set timing_file [open $reports/cts_timing.rpt w]
+foreach corner {ss ff} {
+  puts $timing_file [format "%s setup wns %.1f tns %.1f hold wns %.1f tns %.1f" $corner \
+    [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+    [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+}
+close $timing_file
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $reports/cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $reports/cts_paths.rpt
+tee -file $reports/cts_area.rpt {report_design_area}
+
+write_db $build/4_cts.odb
+write_verilog $build/4_cts.v
