@@ -431,7 +431,11 @@ run passes.
      - 13
 
 The margin is twice the lap plus six, so the full ring needs 46 entries above
-the congestion level.
+the congestion level. The model charges three writes to an arrival for both
+ports. The RTL as built needs at most two, because a queue's end is known from
+its tail register, and its own derivation gives 27 entries above a level of 8
+(Multicast Cell Ring Specification, section Links write queue). The hop model
+was not run again with two writes.
 
 The registered admit status must include the admission in flight (decision 9).
 With back-to-back slots for a stop that has one free buffer cell, a status

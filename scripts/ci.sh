@@ -33,7 +33,7 @@ signoff_step() {
 }
 
 # Function of both levels
-signoff_step stop_function signoff/ring_stop.toml --only lock,design,bench
+signoff_step stop_function signoff/ring_stop.toml --only lock,design,bench,mutants
 signoff_step top_function signoff/ring_top.toml --only lock,design,bench
 
 # Stop flow through placement, with its own checks

@@ -16,6 +16,7 @@ The design is **not signed off**. The bench figures below were measured on the c
 | Ring loop | exactly 20 cycles | 20 | bench `+test=latency` |
 | Last ingress beat to the farthest buffer, idle ring | at most 25 cycles | 24 (lone cell 23) | bench `+test=latency` |
 | Bench runs passing | all | 10 of 10 at both levels | `signoff run --only lock,design,bench` |
+| Mutants caught (stop) | 85% of 30, 70% of 20 in control | 80% (24 of 30), control bar met | `signoff run --only mutants` |
 | Stop cells | about 22,000 (ceiling 44,000) | 35,255 at synthesis | `place-06` |
 | Top's own cells | about 13,000 (ceiling 26,000) | 10,863 at synthesis | `top-place-02` |
 | SRAM macros and PLL | 12 per stop, 96 in all, and the PLL | 12 per stop, 96, PLL placed | `place-06`, `top-place-02` |
@@ -50,7 +51,7 @@ Open, in the order in which they hold the design back:
 * Clock insertion and skew miss the targets. The stop's tree (333 ps mean against 250 ps) and the top's tree to the stop pins (342 to 353 ps against 300 ps) add to 815 ps against 595 ps. A hand-built trunk in the stop and a shorter top trunk are the next attempts (`cts-01`, `top-cts-01`).
 * The top's timing after global routing misses setup and hold on the line ports into the stops, on the PLL's control inputs, and on the lock's bound to the copies of the port gate (`top-route-01`).
 * The stop is 35,255 cells against about 22,000. `EGRESS_DEPTH` stays 128, because depth 64 gives 33,355 cells, still far from 22,000, and depth 256 needs 17 egress macros. Most of the size is the 7,800 flops of the planned registers.
-* Mutants, coverage, gate-level simulation, equivalence, crossings, IR drop, DRC and LVS have not been run. Flat timing and the clock tree across both levels wait for the routed levels (`checks/README.rst`).
+* Mutants: 24 of 30 are caught (80% against 85%). The survivors, listed in `signoff/pending`, need better tests. Coverage, gate-level simulation, equivalence, crossings, IR drop, DRC and LVS have not been run. Flat timing and the clock tree across both levels wait for the routed levels (`checks/README.rst`).
 * No lockup latches stand yet where the top's chains cross a stop's boundary.
 
 
@@ -60,7 +61,7 @@ You need the tools installed on the project's machine: Yosys (with its built-in 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of the continuous integration: the function checks of both levels (`signoff run --only lock,design,bench`), the stop's flow through placement with the floorplan and flow checks, the early constraint checks of both levels; ends with `N passed, N failed` |
+| `make ci` | the test command of the continuous integration: the function checks of both levels (`signoff run --only lock,design,bench`, with mutants on the stop), the stop's flow through placement with the floorplan and flow checks, the early constraint checks of both levels; ends with `N passed, N failed` |
 | `make place` | `ring_stop` through synthesis, scan flops, floorplan, placement |
 | `make stop-cts stop-route stop-final stop-views` | the stop's clock tree, routing, GDS and hand-off views |
 | `make top-place top-cts top-route top-final` | the same for `ring_top`, on the stop's views |
