@@ -16,7 +16,8 @@ The design is **not signed off**. The bench figures below were measured on the c
 | Ring loop | exactly 20 cycles | 20 | bench `+test=latency` |
 | Last ingress beat to the farthest buffer, idle ring | at most 25 cycles | 24 (lone cell 23) | bench `+test=latency` |
 | Bench runs passing | all | 10 of 10 at both levels | `signoff run --only lock,design,bench` |
-| Mutants caught (stop) | 85% of 30, 70% of 20 in control | 80% (24 of 30), control bar met | `signoff run --only mutants` |
+| Mutants caught (stop) | 85% of 30, 70% of 20 in control | 80% (24 of 30), control bar met | `signoff run signoff/ring_stop.toml --only mutants` |
+| Mutants caught (top, outside CI) | 85% of 30, 70% of 20 in control | 80% (24 of 30), control bar met | `signoff run signoff/ring_top.toml --only mutants` |
 | Stop cells | about 22,000 (ceiling 44,000) | 35,255 at synthesis | `place-06` |
 | Top's own cells | about 13,000 (ceiling 26,000) | 10,863 at synthesis | `top-place-02` |
 | SRAM macros and PLL | 12 per stop, 96 in all, and the PLL | 12 per stop, 96, PLL placed | `place-06`, `top-place-02` |
