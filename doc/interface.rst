@@ -23,7 +23,7 @@ Name                     Value    Meaning
                                   stop *p* div 2
 ``RING_SLOTS``           20       slots on the ring, equal to the loop in cycles
 ``BEATS``                8        64-bit beats in a cell
-``EGRESS_DEPTH``         128      cells in the egress buffer of each stop (64, 128
+``EGRESS_DEPTH``         64       cells in the egress buffer of each stop (64, 128
                                   or 256)
 ``RESET_STAGES``         3        register stages from the core reset synchronizer
                                   to each stop and to the top's own logic
@@ -305,7 +305,7 @@ Address        Name                   Access  Reset           Meaning
 0x000          ``STOP_ID``            RO      ``stop_id``     [2:0] stop number
 0x001          ``RESERVE_THRESHOLD``  RW      8               [6:0] ingress level (cells) at or above
                                                               which the stop reserves
-0x002          ``PORT_THRESHOLD``     RW      40              [7:0] a port is congested when its cells
+0x002          ``PORT_THRESHOLD``     RW      9               [7:0] a port is congested when its cells
                                                               written and not yet read reach this
                                                               value
 0x003          ``FREE_THRESHOLD``     RW      24              [7:0] both ports are congested when free
@@ -326,7 +326,7 @@ Address        Name                   Access  Reset           Meaning
 0x019          ``CYCLES``             RO      0               core cycles since reset or the last clear
 0x01A          ``INGRESS_LEVEL``      RO      0               [6:0] cells in the ingress queue and the
                                                               insert register
-0x01B          ``EGRESS_FREE``        RO      128             [7:0] free cells in the egress buffer
+0x01B          ``EGRESS_FREE``        RO      64              [7:0] free cells in the egress buffer
 0x100..0x1FF   ``GROUP[g]``           RW      0               group entry *g*: [15:0] fanout,
                                                               [17:16] class, [31:18] reserved
 =============  =====================  ======  ==============  ==========================================

@@ -448,7 +448,7 @@ Each counterexample becomes a directed testbench run. Port p is port p mod 2 of
 stop p div 2.
 
 **C1. Own port congested one lap late.** Use stop 3 with the reset thresholds
-(``FREE_THRESHOLD`` 24, ``PORT_THRESHOLD`` 40) and hold ``tx6_ready`` and
+(``FREE_THRESHOLD`` 24, ``PORT_THRESHOLD`` 9) and hold ``tx6_ready`` and
 ``tx7_ready`` low. Send back-to-back cells for a group whose fanout is port 6
 from stop 3's own ``rx0`` and ``rx1`` and from ``rx0`` of stop 2. In the model's
 trace (lap 3, threshold 4) the stop inserts cells for its own ports, other stops

@@ -329,7 +329,8 @@ estimated at 3,600 um2. At 56% utilization the core area is (5,991 + 3,600) /
 planned outline is therefore about 186 x 93 um, snapped to the row and site
 grid, with the 186 um sides along the ring. Trial synthesis gave 33,355 cells
 at an ``EGRESS_DEPTH`` of 64, about 35,000 at 128 and 40,612 at 256, against
-the planned 22,000, and the README gives the counts. Utilization is counted as
+the planned 22,000. The depth is therefore 64, the one that comes nearest the
+planned size, and the README gives the counts. Utilization is counted as
 standard cells plus macros over the core area, after placement with scan flops
 and before the clock tree. The outline is fixed at RTL freeze from the trial
 placement and never grows. The README and runs/ give the measured cell area
@@ -390,19 +391,22 @@ headroom to 41.
   must be at least 21 for no cell to be refused for want of a buffer. The
   reset value of 24 leaves three cells of margin.
 * Per port. A port whose sink has stopped holds at most
-  ``PORT_THRESHOLD`` + 21 = 61 cells, so two such ports hold at most 122 of
-  the 128. With one stalled port at 61, the sibling can hold
-  128 - 61 - 24 = 43 cells before the free space congests it, which is above
-  its own threshold of 40. A healthy port is therefore held back only by its
-  own backlog.
+  ``PORT_THRESHOLD`` + 21 cells. Two such ports must fit beside the free-space
+  limit, so 2 x ``PORT_THRESHOLD`` + 21 must be at most
+  ``EGRESS_DEPTH`` - ``FREE_THRESHOLD`` = 40, which gives the reset value of 9.
+  With one stalled port at 30 cells, the sibling can hold 64 - 30 - 24 = 10
+  cells before the free space congests it, which is above its own threshold
+  of 9. A healthy port is therefore held back only by its own backlog.
+  A port drains one cell every eight cycles, almost three times its share of
+  the line rate, so its backlog at line rate stays below 9 outside bursts.
 * Links write queue. Both ports become congested when the queue holds 8 or
   more writes, queued or staged. The Protocol Models document (section
   Findings) shows that this term is needed, because without it a long burst
   fills the queue before the buffer and cells are refused.
 
-``EGRESS_DEPTH`` can be 64, 128 or 256. At 256 each bank needs two macros, 17
-egress macros in all, and 128 is therefore the depth that keeps twelve macros
-per stop.
+``EGRESS_DEPTH`` can be 64, 128 or 256. A depth of 64 or 128 uses the eight
+128-entry bank macros, half or whole, and 256 needs two macros a bank, 17
+egress macros in all. The reset values of the thresholds are derived for 64.
 If you set another depth, keep ``FREE_THRESHOLD`` at 21 or more, and
 2 x ``PORT_THRESHOLD`` + 21 at or below ``EGRESS_DEPTH`` - ``FREE_THRESHOLD``,
 so that a stalled port and a sibling at its own threshold stay clear of the

@@ -1,6 +1,6 @@
 // Stop egress: buffer, class queues and transmit ports
 module ring_egress #(
-  parameter int EGRESS_DEPTH = 128
+  parameter int EGRESS_DEPTH = 64
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -70,7 +70,7 @@ package ring_pkg;
 
   // stop register reset values
   localparam logic [6:0] RESET_RESERVE_THRESHOLD = 7'd8;
-  localparam logic [7:0] RESET_PORT_THRESHOLD = 8'd40;
+  localparam logic [7:0] RESET_PORT_THRESHOLD = 8'd9;
   localparam logic [7:0] RESET_FREE_THRESHOLD = 8'd24;
   localparam logic [31:0] RESET_CLASS_WEIGHTS = 32'h01010101;
 

@@ -1,6 +1,6 @@
 // Ring stop partition
 module ring_stop #(
-  parameter int EGRESS_DEPTH = 128
+  parameter int EGRESS_DEPTH = 64
 ) (
   input  logic         clk,
   input  logic         rst_n,

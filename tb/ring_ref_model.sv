@@ -7,7 +7,7 @@ package ring_ref_model;
   // counters kept per unit (stops 0..7, top is unit 8)
   localparam int UNITS = STOPS + 1;
   localparam int TOP_UNIT = STOPS;
-  localparam int EGRESS_DEPTH = 128;
+  localparam int EGRESS_DEPTH = 64;
 
   typedef enum int {
     CNT_RX0,
