@@ -71,23 +71,26 @@ in R0 and the east edge in MY. The macros are therefore paired pin to pin
 across common channels and placed back to back between pairs, so that no pin
 edge faces another macro's back. Only R0 and MY are used.
 
-* Ingress: the two queue halves stand flush with the south edge, the high
-  half in MY at the west edge and the low half in R0, facing each other across
-  one channel. The group table stands in MY in the north-west corner, facing
-  east into the ingress logic, with the receive ports above it.
+* Ingress: the two queue halves stand one above the other against the west
+  edge, both in MY, so that their pins face east into the ingress logic. The
+  group table stands in R0 at the north edge against the hop column, with its
+  pins facing west into the same logic. The first floorplan paired the queue
+  halves across one 16.2 um channel, and about 1,030 pins did not route
+  there (run ``route-01``).
 * Egress: the eight banks stand in columns of two, flush with the south edge,
   paired MY and R0 across a channel, and the two pairs stand back to back
   against the east edge. The links memory stands alone in R0 west of the first
   pair, back to back with it, and faces the hop column.
 
-The channels are 16.2 um (300 sites). The macros have a halo of 1.08 um beside
-their pin edges and 0.54 um above and below, in which rows are cut. A channel
-then keeps rows of 14.04 um, and rows under 14 um beside a macro get no tap
-cells. Each channel takes the hold buffers that the SRAMs' 50 ps hold time
-needs, about five for each input. Five BUFx2 take about 0.37 um2, so the
-528 inputs of the two queue halves need about 190 um2 of the 657 um2 of rows
-in their channel (14.04 x 46.8 um), and the 4 x 82 live inputs of a bank pair
-about 120 um2 of 948 um2 (the 64 ``wmask_in`` pins of each bank are tied).
+The bank channels are 16.2 um (300 sites). The macros have a halo of 1.08 um
+beside their pin edges and 0.54 um above and below, in which rows are cut. A
+channel then keeps rows of 14.04 um, and rows under 14 um beside a macro get
+no tap cells. The rows in front of each pin edge take the hold buffers that
+the SRAMs' 50 ps hold time needs, about five for each input. Five BUFx2 take
+about 0.37 um2, so the 4 x 82 live inputs of a bank pair need about 120 um2 of
+the 948 um2 of rows in their channel (the 64 ``wmask_in`` pins of each bank
+are tied), and the 264 inputs of each queue half about 100 um2 in the open
+ingress area in front of it.
 The pin escapes go over the macros on M5 and M6, which the macros leave free.
 
 Hop column

@@ -38,6 +38,14 @@ if {[llength $flops] == 0} {
   error "scan: no scan flops to stitch"
 }
 
+# Number chains from scan_first_chain, 0 unless the level sets another
+if {![info exists scan_first_chain]} {
+  set scan_first_chain 0
+}
+
+# Lockup latch, open while its clock is low
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+
 # Split west to east into chains of equal length
 # Each chain snakes through columns of scan_column_width, up one column and down
 # the next, so that every link is short.
@@ -60,7 +68,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 
   # Link scan_in, the flops and scan_out
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set port_index [expr {$scan_first_chain + $chain}]
+  set previous [[$block findBTerm "scan_in\[$port_index\]"] getNet]
   foreach inst $order {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
@@ -70,12 +79,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 
+  # End the chain on a lockup latch
+  # The latch is open while the last flop's clock is low, so scan_out changes
+  # half a shift cycle after that flop. The next chain segment, across the
+  # partition boundary, may then be clocked up to half a cycle later.
+  set last [lindex $order end]
+  set latch [odb::dbInst_create $block $lockup_master scan_lockup_$port_index]
+  set latch_net [odb::dbNet_create $block scan_lockup_${port_index}_q]
+  [$latch findITerm D] connect $previous
+  [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+  [$latch findITerm Q] connect $latch_net
+  $latch setLocation {*}[$last getLocation]
+  $latch setPlacementStatus PLACED
+
   # Move scan_out off its tie
   # The RTL ties scan_out low, so the old driver is removed with its net once it drives nothing else.
-  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port [$block findBTerm "scan_out\[$port_index\]"]
   set old_net [$port getNet]
   $port disconnect
-  $port connect $previous
+  $port connect $latch_net
   remove_dead_net $old_net
-  puts "scan: chain $chain holds [llength $order] flops from [[lindex $order 0] getName] to [[lindex $order end] getName]"
+  puts "scan: chain $port_index holds [llength $order] flops from [[lindex $order 0] getName] to [$last getName], then [$latch getName]"
 }

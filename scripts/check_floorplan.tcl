@@ -29,6 +29,7 @@ set cell_area 0.0
 set macro_area 0.0
 set flops {}
 set plain_flops {}
+set lockups {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -41,6 +42,8 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {[string match SDFH* $name]} {
     lappend flops $inst
+  } elseif {[string match DLL* $name] && [string match scan_lockup_* [$inst getName]]} {
+    lappend lockups $inst
   } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $name]} {
     lappend plain_flops $inst
   }
@@ -277,7 +280,8 @@ proc reached_pins {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    # Pass through buffers, and through the lockup latch that ends a chain
+    if {[regexp {^(BUF|INV|HB|DLL)} [[$inst getMaster] getName]]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend pins {*}[reached_pins [$out getNet]]
@@ -356,6 +360,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     "$length flops from scan_in\[$chain\] to scan_out\[$chain\], ends on [expr {$last eq "" ? "nothing" : $last}]"
   incr traced $length
 }
+verdict scan_lockups [expr {[llength $lockups] == $scan_chains}] "[llength $lockups] lockup latches for $scan_chains chains"
 verdict scan_coverage [expr {$traced == [llength $flops]}] "$traced of [llength $flops] scan flops on a chain"
 
 if {$failures > 0} {

@@ -34,6 +34,24 @@ sdc = ["constraints/ring_stop/func.sdc"]
 name = "shift"
 sdc = ["constraints/ring_stop/shift.sdc"]
 
+# Scan, stitched in the layout
+# The RTL ties scan_out low, and each chain ends on a lockup latch.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends on a lockup latch that opens on the falling edge"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the stop has no clock mux or test point, and keeps the port so that every level has the same scan interface"
+
 # Port budgets of the partition, derived in the Constraints document
 [[timing.port]]
 name = "ring_*"

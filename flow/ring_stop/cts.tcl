@@ -32,8 +32,9 @@ puts "cts: took [llength $sram_clock_pins] SRAM clock pins off the clock net"
 
 # Upsize the clock gates
 # Synthesis maps every gate to ICGx1, which then drives a subtree of up to
-# 513 flops through its own buffers.
-set clock_gate ICGx4_ASAP7_75t_L
+# 513 flops through its own buffers. The gates and tree buffers are SLVT,
+# because the LVT tree took 333 ps of the stop's 250 ps budget (cts-01).
+set clock_gate ICGx4_ASAP7_75t_SL
 set gate_master [[ord::get_db] findMaster $clock_gate]
 set gates 0
 foreach inst [$block getInsts] {
@@ -100,11 +101,11 @@ foreach inst [$block getInsts] {
   puts "cts: split [$inst getName] over [llength $sinks] flops into $groups gates"
 }
 
-# Build the tree from BUFx12f and larger on M5
+# Build the tree from SLVT BUFx12f and larger on M5
 # Clusters of 20 flops within 25 um and buffers every 40 um gave the least
 # skew of the trees tried (cts-01).
-set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_cluster_size 20
 set clock_cluster_diameter 25
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -147,9 +148,11 @@ while {[llength $pending]} {
 puts "cts: [llength $leaves] leaf nets on the ungated tree"
 
 # Give each SRAM its own buffer beside the nearest leaf buffer
-# The buffer takes the leaf's input, so the SRAM is clocked with that leaf's
-# flops. Hung on the leaf itself, the two 25 fF clock pins of a regfile
-# slowed its flops by about 100 ps.
+# The buffer takes the input of the leaf's parent, so the SRAM is clocked one
+# stage ahead of that leaf's flops. The SRAMs' write registers sit behind
+# clock gates, whose branches arrive about 60 ps ahead of the ungated leaves
+# at FF, and the SRAMs need 50 ps of hold. Hung on the leaf itself, the two
+# 25 fF clock pins of a regfile slowed its flops by about 100 ps.
 set macro_clocks [dict create]
 set sram_buffers 0
 foreach iterm $sram_clock_pins {
@@ -172,7 +175,12 @@ dict for {name iterms} $macro_clocks {
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$sram_buffers]
   set net [odb::dbNet_create $block clknet_sram_$sram_buffers]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set source_net [[$leaf_buffer findITerm A] getNet]
+  set parent [[$source_net getFirstOutput] getInst]
+  if {[regexp {^BUF} [[$parent getMaster] getName]]} {
+    set source_net [[$parent findITerm A] getNet]
+  }
+  [$buffer findITerm A] connect $source_net
   [$buffer findITerm Y] connect $net
   foreach iterm $iterms {
     $iterm connect $net
@@ -181,6 +189,9 @@ dict for {name iterms} $macro_clocks {
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s clocked by %s beside %s, %.1f um away" $name [$buffer getName] [$leaf_buffer getName] [expr {$best_distance / 1000.0}]]
 }
+
+# Reorder the scan chains by clock leaf
+source flow/scan_reorder.tcl
 
 # Legalize the tree buffers
 detailed_placement -max_displacement {1000 200}
@@ -202,6 +213,11 @@ foreach corner {ss ff} {
 report_worst_slack -max -digits 1 > $reports/cts_pre_repair.rpt
 report_tns -digits 1 >> $reports/cts_pre_repair.rpt
 report_worst_slack -min -digits 1 >> $reports/cts_pre_repair.rpt
+
+# Free the HB delay cells for hold repair
+# The platform bars every xp cell, and plain buffers took about 8,000 cells
+# to pad the SRAMs' inputs.
+unset_dont_use [get_lib_cells HB*]
 
 # Repair setup, then hold with a margin
 # The margin covers the few ps that flat timing loses inside the stop.

@@ -42,6 +42,7 @@ foreach inst [$block getInsts] {
 # Repair with the existing cells held in place
 # Only new and resized cells move in legalization.
 set hold_margin 10
+unset_dont_use [get_lib_cells HB*]
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
@@ -85,7 +86,7 @@ global_connect
 
 # Route the changed nets
 set route_iterations 40
-detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer $max_signal_layer \
+detailed_route -output_drc $reports/eco_drc.rpt \
   -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $reports/eco_antennas.rpt
 write_db $build/5_route_eco.odb

@@ -23,29 +23,6 @@ if {$step eq "global"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 
-  # Free the queue channel
-  # About 1,000 pins of the two queue SRAMs escape through the channel
-  # between them, and the only overflow left at placement was there, so the
-  # channel keeps every vertical track. The region stays one tile inside the
-  # macros, where M4 has no capacity, because an adjustment over a tile of
-  # no capacity underflows (GRT-0113) and leaves the tile unbounded.
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set queue_boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
-      lappend queue_boxes [$inst getBBox]
-    }
-  }
-  lassign [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $queue_boxes] west_queue east_queue
-  set tile 1.0
-  set channel [list [expr {double([$west_queue xMax]) / $dbu + $tile}] [expr {double([$west_queue yMin]) / $dbu + $tile}] \
-    [expr {double([$east_queue xMin]) / $dbu - $tile}] [expr {double([$west_queue yMax]) / $dbu - $tile}]]
-  foreach layer {M3 M5} {
-    set_global_routing_region_adjustment $channel -layer $layer -adjustment 0
-  }
-  puts "route: queue channel $channel keeps every vertical track"
-
   # Route globally
   file delete $reports/route_congestion.rpt $reports/route_congestion_repair.rpt
   # Overflow left here is written to the report and stops the detailed step.
@@ -55,7 +32,8 @@ if {$step eq "global"} {
   report_tns -digits 1 >> $reports/grt_pre_repair.rpt
   report_worst_slack -min -digits 1 >> $reports/grt_pre_repair.rpt
 
-  # Repair on global route parasitics
+  # Repair on global route parasitics, with the HB delay cells free for hold
+  unset_dont_use [get_lib_cells HB*]
   set repair_utilization 75
   set hold_margin 10
   global_route -start_incremental
@@ -123,7 +101,6 @@ prepare_design
 # fails below, so that its markers can be read.
 set route_iterations 40
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/route_maze.log \
-  -bottom_routing_layer M1 -top_routing_layer $max_signal_layer \
   -droute_end_iter $route_iterations -drc_report_iter_step 10 -verbose 1
 
 # Count the markers

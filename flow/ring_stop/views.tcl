@@ -35,9 +35,8 @@ read_spef $build/6_final.spef
 
 # Read the flow constraints without driving cells
 # write_timing_model counts a port's driving cell into every arc from it,
-# and the top times its own drivers, so set_driving_cell does nothing here.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
+# and the top times its own drivers.
+set ::views_without_drivers 1
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 read_spef $build/6_final.spef

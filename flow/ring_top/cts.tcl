@@ -68,8 +68,9 @@ proc add_clock_buffer {name master input_net x y} {
 
 # Buffer the root
 # The clock root's mux is a small cell, so one strong buffer beside it takes
-# the stop tree and the register chains.
-set clock_buffer BUFx24_ASAP7_75t_L
+# the stop tree and the register chains. The tree's buffers are SLVT, because
+# the LVT trunk took 342 to 353 ps of the 300 ps budget to a stop's pin.
+set clock_buffer BUFx24_ASAP7_75t_SL
 set core_root_net [add_clock_buffer clkbuf_core_root $clock_buffer $root_net $root_x $root_y]
 
 # Add a chain of buffers along a straight line, the last one at its end
@@ -90,7 +91,7 @@ proc add_clock_chain {name master input_net x0 y0 x1 y1 stages} {
 # buffers, and a chain from the root reaches each branch with a buffer at
 # most every 100 um. Both halves get the same number of stages, so every stop
 # pin is the same number of buffers and about the same wire from the root.
-set column_buffer BUFx16f_ASAP7_75t_L
+set column_buffer BUFx16f_ASAP7_75t_SL
 set stage_length 100000
 foreach column {0 1 2 3} {
   set pins [list [[$block findInst u_stop$column] findITerm clk] [[$block findInst u_stop[expr {7 - $column}]] findITerm clk]]
@@ -182,7 +183,7 @@ foreach inst [$block getInsts] {
     break
   }
 }
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffers \
   -clk_nets [concat $tap_nets [list [$reference_net getName]]] \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 \

@@ -144,5 +144,5 @@ report_tns -digits 1 >> $reports/global_place_timing.rpt
 # Stitch the top's own scan chains
 # The stitch edits the netlist behind the estimator's back, so the database
 # is saved here and repair starts from it in a fresh session.
-source flow/ring_top/scan_stitch.tcl
+source flow/scan_stitch.tcl
 write_db $build/3_1_global_place.odb

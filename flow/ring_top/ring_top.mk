@@ -83,7 +83,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/floorplan.hash $(TOP)/1_synth.v
 
 # Global placement and scan stitching
 $(TOP)/global_place.hash: $(ABSTRACT)/ring_stop.lef FORCE
-	$(call stamp,$@,$(TOP_COMMON) flow/ring_top/scan_stitch.tcl flow/ring_top/global_place.tcl,$(TOOLS))
+	$(call stamp,$@,$(TOP_COMMON) flow/scan_stitch.tcl flow/ring_top/global_place.tcl,$(TOOLS))
 
 $(TOP)/3_1_global_place.odb: $(TOP)/global_place.hash $(TOP)/2_floorplan.odb
 	$(TOP_ENV) openroad -no_init -exit flow/ring_top/global_place.tcl > $(TOP)/logs/3_1_global_place.log 2>&1 || (tail -30 $(TOP)/logs/3_1_global_place.log; false)
@@ -126,7 +126,7 @@ top-early: $(TOP_EARLY) $(ABSTRACT)/ring_stop.lef
 # abstract of the stop after its clock tree as soon as they are written.
 .PHONY: top-cts top-grt top-route top-final top-signoff
 
-TOP_BACK_THREADS := 4
+TOP_BACK_THREADS := 6
 STOP_ROUTED_VIEW_DIR := $(STOP)/views
 TOP_STOP_VIEWS ?= $(if $(and $(wildcard $(STOP_ROUTED_VIEW_DIR)/ring_stop_ss.lib),$(wildcard $(STOP_ROUTED_VIEW_DIR)/ring_stop_ff.lib)),$(STOP_ROUTED_VIEW_DIR),$(ABSTRACT_CTS))
 TOP_BACK_ENV = $(TOP_ENV) THREADS=$(TOP_BACK_THREADS) STOP_VIEWS=$(TOP_STOP_VIEWS)
