@@ -85,3 +85,9 @@ name = "mgmt_*"
 modes = ["shift"]
 input_ns = [0.0, 0.480]
 output_ns = [0.0, 0.480]
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "ring_pll_ctrl"
+text = ["if (lock_lost) begin"]
+reason = "The PLL model drops its lock only while its reset input is high, and ring_pll_ctrl raises that reset only from ref_rst_n, which also clears was_locked, or from this branch itself. No input of ring_top can therefore make the lock fall while the reference domain runs."

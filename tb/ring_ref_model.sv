@@ -8,6 +8,10 @@ package ring_ref_model;
   localparam int UNITS = STOPS + 1;
   localparam int TOP_UNIT = STOPS;
   localparam int EGRESS_DEPTH = 64;
+  localparam int INGRESS_CELLS = 64;
+
+  // Cells that can still reach a port after its congested bit is set
+  localparam int LATE_CELLS = RING_SLOTS + 1;
 
   typedef enum int {
     CNT_RX0,
@@ -610,8 +614,8 @@ package ring_ref_model;
         end
         EXPECT_LEVEL: begin
           high = ingress_in[expected.unit] - expected.snapshot;
-          if (high > 65) begin
-            high = 65;
+          if (high > INGRESS_CELLS + 1) begin
+            high = INGRESS_CELLS + 1;
           end
           if (longint'(data) > high) begin
             return $sformatf("INGRESS_LEVEL reads %0d, at most %0d cells can be waiting", data, high);

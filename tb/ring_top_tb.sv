@@ -145,6 +145,7 @@ module ring_top_tb;
   longint      release_edge = 0;
   int          reset_count = 0;
   bit          rx_opened [PORTS];
+  bit          skip_first_cell [PORTS];
   bit          mgmt_opened = 1'b0;
   logic [3:0]  first_write_target = 4'd0;
   logic [7:0]  first_write_group = 8'd1;
@@ -192,8 +193,8 @@ module ring_top_tb;
   bit          tx_held [PORTS];
   logic [63:0] tx_held_data [PORTS];
   logic        tx_held_last [PORTS];
-  int          class_log_port = -1;
-  int          class_log [$];
+  bit          class_logging = 1'b0;
+  int          class_log [PORTS][$];
   logic [PORTS-1:0] tx_ready_next = '0;
 
   // management driver and monitor
@@ -221,6 +222,7 @@ module ring_top_tb;
       rx_current[p] = null;
       rx_beat[p] = 0;
       rx_opened[p] = 1'b0;
+      skip_first_cell[p] = 1'b0;
       pace_cells[p] = 0;
       pace_index[p] = 0;
       pace_next[p] = 0;
@@ -390,7 +392,9 @@ module ring_top_tb;
       backlog_checked[p] = 1'b0;
 
       // Hold a new cell on every rx port so that it is taken in the first open cycle.
-      rx_plan[p].push_back(make_cell(p, first_write_group, BEATS, 0));
+      if (!skip_first_cell[p]) begin
+        rx_plan[p].push_back(make_cell(p, first_write_group, BEATS, 0));
+      end
     end
     foreach (mgmt_outstanding[k]) begin
       mgmt_outstanding[k].flushed = 1'b1;
@@ -447,7 +451,7 @@ module ring_top_tb;
           if (mgmt_opened) begin
             fail($sformatf("rx%0d_ready rose after mgmt_rx_ready", p));
           end
-          if (!rx_valid[p]) begin
+          if (!rx_valid[p] && !skip_first_cell[p]) begin
             fail($sformatf("rx%0d opened without a cell waiting, so the first open cycle went untested", p));
           end
           if (p == 0) begin
@@ -553,8 +557,8 @@ module ring_top_tb;
           fail(message);
         end else begin
           delivered_by_port[p]++;
-          if (p == class_log_port) begin
-            class_log.push_back(int'(model.last_class));
+          if (class_logging) begin
+            class_log[p].push_back(int'(model.last_class));
           end
           last_latency[p] = latency;
           last_beat0_edge[p] = tx_beat0_edge[p];
@@ -1164,10 +1168,9 @@ module ring_top_tb;
       $display("stop %0d: buffer write %0d edges after the last rx beat (lone), %0d and %0d (pair)", s, lone, first, second);
       if (first > worst) worst = first;
       if (second > worst) worst = second;
-      // The port 0 cell goes first. A port 1 cell written at 24, one edge ahead of
-      // the anchor of 25, is accepted because it still leaves after the port 0 cell.
-      if (first != 23 || second < 24 || second > 25) begin
-        fail($sformatf("stop %0d: cells finishing together written at %0d (rx0) and %0d (rx1), expected 23 and 25",
+      // The port 0 cell goes first, and the port 1 cell follows from the queue's write register.
+      if (first != 23 || second != 24) begin
+        fail($sformatf("stop %0d: cells finishing together written at %0d (rx0) and %0d (rx1), expected 23 and 24",
                        s, first, second));
       end
       wait_cycles(40);
@@ -1213,6 +1216,7 @@ module ring_top_tb;
   task automatic run_resets();
     int          undelivered;
     int          count_before;
+    int          cut_port;
     logic [31:0] value;
 
     // Run traffic before each reset and after it
@@ -1249,17 +1253,26 @@ module ring_top_tb;
     start_random(40000);
     wait_cycles(1500);
 
-    // Pulse core_rst_n between two edges
+    // Pulse core_rst_n between two edges while rx0 of stop 3 is part way into a cell.
+    // That port sends its first cell only after the groups are written again, so a
+    // cut cell that the stop kept through its reset would cost a good cell.
     first_write_target = 4'd7;
     first_write_value = workload_entry(7, 1);
+    cut_port = port_of(3, 0);
+    skip_first_cell[cut_port] = 1'b1;
+    while (rx_current[cut_port] == null || rx_beat[cut_port] < 2 || rx_beat[cut_port] > 5) begin
+      @(posedge core_clk_out);
+    end
     #0.05;
-    $display("edge %0d: core_rst_n pulse of 0.45 ns between two edges", edge_count);
+    $display("edge %0d: core_rst_n pulse of 0.45 ns between two edges, rx%0d cut after beat %0d", edge_count,
+             cut_port, rx_beat[cut_port] - 1);
     core_rst_n = 1'b0;
     in_reset = 1'b1;
     flush_after_reset();
     #0.45;
     core_rst_n = 1'b1;
     wait_answer(first_write, 2000);
+    skip_first_cell[cut_port] = 1'b0;
     configure_workload_groups();
     start_random(40000);
     wait_cycles(1500);
@@ -1335,6 +1348,8 @@ module ring_top_tb;
   // Register and group table traffic under full data traffic
   function automatic void stage_register_sweep(int target);
     logic [31:0] value;
+    int          free_threshold;
+    int          port_threshold;
     if (target == TARGET_TOP) begin
       for (int a = 0; a <= 7; a++) begin
         stage(OP_READ, TARGET_TOP, 16'(a), 32'h0);
@@ -1363,12 +1378,20 @@ module ring_top_tb;
     stage(OP_WRITE, 4'(target), 16'h0300, 32'h1);
     stage(OP_WRITE, 4'(target), REG_COUNTER_CLEAR, 32'h0);
 
-    // Thresholds only move towards earlier backpressure, so no cell is refused.
+    // Thresholds only move towards earlier backpressure and keep
+    // 2 x PORT_THRESHOLD + LATE_CELLS within EGRESS_DEPTH - FREE_THRESHOLD, so no cell is refused.
+    free_threshold = 24 + $urandom_range(4, 0);
+    port_threshold = (EGRESS_DEPTH - free_threshold - LATE_CELLS) / 2 - $urandom_range(3, 0);
+    // Read each setting back at once and again after the others are written.
     stage(OP_WRITE, 4'(target), REG_RESERVE_THRESHOLD, 32'(4 + $urandom_range(4, 0)));
-    stage(OP_WRITE, 4'(target), REG_PORT_THRESHOLD, 32'(32 + $urandom_range(8, 0)));
-    stage(OP_WRITE, 4'(target), REG_FREE_THRESHOLD, 32'(24 + $urandom_range(8, 0)));
+    stage(OP_READ, 4'(target), REG_RESERVE_THRESHOLD, 32'h0);
+    stage(OP_WRITE, 4'(target), REG_PORT_THRESHOLD, 32'(port_threshold));
+    stage(OP_READ, 4'(target), REG_PORT_THRESHOLD, 32'h0);
+    stage(OP_WRITE, 4'(target), REG_FREE_THRESHOLD, 32'(free_threshold));
+    stage(OP_READ, 4'(target), REG_FREE_THRESHOLD, 32'h0);
     value = $urandom();
     stage(OP_WRITE, 4'(target), REG_CLASS_WEIGHTS, value);
+    stage(OP_READ, 4'(target), REG_CLASS_WEIGHTS, 32'h0);
     for (int a = REG_STOP_ID; a <= REG_CLASS_WEIGHTS; a++) begin
       stage(OP_READ, 4'(target), 16'(a), 32'h0);
     end
@@ -1446,25 +1469,25 @@ module ring_top_tb;
   // Back-to-back arrivals into non-empty egress queues, and bank read collisions
   task automatic run_burst();
     int undelivered;
-    int target;
     logic [31:0] value;
 
-    target = 3;
+    // Every stop receives the same mix of port 0, port 1 and two-port cells. Each class
+    // has one-port cells for one side only, so the other side's tail is an older two-port
+    // cell when the next two-port cell needs both links.
     for (int s = 0; s < STOPS; s++) begin
-      write_register(s, REG_GROUP_BASE + 16'd1, {14'b0, 2'd0, 16'b1 << port_of(target, 0)});
-      write_register(s, REG_GROUP_BASE + 16'd2, {14'b0, 2'd0, 16'b1 << port_of(target, 1)});
-      write_register(s, REG_GROUP_BASE + 16'd3, {14'b0, 2'd0, 16'b11 << port_of(target, 0)});
-      write_register(s, REG_GROUP_BASE + 16'd4, {14'b0, 2'd1, 16'b11 << port_of(target, 0)});
+      write_register(s, REG_GROUP_BASE + 16'd1, {14'b0, 2'd0, 16'h5555});
+      write_register(s, REG_GROUP_BASE + 16'd2, {14'b0, 2'd1, 16'hAAAA});
+      write_register(s, REG_GROUP_BASE + 16'd3, {14'b0, 2'd0, 16'hFFFF});
+      write_register(s, REG_GROUP_BASE + 16'd4, {14'b0, 2'd1, 16'hFFFF});
     end
     for (int s = 0; s < STOPS; s++) begin
       write_register(s, REG_COUNTER_CLEAR, 32'h1);
     end
 
     for (int round = 0; round < 3; round++) begin
-      // Let queues build while the target's tx ports are held, then burst from every rx port.
-      tx_ready_pct[port_of(target, 0)] = round == 2 ? 100 : 0;
-      tx_ready_pct[port_of(target, 1)] = round == 2 ? 100 : 0;
+      // Let queues build while the tx ports are held, then burst from every rx port.
       for (int p = 0; p < PORTS; p++) begin
+        tx_ready_pct[p] = round == 2 ? 100 : 0;
         for (int k = 0; k < 4; k++) begin
           rx_plan[p].push_back(make_cell(p, 8'(1 + (p + k) % 4), BEATS, edge_count + 2));
         end
@@ -1472,12 +1495,15 @@ module ring_top_tb;
       wait_cycles(150);
 
       // both tx ports start different cells in the same cycle
-      tx_ready_pct[port_of(target, 0)] = 100;
-      tx_ready_pct[port_of(target, 1)] = 100;
+      for (int p = 0; p < PORTS; p++) begin
+        tx_ready_pct[p] = 100;
+      end
       wait_cycles(2);
-      if (round < 2 && tx_beat0_edge[port_of(target, 0)] != tx_beat0_edge[port_of(target, 1)]) begin
-        fail($sformatf("held tx ports started at edges %0d and %0d after a common ready",
-                       tx_beat0_edge[port_of(target, 0)], tx_beat0_edge[port_of(target, 1)]));
+      for (int s = 0; s < STOPS && round < 2; s++) begin
+        if (tx_beat0_edge[port_of(s, 0)] != tx_beat0_edge[port_of(s, 1)]) begin
+          fail($sformatf("held tx ports of stop %0d started at edges %0d and %0d after a common ready", s,
+                         tx_beat0_edge[port_of(s, 0)], tx_beat0_edge[port_of(s, 1)]));
+        end
       end
       wait_delivered(3000);
       $display("edge %0d: burst round %0d delivered (%0d cells so far)", edge_count, round, model.delivered_cells);
@@ -1491,13 +1517,13 @@ module ring_top_tb;
       end
     end
 
-    check_class_weights(target);
+    check_class_weights();
     read_all_counters();
   endtask
 
-  // Class shares of a backlogged port under weighted round robin
-  task automatic check_class_weights(int target);
-    int          port;
+  // Class shares of every backlogged port under weighted round robin
+  task automatic check_class_weights();
+    mgmt_request requests [$];
     int          weights [4];
     int          classes [$];
     int          count [4];
@@ -1505,17 +1531,21 @@ module ring_top_tb;
 
     // Weight 0 of class 0 counts as 1.
     weights = '{1, 1, 1, 8};
-    port = port_of(target, 0);
-    write_register(target, REG_CLASS_WEIGHTS, 32'h0801_0100);
-    write_register(target, REG_PORT_THRESHOLD, 32'd64);
     for (int s = 0; s < STOPS; s++) begin
+      requests.push_back(post(OP_WRITE, 4'(s), REG_CLASS_WEIGHTS, 32'h0801_0100));
       for (int c = 0; c < 4; c++) begin
-        write_register(s, REG_GROUP_BASE + 16'(10 + c), {14'b0, 2'(c), 16'b1 << port});
+        requests.push_back(post(OP_WRITE, 4'(s), REG_GROUP_BASE + 16'(10 + c), {14'b0, 2'(c), 16'hFFFF}));
       end
     end
+    foreach (requests[k]) begin
+      wait_answer(requests[k]);
+    end
 
-    // Queue 28 cells of class 3 and 4 of each other class behind a held port.
-    tx_ready_pct[port] = 0;
+    // Queue 28 broadcast cells of class 3 and 4 of each other class behind held ports.
+    for (int p = 0; p < PORTS; p++) begin
+      tx_ready_pct[p] = 0;
+      class_log[p].delete();
+    end
     repeat (28) classes.push_back(3);
     for (int c = 0; c < 3; c++) begin
       repeat (4) classes.push_back(c);
@@ -1526,28 +1556,39 @@ module ring_top_tb;
     end
     wait_cycles(300);
 
-    class_log.delete();
-    class_log_port = port;
-    tx_ready_pct[port] = 100;
-    wait_delivered(2000);
-    class_log_port = -1;
+    class_logging = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      tx_ready_pct[p] = 100;
+    end
+    wait_delivered(3000);
+    class_logging = 1'b0;
 
     // Skip the cells picked before the queues filled, then count two rounds.
     window = 2 * (weights[0] + weights[1] + weights[2] + weights[3]);
-    count = '{0, 0, 0, 0};
-    for (int k = 2; k < 2 + window && k < class_log.size(); k++) begin
-      count[class_log[k]]++;
-    end
-    $display("tx%0d classes over %0d backlogged cells: %0d %0d %0d %0d for weights 0 1 1 8", port, window,
-             count[0], count[1], count[2], count[3]);
-    for (int c = 0; c < 4; c++) begin
-      if (count[c] < weights[c] || count[c] > 3 * weights[c]) begin
-        fail($sformatf("tx%0d served class %0d %0d times in %0d backlogged cells, weight %0d", port, c,
-                       count[c], window, weights[c]));
+    for (int p = 0; p < PORTS; p++) begin
+      count = '{0, 0, 0, 0};
+      for (int k = 2; k < 2 + window && k < class_log[p].size(); k++) begin
+        count[class_log[p][k]]++;
+      end
+      if (p == 0) begin
+        $display("tx0 classes over %0d backlogged cells: %0d %0d %0d %0d for weights 0 1 1 8", window,
+                 count[0], count[1], count[2], count[3]);
+      end
+      for (int c = 0; c < 4; c++) begin
+        if (count[c] < weights[c] || count[c] > 3 * weights[c]) begin
+          fail($sformatf("tx%0d served class %0d %0d times in %0d backlogged cells, weight %0d", p, c,
+                         count[c], window, weights[c]));
+        end
       end
     end
-    write_register(target, REG_CLASS_WEIGHTS, 32'h0101_0101);
-    write_register(target, REG_PORT_THRESHOLD, 32'(RESET_PORT_THRESHOLD));
+
+    requests.delete();
+    for (int s = 0; s < STOPS; s++) begin
+      requests.push_back(post(OP_WRITE, 4'(s), REG_CLASS_WEIGHTS, 32'h0101_0101));
+    end
+    foreach (requests[k]) begin
+      wait_answer(requests[k]);
+    end
   endtask
 
   // One paused tx port beside a busy sibling, and a stop sending to its own paused port
@@ -1589,6 +1630,13 @@ module ring_top_tb;
         port_groups[p].push_back(3);
       end
     end
+    // Start stop 2 with a seven-beat cell on each port, which is dropped. Its odd
+    // length moves the eighth beat of every later cell into the other skid entry,
+    // where the beat waits while the full queue holds its cell back.
+    for (int side = 0; side < 2; side++) begin
+      rx_plan[port_of(2, side)].push_back(make_cell(port_of(2, side), 8'd4, BEATS - 1, edge_count));
+    end
+
     tx_ready_pct[paused_port] = 0;
     tx_ready_pct[own_port] = 0;
     start_random(20000);
@@ -1612,6 +1660,14 @@ module ring_top_tb;
                paused_port + 1, delivered_by_port[paused_port + 1] - sibling_start);
     end
     wait_until(window_end + 1);
+
+    // Stop 2 queue filled behind the pause
+    read_register(2, REG_INGRESS_LEVEL, value);
+    $display("edge %0d: stop 2 ingress level %0d behind the paused port", edge_count, value);
+    if (value < 32'(INGRESS_CELLS)) begin
+      fail($sformatf("stop 2 ingress level %0d behind the paused port, its queue of %0d never filled", value, INGRESS_CELLS));
+    end
+
     sent = delivered_by_port[paused_port + 1] - sibling_start;
     owed = model.owed[paused_port + 1] - owed_start;
     $display("sibling tx%0d sent %0d cells in %0d cycles, %0d accepted for it", paused_port + 1, sent,
@@ -1630,7 +1686,63 @@ module ring_top_tb;
     if (undelivered != 0) begin
       fail($sformatf("%0d cells not delivered after the pause", undelivered));
     end
+
+    check_paused_backlog();
     read_all_counters();
+  endtask
+
+  // Port 0 of every stop paused under cells from the stop upstream of it
+  // A paused port holds at most PORT_THRESHOLD + LATE_CELLS cells, and its idle
+  // sibling holds none. The congested bits of each paused port pass every other
+  // stop and both wrap stations before they reach the source.
+  task automatic check_paused_backlog();
+    mgmt_request requests [$];
+    int          undelivered;
+    int          lowest;
+
+    for (int s = 0; s < STOPS; s++) begin
+      requests.push_back(post(OP_WRITE, 4'(s), REG_GROUP_BASE + 16'd20,
+                              {14'b0, 2'(s % 4), 16'b1 << port_of((s + 1) % STOPS, 0)}));
+    end
+    foreach (requests[k]) begin
+      wait_answer(requests[k]);
+    end
+
+    for (int s = 0; s < STOPS; s++) begin
+      tx_ready_pct[port_of(s, 0)] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      backlog_checked[p] = 1'b0;
+      for (int k = 0; k < 24; k++) begin
+        send_cell(p, 8'd20, edge_count);
+      end
+    end
+    wait_cycles(600);
+
+    requests.delete();
+    for (int s = 0; s < STOPS; s++) begin
+      requests.push_back(post(OP_READ, 4'(s), REG_EGRESS_FREE, 32'h0));
+    end
+    lowest = EGRESS_DEPTH;
+    foreach (requests[k]) begin
+      wait_answer(requests[k]);
+      if (int'(requests[k].read_data) < lowest) begin
+        lowest = int'(requests[k].read_data);
+      end
+      if (int'(requests[k].read_data) < EGRESS_DEPTH - int'(RESET_PORT_THRESHOLD) - LATE_CELLS) begin
+        fail($sformatf("paused tx%0d holds %0d cells, more than PORT_THRESHOLD + %0d", port_of(k, 0),
+                       EGRESS_DEPTH - int'(requests[k].read_data), LATE_CELLS));
+      end
+    end
+    $display("edge %0d: every port 0 paused, at most %0d cells held for one", edge_count, EGRESS_DEPTH - lowest);
+
+    for (int s = 0; s < STOPS; s++) begin
+      tx_ready_pct[port_of(s, 0)] = 100;
+    end
+    drain(4000, undelivered);
+    if (undelivered != 0) begin
+      fail($sformatf("%0d cells not delivered after every port 0 was paused", undelivered));
+    end
   endtask
 
   // Refusals under misconfigured thresholds, with the order rule
@@ -1641,6 +1753,7 @@ module ring_top_tb;
     logic [31:0] admitted;
     logic [31:0] sent0;
     logic [31:0] sent1;
+    logic [31:0] value;
 
     target = 4;
     model.refusals_allowed = 1'b1;
@@ -1688,13 +1801,98 @@ module ring_top_tb;
     if (refused == 0) begin
       fail("no refusal provoked, so the order rule went untested");
     end
+
+    // Oversubscribe both ports with cells for both, one class for each source
+    // Both refused lists then fill as on port 0 before, and each source's cells
+    // must leave both ports in order.
+    for (int p = 0; p < PORTS; p++) begin
+      port_groups[p].delete();
+      port_groups[p].push_back(5 + p % 4);
+      port_group_index[p] = 0;
+    end
+    tx_ready_pct[port_of(target, 0)] = 70;
+    tx_ready_pct[port_of(target, 1)] = 70;
+    start_random(20000);
+    wait_cycles(1000);
+    tx_ready_pct[port_of(target, 0)] = 100;
+    tx_ready_pct[port_of(target, 1)] = 100;
+    drain(4000, undelivered);
+    if (undelivered != 0) begin
+      fail($sformatf("%0d cells not delivered after refusals on both ports", undelivered));
+    end
+    read_register(target, REG_REFUSED, value);
+    $display("edge %0d: stop %0d refused %0d times in all", edge_count, target, value);
+
+    fill_every_stop();
     read_all_counters();
+  endtask
+
+  // Every buffer, ingress queue and slot filled behind held ports
+  task automatic fill_every_stop();
+    mgmt_request requests [$];
+    int          undelivered;
+
+    // Set FREE_THRESHOLD 0 and PORT_THRESHOLD 255 on every stop, so that no congested
+    // bit holds a cell back before its buffer is full.
+    for (int s = 0; s < STOPS; s++) begin
+      for (int c = 0; c < 4; c++) begin
+        requests.push_back(post(OP_WRITE, 4'(s), REG_GROUP_BASE + 16'(10 + c), {14'b0, 2'(c), 16'hFFFF}));
+      end
+      requests.push_back(post(OP_WRITE, 4'(s), REG_GROUP_BASE + 16'd14, {14'b0, 2'd0, 16'h5555}));
+      requests.push_back(post(OP_WRITE, 4'(s), REG_GROUP_BASE + 16'd15, {14'b0, 2'd1, 16'hAAAA}));
+      requests.push_back(post(OP_WRITE, 4'(s), REG_FREE_THRESHOLD, 32'h0));
+      requests.push_back(post(OP_WRITE, 4'(s), REG_PORT_THRESHOLD, 32'hFF));
+    end
+    foreach (requests[k]) begin
+      wait_answer(requests[k]);
+    end
+
+    // Fill every buffer behind held ports, with a few cells left on the ring
+    for (int p = 0; p < PORTS; p++) begin
+      tx_ready_pct[p] = 0;
+      backlog_checked[p] = 1'b0;
+    end
+    for (int k = 0; k < EGRESS_DEPTH + 4; k++) begin
+      send_cell(k % PORTS, 8'(10 + k % 4), edge_count);
+    end
+    wait_cycles(300);
+    requests.delete();
+    for (int s = 0; s < STOPS; s++) begin
+      requests.push_back(post(OP_READ, 4'(s), REG_EGRESS_FREE, 32'h0));
+    end
+    foreach (requests[k]) begin
+      wait_answer(requests[k]);
+      if (requests[k].read_data != 0) begin
+        fail($sformatf("stop %0d holds only %0d broadcast cells behind held ports, EGRESS_FREE %0d", k,
+                       EGRESS_DEPTH - int'(requests[k].read_data), requests[k].read_data));
+      end
+    end
+    $display("edge %0d: every buffer full", edge_count);
+
+    // Offer more cells than the ingress queues and the ring can hold, a third of them for one side
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 36; k++) begin
+        send_cell(p, 8'(10 + (p + k) % 6), edge_count);
+      end
+    end
+    wait_cycles(800);
+    $display("edge %0d: every port held, %0d cells accepted, %0d still offered", edge_count,
+             model.undelivered(), EGRESS_DEPTH + 4 + 36 * PORTS - model.undelivered());
+
+    for (int p = 0; p < PORTS; p++) begin
+      tx_ready_pct[p] = 100;
+    end
+    drain(8000, undelivered);
+    if (undelivered != 0) begin
+      fail($sformatf("%0d cells not delivered after every stop was filled", undelivered));
+    end
   endtask
 
   // Token loss and duplicate, and reservation with a low threshold
   task automatic run_token();
     int          undelivered;
     logic [31:0] value;
+    logic [31:0] injected;
     longint      saturated_start [STOPS];
 
     configure_workload_groups();
@@ -1724,6 +1922,23 @@ module ring_top_tb;
     read_register(TARGET_TOP, REG_TOKENS_INJECTED, value);
     $display("edge %0d: TOKENS_INJECTED %0d with a timeout of 0", edge_count, value);
     wait_cycles(400);
+
+    // Hold the watchdog back with a timeout of 128 laps, then lower it to 1
+    write_register(TARGET_TOP, REG_TOKEN_TIMEOUT, 32'd128);
+    read_register(TARGET_TOP, REG_TOKENS_INJECTED, injected);
+    write_register(TARGET_TOP, REG_TOKEN_TEST, 32'h1);
+    wait_cycles(6 * RING_SLOTS);
+    read_register(TARGET_TOP, REG_TOKENS_INJECTED, value);
+    if (value != injected) begin
+      fail($sformatf("watchdog injected %0d tokens within 6 laps under a timeout of 128", value - injected));
+    end
+    write_register(TARGET_TOP, REG_TOKEN_TIMEOUT, 32'd1);
+    wait_cycles(3 * RING_SLOTS);
+    read_register(TARGET_TOP, REG_TOKENS_INJECTED, value);
+    $display("edge %0d: TOKENS_INJECTED %0d after the timeout fell from 128 to 1", edge_count, value);
+    if (value != injected + 1) begin
+      fail($sformatf("watchdog injected %0d tokens after the timeout fell from 128 to 1, expected 1", value - injected));
+    end
 
     // Fill every slot with full-loop cells of stops 0 to 6, then start stop 7.
     // Each slot frees at its source and is refilled there, so stop 7 only gets
@@ -1832,7 +2047,40 @@ module ring_top_tb;
     $display("cells dropped by rule %0d", model.rule_drops);
     read_register(TARGET_TOP, REG_MGMT_DROPS, value);
     $display("MGMT_DROPS %0d", value);
+
+    check_group_numbers();
     read_all_counters();
+  endtask
+
+  // Group numbers with one bit set or one bit clear, each to its own tx port
+  task automatic check_group_numbers();
+    mgmt_request requests [$];
+    logic [7:0]  groups [16];
+    int          undelivered;
+
+    for (int j = 0; j < 8; j++) begin
+      groups[j] = 8'(1 << j);
+      groups[j + 8] = ~groups[j];
+    end
+    for (int s = 0; s < STOPS; s++) begin
+      for (int j = 0; j < 16; j++) begin
+        requests.push_back(post(OP_WRITE, 4'(s), REG_GROUP_BASE + 16'(groups[j]),
+                                {14'b0, 2'(j % 4), 16'b1 << ((s + j) % PORTS)}));
+      end
+    end
+    foreach (requests[k]) begin
+      wait_answer(requests[k]);
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      for (int j = 0; j < 16; j++) begin
+        send_cell(p, groups[(p + j) % 16], edge_count);
+      end
+    end
+    drain(3000, undelivered);
+    if (undelivered != 0) begin
+      fail($sformatf("%0d cells of the one-bit group numbers not delivered", undelivered));
+    end
   endtask
 
   // Main
