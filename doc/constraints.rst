@@ -244,17 +244,26 @@ Each exception below has its reason written above it in the file.
    * - ``set_case_analysis`` on ``scan_mode`` and ``scan_en``
      - ``ring_top/func.sdc`` (and so ``ring_top/flow.sdc``), ``ring_top/shift.sdc``
      - They select the clock root muxes and hold scan off, as the tester does in each mode.
-   * - ``set_max_delay 888.8 -ignore_clock_latency`` and ``set_false_path -hold`` from ``u_pll/lock``
+   * - ``set_max_delay 1777.6 -ignore_clock_latency`` and ``set_false_path -hold`` from ``u_pll/lock``
      - ``ring_top/crossings.sdc``
      - Lock is asynchronous and feeds the lock synchronizers beside the PLL and the clear of the
-       core reset synchronizer, whose last stage has copies beside the ports. A copy's input stays
-       low for four edges after the clear ends, so a late release can't move the ports' opening edge.
-   * - ``set_max_delay 888.8 -ignore_clock_latency`` and ``set_false_path -hold`` from ``core_rst_n`` and ``ref_rst_n``
+       core reset synchronizer, whose last stage has copies beside the ports. The stops and the
+       top's logic enter reset three edges after the clear, so a bound of two core periods still
+       closes every port first. A copy's input stays low for four edges after the clear ends, so a
+       late release can't move the ports' opening edge.
+   * - ``set_max_delay -ignore_clock_latency`` of 888.8 from ``ref_rst_n`` and 1777.6 from ``core_rst_n``, and ``set_false_path -hold`` from both
      - ``ring_top/crossings.sdc``
-     - Both resets assert their synchronizers asynchronously.
+     - Both resets assert their synchronizers asynchronously. ``core_rst_n`` also clears the
+       copies of the last stage beside the ports, which, as for the lock, close the ports before
+       the logic behind them enters reset.
    * - ``set_false_path`` from ``scan_in*`` and to ``scan_out*``
      - ``ring_top/func.sdc`` (and so ``ring_top/flow.sdc``)
      - With ``scan_en`` low no register captures ``scan_in``, and nothing samples ``scan_out``.
+   * - ``set_false_path`` to ``scan_out*``
+     - ``ring_stop/func.sdc``, ``ring_stop/flow.sdc``
+     - Each chain ends on a lockup latch that opens on the falling edge, and the top wires
+       ``scan_out`` only to its own ``scan_out`` ports, which nothing samples in functional mode.
+       Shift mode times the port at the scan clock's period.
 
 What was run
 ------------

@@ -73,16 +73,20 @@ edge faces another macro's back. Only R0 and MY are used.
 
 * Ingress: the two queue halves stand one above the other against the west
   edge, both in MY, so that their pins face east into the ingress logic. The
-  group table stands in R0 at the north edge against the hop column, with its
-  pins facing west into the same logic. The first floorplan paired the queue
-  halves across one 16.2 um channel, and about 1,030 pins did not route
-  there (run ``route-01``).
+  group table stands in R0 at the south edge against the hop column, with its
+  pins facing west into the same logic, and leaves the way down from the
+  receive pins clear. The first floorplan paired the queue halves across one
+  16.2 um channel, and about 1,030 pins did not route there (run
+  ``route-01``).
 * Egress: the eight banks stand in columns of two, flush with the south edge,
   paired MY and R0 across a channel, and the two pairs stand back to back
   against the east edge. The links memory stands alone in R0 west of the first
   pair, back to back with it, and faces the hop column.
 
-The bank channels are 16.2 um (300 sites). The macros have a halo of 1.08 um
+The bank channels are 16.2 um (300 sites) and carry soft placement
+blockages. Global placement had filled them with egress logic, whose wires
+then crossed the banks on M6 and overflowed there (run ``route-02``), so
+only repair and legalization put cells into a channel. The macros have a halo of 1.08 um
 beside their pin edges and 0.54 um above and below, in which rows are cut. A
 channel then keeps rows of 14.04 um, and rows under 14 um beside a macro get
 no tap cells. The rows in front of each pin edge take the hold buffers that
@@ -122,9 +126,9 @@ Pins
      - 0.128 um (two M6 tracks)
      - 71.7 um, centred
    * - ``rx0_*``, ``rx1_*``, ``tx0_*``, ``tx1_*`` (67 each)
-     - north, M5, receive over the ingress half and transmit over the egress half
+     - north, M5, receive over the ingress logic and transmit over the egress half
      - 0.192 um (four M5 tracks)
-     - 12.9 um per port, centred at 1/8, 3/8, 5/8 and 7/8 of the core
+     - 12.9 um per port, centred at 1/4, 3/8, 5/8 and 7/8 of the core
    * - ``clk``, ``rst_n``, ``scan_*``, ``stop_id*`` (11)
      - south, M5, ``clk`` at the centre
      - 0.96 um

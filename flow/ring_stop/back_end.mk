@@ -1,6 +1,6 @@
 # Stop partition back end: clock tree, routing, final layout, views and sign-off
 
-.PHONY: stop-cts stop-grt stop-route stop-final stop-views stop-signoff
+.PHONY: stop-cts stop-grt stop-route stop-eco stop-final stop-views stop-signoff
 
 # Detailed routing differs with the thread count, so every back-end stage
 # runs on the same number of threads.
@@ -28,11 +28,19 @@ $(STOP)/5_route.odb: $(STOP)/5_1_grt.odb
 	$(STOP_BACK_ENV) ROUTE_STEP=detail openroad -no_init -exit flow/ring_stop/route.tcl > $(STOP)/logs/5_route.log 2>&1 || (tail -30 $(STOP)/logs/5_route.log; false)
 	@grep "^route:" $(STOP)/logs/5_route.log
 
+# Timing ECO on extracted parasitics, new and resized cells only
+$(STOP)/eco.hash: FORCE
+	$(call stamp,$@,$(STOP_COMMON) flow/eco.tcl,$(TOOLS) $(STOP_BACK_THREADS))
+
+$(STOP)/5_3_eco.odb: $(STOP)/eco.hash $(STOP)/5_route.odb
+	$(STOP_BACK_ENV) openroad -no_init -exit flow/eco.tcl > $(STOP)/logs/5_3_eco.log 2>&1 || (tail -30 $(STOP)/logs/5_3_eco.log; false)
+	@grep "^eco:" $(STOP)/logs/5_3_eco.log
+
 # Fill, final database, DEF, netlist, GDS and parasitics
 $(STOP)/final.hash: FORCE
 	$(call stamp,$@,$(STOP_COMMON) flow/ring_stop/final.tcl,$(TOOLS) $(STOP_BACK_THREADS))
 
-$(STOP)/6_final.odb: $(STOP)/final.hash $(STOP)/5_route.odb
+$(STOP)/6_final.odb: $(STOP)/final.hash $(STOP)/5_3_eco.odb
 	$(STOP_BACK_ENV) openroad -no_init -exit flow/ring_stop/final.tcl > $(STOP)/logs/6_final.log 2>&1 || (tail -30 $(STOP)/logs/6_final.log; false)
 	@grep -h "ERROR\|WARNING" $(STOP)/logs/6_gds.log || true
 	@cat $(STOP)/reports/final_timing.rpt
@@ -58,6 +66,7 @@ $(STOP_VIEWS)/ring_stop_%.lib: $(STOP)/views.hash $(STOP)/6_final.odb
 stop-cts: $(STOP)/4_cts.odb
 stop-grt: $(STOP)/5_1_grt.odb
 stop-route: $(STOP)/5_route.odb
+stop-eco: $(STOP)/5_3_eco.odb
 stop-final: $(STOP)/6_final.odb $(STOP)/6_final.png
 stop-views: $(STOP_VIEWS)/ring_stop.lef $(STOP_VIEWS)/ring_stop_ss.lib $(STOP_VIEWS)/ring_stop_ff.lib
 

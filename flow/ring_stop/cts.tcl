@@ -225,6 +225,17 @@ set repair_utilization 75
 set hold_margin 10
 repair_timing -setup -setup_margin 0 -max_utilization $repair_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+
+detailed_placement -max_displacement {1000 200}
+estimate_parasitics -placement
+
+# Repair both again on the legalized cells
+# Legalization moved some HB delay cells away from the pins they pad, and
+# their long wires then slowed the hop's decision paths by up to 150 ps
+# (cts-03). The second setup repair takes those cells out, and the second
+# hold repair places new ones.
+repair_timing -setup -setup_margin 0 -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose

@@ -42,14 +42,15 @@ proc place_on_grid {name x y orientation} {
 # The two queue halves stand one above the other against the west edge, both
 # mirrored so that their pins face east into the ingress logic. Facing each
 # other across one channel, their 1,030 pins did not route there (route-01).
-# The group table stands at the north edge against the hop column, its pins
-# facing west into the ingress logic.
+# The group table stands at the south edge against the hop column, its pins
+# facing west into the ingress logic, so that the receive ports above the
+# ingress logic have a clear way down.
 set queue_width $width(fakeram7_64x256)
 set queue_height $height(fakeram7_64x256)
 place_on_grid [lindex $queues 1] 0 0 MY
 place_on_grid [lindex $queues 0] 0 $queue_height MY
 set group_x [expr {2 * $queue_width + $macro_channel - $width(fakeram7_256x32)}]
-place_on_grid [lindex $groups 0] $group_x [expr {$core_height - $height(fakeram7_256x32)}] R0
+place_on_grid [lindex $groups 0] $group_x 0 R0
 
 # Egress, east half
 # The banks stand in columns of two, flush with the south edge, paired pin to
@@ -68,6 +69,25 @@ foreach {first second third fourth} $banks {
   place_on_grid $fourth $x $regfile_height R0
   set x [expr {$x + $regfile_width}]
 }
+
+# Keep logic out of the bank channels
+# Global placement filled the channels with egress logic, whose wires then
+# crossed the banks on M6 and overflowed there (route-02). Soft blockages
+# leave the channels to the cells that repair and legalization put beside
+# the SRAM pins.
+set channels 0
+foreach name $banks {
+  set inst [[ord::get_db_block] findInst $name]
+  if {[$inst getOrient] ne "MY"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [$box xMax] [$box yMin] \
+    [expr {[$box xMax] + round($macro_channel * $dbu)}] [$box yMax]]
+  $blockage setSoft
+  incr channels
+}
+puts "macros: soft blockages over $channels bank channel segments"
 
 # Fix the macros
 foreach inst [[ord::get_db_block] getInsts] {

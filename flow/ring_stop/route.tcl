@@ -23,6 +23,19 @@ if {$step eq "global"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 
+  # Take the double spacing off the clock nets
+  # Whenever a series of rounds ends with overflow, the router takes the rule
+  # off one clock net and starts another series, which ran for over an hour
+  # (route-02). The clock nets therefore route on the default rule.
+  set ndr_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ndr_nets
+    }
+  }
+  puts "route: took the non-default rule off $ndr_nets nets"
+
   # Route globally
   file delete $reports/route_congestion.rpt $reports/route_congestion_repair.rpt
   # Overflow left here is written to the report and stops the detailed step.
@@ -38,6 +51,9 @@ if {$step eq "global"} {
   set hold_margin 10
   global_route -start_incremental
   repair_design
+  repair_timing -setup -setup_margin 0 -max_utilization $repair_utilization
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+  detailed_placement -max_displacement {1000 200}
   repair_timing -setup -setup_margin 0 -max_utilization $repair_utilization
   repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
   detailed_placement -max_displacement {1000 200}

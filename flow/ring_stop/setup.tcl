@@ -33,6 +33,7 @@ set macro_halo_y 0.54
 set units {u_hop u_ingress u_egress u_ctrl}
 set hop_unit u_hop
 
+
 # Scan
 set scan_chains 2
 
@@ -54,7 +55,9 @@ set scan_exempt {}
 set scan_column_width 10.0
 
 # Placement
-set place_density 0.65
+# At a target of 0.65 the ingress logic packed to 74% while the hop column
+# held 20%, and global routing overflowed there (route-03).
+set place_density 0.55
 set stop_macros 12
 set utilization_tolerance 4
 set tree_buffer BUFx6f_ASAP7_75t_L

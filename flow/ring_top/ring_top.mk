@@ -124,7 +124,7 @@ top-early: $(TOP_EARLY) $(ABSTRACT)/ring_stop.lef
 # Every back-end stage runs on the same number of threads, because detailed
 # routing differs with the thread count. The stop's routed views replace the
 # abstract of the stop after its clock tree as soon as they are written.
-.PHONY: top-cts top-grt top-route top-final top-signoff
+.PHONY: top-cts top-grt top-route top-eco top-final top-signoff
 
 TOP_BACK_THREADS := 6
 STOP_ROUTED_VIEW_DIR := $(STOP)/views
@@ -154,11 +154,19 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
 	$(TOP_BACK_ENV) ROUTE_STEP=detail openroad -no_init -exit flow/ring_top/route.tcl > $(TOP)/logs/5_route.log 2>&1 || (tail -30 $(TOP)/logs/5_route.log; false)
 	@grep "^route:" $(TOP)/logs/5_route.log
 
+# Timing ECO on extracted parasitics, new and resized cells only
+$(TOP)/eco.hash: FORCE
+	$(call stamp,$@,$(TOP_BACK_COMMON) flow/eco.tcl,$(TOOLS) $(TOP_BACK_THREADS) $(TOP_STOP_VIEWS))
+
+$(TOP)/5_3_eco.odb: $(TOP)/eco.hash $(TOP)/5_route.odb
+	$(TOP_BACK_ENV) openroad -no_init -exit flow/eco.tcl > $(TOP)/logs/5_3_eco.log 2>&1 || (tail -30 $(TOP)/logs/5_3_eco.log; false)
+	@grep "^eco:" $(TOP)/logs/5_3_eco.log
+
 # Fill, final database, DEF, netlist, GDS with the stop's, and parasitics
 $(TOP)/final.hash: FORCE
 	$(call stamp,$@,$(TOP_BACK_COMMON) flow/ring_top/final.tcl flow/ring_top/merge_gds.py $(wildcard $(STOP)/6_final.gds),$(TOOLS) $(TOP_BACK_THREADS))
 
-$(TOP)/6_final.odb: $(TOP)/final.hash $(TOP)/5_route.odb
+$(TOP)/6_final.odb: $(TOP)/final.hash $(TOP)/5_3_eco.odb
 	$(TOP_BACK_ENV) openroad -no_init -exit flow/ring_top/final.tcl > $(TOP)/logs/6_final.log 2>&1 || (tail -30 $(TOP)/logs/6_final.log; false)
 	@grep -h "^final:\|ERROR" $(TOP)/logs/6_final.log $(TOP)/logs/6_gds.log || true
 	@cat $(TOP)/reports/final_timing.rpt
@@ -173,6 +181,7 @@ $(TOP)/6_final.png: $(TOP)/image.hash $(TOP)/6_final.odb
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
+top-eco: $(TOP)/5_3_eco.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.png
 
 # Sign-off of the top, every check

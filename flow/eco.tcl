@@ -1,0 +1,108 @@
+# Timing ECO on a routed level
+source flow/common.tcl
+source flow/$::env(DESIGN)/setup.tcl
+
+read_db $build/5_route.odb
+prepare_design
+set block [ord::get_db_block]
+
+# Time on extracted parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_start.spef
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/eco_start.spef
+}
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/eco_start_paths.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $reports/eco_start_paths.rpt
+foreach corner {ss ff} {
+  puts [format "eco: start %s setup wns %.1f tns %.1f hold wns %.1f" $corner \
+    [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+    [sta::worst_slack -scene $corner -min]]
+}
+
+# Record every instance's master and every net's pins
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins [$net getName] [net_pins $net]
+  }
+}
+
+# Repair with the existing cells held in place
+# Only new and resized cells move in legalization.
+set hold_margin 10
+unset_dont_use [get_lib_cells HB*]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Take the wires off every net whose pins changed or moved
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental
+global_connect
+
+# Route the changed nets
+set route_iterations 40
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+# Count the markers
+set markers 0
+if {[file exists $reports/eco_drc.rpt]} {
+  set drc_file [open $reports/eco_drc.rpt]
+  foreach line [split [read $drc_file] \n] {
+    if {[string match "violation type*" $line]} {
+      incr markers
+    }
+  }
+  close $drc_file
+}
+puts "eco: $markers router markers"
+if {$markers > 0 || ![design_is_routed]} {
+  write_db $build/5_3_eco_failed.odb
+  error "eco: detailed route left $markers markers"
+}
+write_db $build/5_3_eco.odb
