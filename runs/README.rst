@@ -155,6 +155,86 @@ so every figure that involves a macro's timing rests on them.
      - 38
      - not run
      - 57%
+   * - ``place-08``
+     - detailed placement, depth 64, queues stacked
+     - 34,180
+     - 205.20 x 102.60
+     - +3.0
+     - 0
+     - -11.9
+     - not run
+     - not run
+     - 57.0%
+   * - ``cts-02``
+     - clock tree and repair, on ``place-08``
+     - 34,180
+     - 205.20 x 102.60
+     - +0.6
+     - 0
+     - +7.1
+     - not run
+     - not run
+     - 60%
+   * - ``route-02``
+     - global route on ``cts-02``, stopped in its third series
+     - 34,180
+     - 205.20 x 102.60
+     - not timed
+     - not timed
+     - not timed
+     - 1,062 after 3 rounds
+     - not run
+     - 60%
+   * - ``place-09``
+     - detailed placement, bank channels blocked, ``rx0`` moved
+     - 34,180
+     - 205.20 x 102.60
+     - +4.9
+     - 0
+     - -10.2
+     - not run
+     - not run
+     - 57.0%
+   * - ``cts-03``
+     - clock tree and two repair rounds, on ``place-09``
+     - 34,180
+     - 205.20 x 102.60
+     - +0.2
+     - 0
+     - +7.4
+     - not run
+     - not run
+     - 60%
+   * - ``route-03``
+     - global route on ``cts-03``
+     - 34,180
+     - 205.20 x 102.60
+     - not timed
+     - not timed
+     - not timed
+     - 4,173
+     - not run
+     - 60%
+   * - ``place-10``
+     - detailed placement, target density 0.55
+     - 34,180
+     - 205.20 x 102.60
+     - +5.1
+     - 0
+     - -10.0
+     - not run
+     - not run
+     - 57.0%
+   * - ``route-04``
+     - global route on the tree of ``place-10``
+     - 34,180
+     - 205.20 x 102.60
+     - not timed
+     - not timed
+     - not timed
+     - 1,959
+     - not run
+     - 60%
 
 Records:
 
@@ -172,8 +252,15 @@ Records:
 * ``cts-01.rst``: the stop's clock tree, its latency and the hold repair.
 * ``route-01.rst``: global routing, the layer adjustments and the queue
   channel.
+* ``cts-02.rst``: SLVT trees, the SRAM clocks one stage ahead, chains
+  stitched again by clock leaf, and hold buffers from 8,283 to 209.
+* ``route-02.rst``: the stacked queues, and the egress logic in the bank
+  channels.
+* ``cts-03.rst``: a second repair round on the legalized tree.
+* ``route-03.rst``: the ingress packed beside the hop column, the lower
+  placement density and the ring port buffers.
 
-``ring_stop_place.png`` is the layout of ``place-06``, made by ``make image``
+``ring_stop_place.png`` is the layout of ``place-10``, made by ``make image``
 (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``) from its
 placed database.
 

@@ -38,6 +38,20 @@ lef = "$stop_views/ring_stop.lef"
 gds = "build/ring_stop/6_final.gds"
 lib = { slow = "$stop_views/ring_stop_ss.lib", typical = "$stop_views/ring_stop_tt.lib", fast = "$stop_views/ring_stop_ff.lib" }
 
+# Scan, stitched in the layout
+# The top's own chains end on lockup latches, and the stops' chains are
+# wired from the scan ports straight to their own.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each of the top's own scan chains ends on a lockup latch that opens on the falling edge"
+
 # Modes
 [[mode]]
 name = "func"

@@ -9,7 +9,28 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # Buffer ports and repair slew, load and fanout
+# The ring ports keep no port buffer. The macros stand flush with the west and
+# east edges, so the buffers of 560 ring pins landed in the rows above the
+# queues and the banks, and their wires ran up over the macros and overflowed
+# there (route-04). Each ring pin has one register behind it, and repair
+# buffers the wire where it needs it.
 buffer_ports -inputs -outputs
+set ring_buffers {}
+foreach port [$block getBTerms] {
+  if {![string match ring_* [$port getName]]} {
+    continue
+  }
+  foreach iterm [[$port getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+      lappend ring_buffers [$inst getName]
+    }
+  }
+}
+if {[llength $ring_buffers] > 0} {
+  remove_buffers {*}$ring_buffers
+}
+puts "place: removed [llength $ring_buffers] ring port buffers"
 repair_design
 estimate_parasitics -placement
 

@@ -16,21 +16,21 @@ The design is **not signed off**. The bench figures below were measured on the c
 | Ring loop | exactly 20 cycles | 20 | bench `+test=latency` |
 | Last ingress beat to the farthest buffer, idle ring | at most 25 cycles | 24 (lone cell 23) | bench `+test=latency` |
 | Bench runs passing | all | 10 of 10 at both levels | `signoff run --only lock,design,bench` |
-| Mutants caught (stop) | 85% of 30, 70% of 20 in control | 80% (24 of 30), control bar met | `signoff run signoff/ring_stop.toml --only mutants` |
-| Mutants caught (top, outside CI) | 85% of 30, 70% of 20 in control | 80% (24 of 30), control bar met | `signoff run signoff/ring_top.toml --only mutants` |
-| Stop cells | about 22,000 (ceiling 44,000) | 35,255 at synthesis | `place-06` |
-| Top's own cells | about 13,000 (ceiling 26,000) | 10,863 at synthesis | `top-place-02` |
-| SRAM macros and PLL | 12 per stop, 96 in all, and the PLL | 12 per stop, 96, PLL placed | `place-06`, `top-place-02` |
-| Stop utilization | 56% | 57.2% in a 205.20 x 102.60 um outline | `place-06` |
-| Stop setup at 888.8 ps, SS, 5% OCV, 30 ps | slack not negative | +6.8 ps placed, -4.7 ps after the tree | `place-06`, `cts-01` |
-| Stop hold, 8 ps | slack not negative | +16.8 ps SS, +1.1 ps FF after the tree | `cts-01` |
-| Stop clock tree | 250 ps insertion and 80 ps skew budgets | 333 ps mean, 417 ps max, 129 ps skew (SS) | `cts-01` |
-| Top setup, placed | slack not negative | +5.5 ps | `top-place-02` |
-| Clock insertion, PLL output to any flop | at most 595 ps | 815 ps at SS (estimate on the stop's abstract) | `top-cts-01` |
-| Clock skew across levels | at most 100 ps | 183 ps in the stop's tree alone, plus the offset of the means | `top-cts-01` |
-| SLVT share | at most 28% of cells | 0.7% stop, 0.0% top | `checks` on `cts-01` and `top-place-02` |
+| Mutants caught (stop) | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff run signoff/ring_stop.toml --only mutants` |
+| Mutants caught (top, outside CI) | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run signoff/ring_top.toml --only mutants` |
+| Coverage (outside CI until RTL freeze) | 90% of lines and branches | stop 100% / 100%, top 100% / 99.8% | `signoff run --only coverage` |
+| Stop cells | about 22,000 (ceiling 44,000) | 34,180 at synthesis, `EGRESS_DEPTH` 64 | `place-10` |
+| Top's own cells | about 13,000 (ceiling 26,000) | 10,863 at synthesis | `top-place-03` |
+| SRAM macros and PLL | 12 per stop, 96 in all, and the PLL | 12 per stop, 96, PLL placed | `place-10`, `top-place-03` |
+| Stop utilization | 56% | 57.0% in a 205.20 x 102.60 um outline | `place-10` |
+| Stop setup at 888.8 ps, SS, 5% OCV, 30 ps | slack not negative | +4.2 ps placed, -1.5 ps after the tree | `place-10`, `cts-04` |
+| Stop hold, 8 ps | slack not negative | +11.2 ps SS, +5.5 ps FF after the tree | `cts-04` |
+| Stop clock tree | 250 ps insertion and 80 ps skew budgets | 253 ps mean, 355 ps max, 151 ps spread (SS) | `cts-04` |
+| Clock insertion, PLL output to any flop | at most 595 ps | about 626 ps at SS (estimate on the stop's abstract after its tree) | `top-cts-02` |
+| Clock skew across levels | at most 100 ps | over 100 ps: the stop's own spread is 151 ps | `cts-04`, `top-cts-02` |
+| SLVT share | at most 28% of cells | 0.7% stop, 0.0% top (before the SLVT trees) | `checks` on `cts-01` and `top-place-02` |
 | PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes on the placed top | `checks` on `top-place-02` |
-| Stop routing | no overflow, no DRC marker | global route did not converge after the tree (38 overflow before it) | `route-01` |
+| Stop routing | no overflow, no DRC marker | global route not converged: 1,959 overflow after 30 rounds | `route-04` |
 | Static IR drop | 3% core (1% stop, 2% top), 2% PLL rail | not run | none |
 | Sign-off | SIGNOFF PASS at both levels | not run past the function and early checks | none |
 
@@ -40,20 +40,20 @@ The design is **not signed off**. The bench figures below were measured on the c
 Landed and working:
 
 * The specification in `doc/`: the plan with floorplan and clocking and the derived sizes and margins, the interface and register specification, the constraints, both floorplans, the protocol models, integration notes and the design review table (the plan's findings DR1 to DR13 and four cases of a second reading).
-* The RTL of both levels at full size, with every memory, clock gate, synchronizer and clock mux behind a wrapper, the PLL's LEF, Liberty and behavioural model, and own models of the SRAMs.
-* The top-level testbench (ten runs, about 15 s of simulation) and its reference model. Every run passes on the RTL at both levels.
-* Two Rumur models of the slot protocol (`make model`, all eight configurations pass). Their findings are in the RTL: the stop's own congested bits come from local state, and the links write queue level takes part in the congested bits.
-* The flow through placement at both levels with met setup timing, the stop's clock tree, and the project's own checks (four-state reset, scan shift through every chain, utilization and Vt mix, PLL keep-out) passing on the placed design.
-* CI (`make ci`): the function checks of both levels, the stop's flow through placement with the floorplan and flow checks (the floorplan check is also seen to fail on a bad database), and the early constraint checks of both levels.
+* The RTL of both levels at full size, with every memory, clock gate, synchronizer and clock mux behind a wrapper, the PLL's LEF, Liberty and behavioural model, and own models of the SRAMs. `EGRESS_DEPTH` is 64, the depth nearest the planned stop size, with the congestion thresholds derived for it.
+* The top-level testbench (ten runs, about 22 s of simulation) and its reference model. Every run passes on the RTL at both levels, and the benches meet the mutant and coverage bars at both levels.
+* Two Rumur models of the slot protocol (`make model`, all eight configurations pass).
+* The flow through placement and the clock tree at both levels, with scan chains that end on lockup latches and are stitched again by clock leaf after the tree, SLVT clock trees, and a timing ECO stage (`flow/eco.tcl`) between detailed routing and the final layout.
+* CI (`make ci`): the function checks of both levels with the stop's mutants, the stop's flow through placement with the floorplan and flow checks (the floorplan check is also seen to fail on a bad database), and the early constraint checks of both levels.
 
 Open, in the order in which they hold the design back:
 
-* The stop does not route. After the clock tree, global routing does not converge in the channel between the two queue SRAMs, where about 1,000 SRAM pins face 16.2 um. The floorplan must widen that channel or split the pins before the outline is frozen (`route-01`). No routed database, GDS, hand-off view or full sign-off run exists yet for either level, and RTL freeze is not declared.
-* Clock insertion and skew miss the targets. The stop's tree (333 ps mean against 250 ps) and the top's tree to the stop pins (342 to 353 ps against 300 ps) add to 815 ps against 595 ps. A hand-built trunk in the stop and a shorter top trunk are the next attempts (`cts-01`, `top-cts-01`).
-* The top's timing after global routing misses setup and hold on the line ports into the stops, on the PLL's control inputs, and on the lock's bound to the copies of the port gate (`top-route-01`).
-* The stop is 35,255 cells against about 22,000. `EGRESS_DEPTH` stays 128, because depth 64 gives 33,355 cells, still far from 22,000, and depth 256 needs 17 egress macros. Most of the size is the 7,800 flops of the planned registers.
-* Mutants: 24 of 30 are caught (80% against 85%). The survivors, listed in `signoff/pending`, need better tests. Coverage, gate-level simulation, equivalence, crossings, IR drop, DRC and LVS have not been run. Flat timing and the clock tree across both levels wait for the routed levels (`checks/README.rst`).
-* No lockup latches stand yet where the top's chains cross a stop's boundary.
+* The stop does not route yet. The queue SRAMs no longer share a channel, the bank channels are kept free of logic, and the ring pins keep no port buffers, but global routing still left overflow along the hop column's west edge and over the north end of the queues (`route-02`, `route-03`). No routed database, GDS, hand-off view or full sign-off run exists yet for either level, and RTL freeze is not declared.
+* Clock insertion and skew miss the targets. The stop's tree spreads its flops over 151 ps, mostly between the hop's stage A and stage B, which the tree builder's H-tree clocks from different branches (`cts-03`). Insertion to the latest stop flop is about 626 ps against 595 ps.
+* The top's timing after global routing misses setup on the reset and lock bounds to the port-gate copies and on some line ports into the stops, and hold at FF; the ECO stage is written but has not run on a routed top.
+* The stop is 34,180 cells against about 22,000 at the depth nearest the plan. Most of the size is the 7,700 flops of the planned registers.
+* The bench cannot reach the PLL control's lock-lost branch, because the PLL model drops its lock only in reset; it is excluded from coverage with that reason. Scan is not simulated by the bench (the project's scan shift check covers it).
+* Gate-level simulation, equivalence, crossings, IR drop, DRC and LVS have not been run. Flat timing and the clock tree across both levels wait for the routed levels (`checks/README.rst`).
 
 
 ## Building and testing
