@@ -71,3 +71,46 @@ then ran from its pin up over a macro to its buffer and back down.
 The ring ports now keep no port buffer (``flow/ring_stop/place.tcl``), since
 each ring pin has one register behind it and repair buffers its wire where
 needed. The run after that change is the next record.
+
+route-05: no ring port buffers
+------------------------------
+
+``place-11`` dropped the 1,118 ring port buffers and placed at +4.2 ps. Its
+tree (``cts-04``) ended at -1.5 ps (TNS -5.6 ps) at SS with hold met at both
+corners. Global routing after 30 rounds::
+
+   M2              344579        190877           55.39%             3 /  0 / 246
+   M4              444145        239035           53.82%             3 /  0 / 485
+   M6              442313        215525           48.73%             4 /  0 / 558
+   Total          2310789       1161264           50.25%            12 /  3 / 1352
+
+The overflow over the queue column was gone. Summed in 5 um columns, 1,322
+of the 1,352 lay between x = 75 and 85 um, over the full height and all
+horizontal: the column of the group table (x 75.4 to 83.8 um, at the south
+edge since ``place-09``) and the hop column's west edge. Every ring wire and
+every insert wire crosses that line into the hop column, and over 42 um of
+its height the group table leaves them only M6. The group table therefore
+returns to the north edge, and the receive ports move to 0.2 and 0.3 of the
+width, between it and the queue column (``place-12``).
+
+Clock tree trials on ``place-11``
+---------------------------------
+
+The stop's flops spread from 204 to 355 ps at SS, the latest being the hop's
+stage B registers behind one long H-tree branch. Two settings of the tree
+builder were tried on a copy, before repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - SS latency min / max (ps)
+   * - as built (``-distance_between_buffers 40``)
+     - 204.3 / 355.4
+   * - with ``-balance_levels``
+     - 204.3 / 355.4
+   * - ``-distance_between_buffers 20``
+     - 240.5 / 390.6
+
+Neither helped, so the spread needs a tree of the project's own (a trunk
+with leaves placed by the hop column, as the top has) and stays open.
