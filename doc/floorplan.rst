@@ -11,7 +11,7 @@ half and the egress banks the east half.
 .. figure:: ../runs/ring_stop_place.png
    :width: 100%
 
-   The placed stop of run ``place-06``, cells coloured by unit: hop red,
+   The placed stop of run ``place-12``, cells coloured by unit: hop red,
    ingress blue, egress green, stop control orange, macros violet (R0) and
    pink (MY), the hop column region grey.
 

@@ -135,6 +135,36 @@ so every figure that involves a macro's timing rests on them.
      - 0
      - not run
      - 70%
+   * - ``top-place-03`` (top)
+     - detailed placement, lockup latches on the top's chains
+     - 10,863
+     - 882.14 x 280.80
+     - +4.8
+     - 0
+     - -46.7
+     - not run
+     - not run
+     - 70%
+   * - ``top-cts-02`` (top)
+     - SLVT clock tree and repair
+     - 10,863
+     - 882.14 x 280.80
+     - +1.2
+     - 0
+     - -15.5
+     - not run
+     - not run
+     - 70%
+   * - ``top-route-02`` (top)
+     - global route, placed again on the abstract of ``place-09``
+     - 10,863
+     - 882.14 x 280.80
+     - -191.8
+     - -1,471.5
+     - -54.0
+     - 0
+     - not run
+     - 70%
    * - ``cts-01``
      - clock tree and repair, on ``place-06``
      - 35,255
@@ -235,6 +265,66 @@ so every figure that involves a macro's timing rests on them.
      - 1,959
      - not run
      - 60%
+   * - ``place-11``
+     - detailed placement, no ring port buffers
+     - 34,180
+     - 205.20 x 102.60
+     - +4.2
+     - 0
+     - -10.0
+     - not run
+     - not run
+     - 57.0%
+   * - ``cts-04``
+     - clock tree and two repair rounds, on ``place-11``
+     - 34,180
+     - 205.20 x 102.60
+     - -1.5
+     - -5.6
+     - +5.5
+     - not run
+     - not run
+     - 60%
+   * - ``route-05``
+     - global route on ``cts-04``
+     - 34,180
+     - 205.20 x 102.60
+     - not timed
+     - not timed
+     - not timed
+     - 1,352
+     - not run
+     - 60%
+   * - ``place-12``
+     - detailed placement, group table at the north edge
+     - 34,180
+     - 205.20 x 102.60
+     - +2.7
+     - 0
+     - -11.5
+     - not run
+     - not run
+     - 56.6%
+   * - ``cts-05``
+     - clock tree and two repair rounds, on ``place-12``
+     - 34,180
+     - 205.20 x 102.60
+     - +1.6
+     - 0
+     - +7.9
+     - not run
+     - not run
+     - 59%
+   * - ``route-06``
+     - global route on ``cts-05``
+     - 34,180
+     - 205.20 x 102.60
+     - not timed
+     - not timed
+     - not timed
+     - 2,827
+     - not run
+     - 59%
 
 Records:
 
@@ -258,9 +348,11 @@ Records:
   channels.
 * ``cts-03.rst``: a second repair round on the legalized tree.
 * ``route-03.rst``: the ingress packed beside the hop column, the lower
-  placement density and the ring port buffers.
+  placement density, the ring port buffers, the group table, and the
+  registers piled against the hop column (``route-03`` to ``route-06``).
+* ``top-cts-02.rst``: the top's SLVT trunk and its global route.
 
-``ring_stop_place.png`` is the layout of ``place-10``, made by ``make image``
+``ring_stop_place.png`` is the layout of ``place-12``, made by ``make image``
 (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``) from its
 placed database.
 

@@ -114,3 +114,32 @@ builder were tried on a copy, before repair:
 
 Neither helped, so the spread needs a tree of the project's own (a trunk
 with leaves placed by the hop column, as the top has) and stays open.
+
+route-06: group table at the north edge
+---------------------------------------
+
+``place-12`` (group table at the north edge, receive ports at 0.2 and 0.3 of
+the width) placed at +2.7 ps and 56.6%, and its tree (``cts-05``) met setup
+(+1.6 ps) and hold (+10.8 ps SS, +7.9 ps FF), with the flops between 214
+and 324 ps at SS. Global routing after 30 rounds left more overflow than
+before, 2,827, of which 2,661 again lay between x = 75 and 85 um, now in the
+south 60 um where no macro stands::
+
+   M2              344516        195883           56.86%             4 /  0 / 560
+   M4              444220        238518           53.69%             6 /  0 / 1035
+   M6              442313        218815           49.47%             5 /  1 / 1133
+   Total          2310982       1151324           49.82%            16 /  7 / 2827
+
+The cell area in 3 um strips below y = 58 um showed the cause: 94 to 104%
+between x = 76 and 85 um, against 17 to 22% inside the hop column to the
+east. Among the flops in that strip were 324 of the egress's bank write
+registers, 128 of its capture registers and 79 of the ingress insert
+register, all of which take their data from, or hand it to, the hop's
+stages. The placer keeps every cell that is not the hop's out of the
+column, so they piled up against its edge. It also counts the 2,194 um2 of
+the soft blockages over the bank channels into the column's fixed area,
+which is why a narrower column failed in ``route-04``.
+
+These registers now join the hop column (``hop_column_cells`` in
+``flow/ring_stop/setup.tcl``); the run after that change was started at the
+end of the session.
