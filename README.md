@@ -53,6 +53,7 @@ Open, in the order in which they hold the design back:
 * The top's timing after global routing misses setup on the reset and lock bounds to the port-gate copies and on some line ports into the stops, and hold at FF; the ECO stage is written but has not run on a routed top.
 * The stop is 34,180 cells against about 22,000 at the depth nearest the plan. Most of the size is the 7,700 flops of the planned registers.
 * The bench cannot reach the PLL control's lock-lost branch, because the PLL model drops its lock only in reset; it is excluded from coverage with that reason. Scan is not simulated by the bench (the project's scan shift check covers it).
+* The hold false path from the PLL's lock (`constraints/ring_top/crossings.sdc`) rests on the lock's synchronizers, which the sign-off's crossings check will judge once a final netlist exists. No proof or bench assertion stands for it yet, as the early run notes.
 * Gate-level simulation, equivalence, crossings, IR drop, DRC and LVS have not been run. Flat timing and the clock tree across both levels wait for the routed levels (`checks/README.rst`).
 
 
