@@ -11,7 +11,7 @@ half and the egress banks the east half.
 .. figure:: ../runs/ring_stop_place.png
    :width: 100%
 
-   The placed stop of run ``place-12``, cells coloured by unit: hop red,
+   The placed stop of run ``place-11``, cells coloured by unit: hop red,
    ingress blue, egress green, stop control orange, macros violet (R0) and
    pink (MY), the hop column region grey.
 
@@ -73,12 +73,11 @@ edge faces another macro's back. Only R0 and MY are used.
 
 * Ingress: the two queue halves stand one above the other against the west
   edge, both in MY, so that their pins face east into the ingress logic. The
-  group table stands in R0 at the north edge against the hop column, with its
-  pins facing west into the same logic, and the receive pins stand between
-  it and the queue column. The first floorplan paired the queue halves
-  across one 16.2 um channel, and about 1,030 pins did not route there (run
-  ``route-01``). With the group table at the south edge, it walled off M2 and
-  M4 for 42 um of the ingress's way into the hop column (``route-05``).
+  group table stands in R0 at the south edge against the hop column, with its
+  pins facing west into the same logic, and leaves the way down from the
+  receive pins clear. The first floorplan paired the queue halves across one
+  16.2 um channel, and about 1,030 pins did not route there (run
+  ``route-01``).
 * Egress: the eight banks stand in columns of two, flush with the south edge,
   paired MY and R0 across a channel, and the two pairs stand back to back
   against the east edge. The links memory stands alone in R0 west of the first
@@ -129,7 +128,7 @@ Pins
    * - ``rx0_*``, ``rx1_*``, ``tx0_*``, ``tx1_*`` (67 each)
      - north, M5, receive over the ingress logic and transmit over the egress half
      - 0.192 um (four M5 tracks)
-     - 12.9 um per port, centred at 0.2, 0.3, 0.625 and 0.875 of the core's width
+     - 12.9 um per port, centred at 1/4, 3/8, 5/8 and 7/8 of the core
    * - ``clk``, ``rst_n``, ``scan_*``, ``stop_id*`` (11)
      - south, M5, ``clk`` at the centre
      - 0.96 um

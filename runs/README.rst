@@ -165,6 +165,16 @@ so every figure that involves a macro's timing rests on them.
      - 0
      - not run
      - 70%
+   * - ``top-route-03`` (top)
+     - detailed route, 2 markers left, on the abstract of ``cts-04``
+     - 10,863
+     - 882.14 x 280.80
+     - -86.4
+     - -7,318.9
+     - -19.8
+     - 0
+     - 2
+     - 70%
    * - ``cts-01``
      - clock tree and repair, on ``place-06``
      - 35,255
@@ -325,6 +335,36 @@ so every figure that involves a macro's timing rests on them.
      - 2,827
      - not run
      - 59%
+   * - ``place-13``
+     - detailed placement, hop feeders in the hop column
+     - 34,180
+     - 205.20 x 102.60
+     - +0.6
+     - 0
+     - -11.6
+     - not run
+     - not run
+     - 56.5%
+   * - ``cts-06``
+     - clock tree and two repair rounds, on ``place-13``
+     - 34,180
+     - 205.20 x 102.60
+     - +2.7
+     - 0
+     - +8.2
+     - not run
+     - not run
+     - 59%
+   * - ``route-07``
+     - global route on ``cts-06``
+     - 34,180
+     - 205.20 x 102.60
+     - not timed
+     - not timed
+     - not timed
+     - 12,816
+     - not run
+     - 59%
 
 Records:
 
@@ -349,10 +389,10 @@ Records:
 * ``cts-03.rst``: a second repair round on the legalized tree.
 * ``route-03.rst``: the ingress packed beside the hop column, the lower
   placement density, the ring port buffers, the group table, and the
-  registers piled against the hop column (``route-03`` to ``route-06``).
+  registers piled against the hop column (``route-03`` to ``route-07``).
 * ``top-cts-02.rst``: the top's SLVT trunk and its global route.
 
-``ring_stop_place.png`` is the layout of ``place-12``, made by ``make image``
+``ring_stop_place.png`` is the layout of ``place-11``, made by ``make image``
 (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``) from its
 placed database.
 

@@ -140,6 +140,25 @@ column, so they piled up against its edge. It also counts the 2,194 um2 of
 the soft blockages over the bank channels into the column's fixed area,
 which is why a narrower column failed in ``route-04``.
 
-These registers now join the hop column (``hop_column_cells`` in
-``flow/ring_stop/setup.tcl``); the run after that change was started at the
-end of the session.
+route-07: the hop's neighbours in the hop column
+-------------------------------------------------
+
+These registers were then placed in the hop column with the hop
+(``place-13``: +0.6 ps, 56.5%; ``cts-06``: +2.7 ps SS, hold +19.0 ps SS and
++8.2 ps FF). Global routing got much worse, 12,816 after 30 rounds, with
+9,519 of it between x = 80 and 90 um, now inside the column's west edge::
+
+   M2              344366        222490           64.61%             9 /  1 / 2884
+   M4              444220        285863           64.35%             9 /  1 / 6084
+   M6              442313        223383           50.50%             7 /  0 / 2902
+   Total          2310832       1286506           55.67%            27 / 17 / 12816
+
+The placer drew the added registers to the column's west edge as well, so
+the ring input, the egress write path and the insert path, some 1,700 bus
+bits, still end within a few microns of one line. Moving the group table
+north (``route-06``) and the registers into the column (``route-07``) were
+both worse than ``route-05`` (1,352), so the flow returns to the floorplan
+and placement of ``route-05``. The next attempt must spread the hop's own
+registers across the column, for example by giving stage A, stage B and
+the egress write registers columns of their own inside it, or let the ring
+input enter the column at more than one height.

@@ -68,3 +68,33 @@ first (``constraints/ring_top/crossings.sdc``). The other misses are left to
 the timing ECO on the routed top (``flow/eco.tcl``), because timing repair
 inside the top's incremental global route stopped an earlier run with
 ``GRT-0228``.
+
+top-route-03: detailed route
+----------------------------
+
+The stop's pins moved once more (``place-11``), so the top was placed again
+on its abstract, its tree built against the abstract of ``cts-04``, and the
+whole top routed (``make top-route``, six threads). Global routing ended with
+no overflow. Timing on its parasitics, before any repair::
+
+   ss setup wns -86.4 tns -7318.9 hold wns 22.1 tns 0.0
+   ff setup wns 141.2 tns 0.0 hold wns -19.8 tns -438.8
+
+With the two-period bounds the lock and ``core_rst_n`` paths pass (+214.6 ps
+worst). The worst setup paths now run from ``u_reset_dist/top_rst_n`` to the
+east wrap station's registers, about 440 um from the spine, which the ECO is
+to buffer.
+
+Detailed routing ran its first pass and 33 rounds in 2 h 40 min and left
+two markers::
+
+   [INFO DRT-0199]   Number of violations = 7701.    (first pass)
+   [INFO DRT-0199]   Number of violations = 2.        (last rounds)
+   violation type: Metal Spacing
+     srcs: inst:u_stop4 net:net2383
+     bbox = (859.4640, 91.8720) - (859.5250, 91.8960) on Layer M4
+
+Both lie between one net and the obstruction of ``u_stop4``'s abstract on
+M4, beside the east wrap station. ``check_antennas`` found no violation. The
+database was kept as ``5_route_failed.odb``; the ECO stage, the final layout
+and the top's sign-off have not run on it.

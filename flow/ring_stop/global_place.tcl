@@ -34,15 +34,12 @@ odb::dbBox_create $hop_region [expr {$west + $halo}] [$core yMin] [expr {$east -
 set hop_group [odb::dbGroup_create $hop_region hop_column]
 set hop_cells 0
 foreach inst [$block getInsts] {
-  foreach pattern $hop_column_cells {
-    if {[string match $pattern [$inst getName]]} {
-      $hop_group addInst $inst
-      incr hop_cells
-      break
-    }
+  if {[string match $hop_unit/* [$inst getName]]} {
+    $hop_group addInst $inst
+    incr hop_cells
   }
 }
-puts "place: $hop_cells cells of $hop_column_cells in the hop column from [expr {double($west + $halo) / $dbu}] to [expr {double($east - $halo) / $dbu}] um"
+puts "place: $hop_cells cells of $hop_unit in the hop column from [expr {double($west + $halo) / $dbu}] to [expr {double($east - $halo) / $dbu}] um"
 
 # Place globally, timing-driven
 # The placer's own buffering is dropped at the end, because it chains the

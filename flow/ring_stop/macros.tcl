@@ -42,16 +42,15 @@ proc place_on_grid {name x y orientation} {
 # The two queue halves stand one above the other against the west edge, both
 # mirrored so that their pins face east into the ingress logic. Facing each
 # other across one channel, their 1,030 pins did not route there (route-01).
-# The group table stands at the north edge against the hop column, its pins
-# facing west into the ingress logic. At the south edge it walled off M2 and
-# M4 for 42 um of the ingress's way into the hop column, and the overflow of
-# route-05 stood there.
+# The group table stands at the south edge against the hop column, its pins
+# facing west into the ingress logic, so that the receive ports above the
+# ingress logic have a clear way down.
 set queue_width $width(fakeram7_64x256)
 set queue_height $height(fakeram7_64x256)
 place_on_grid [lindex $queues 1] 0 0 MY
 place_on_grid [lindex $queues 0] 0 $queue_height MY
 set group_x [expr {2 * $queue_width + $macro_channel - $width(fakeram7_256x32)}]
-place_on_grid [lindex $groups 0] $group_x [expr {$core_height - $height(fakeram7_256x32)}] R0
+place_on_grid [lindex $groups 0] $group_x 0 R0
 
 # Egress, east half
 # The banks stand in columns of two, flush with the south edge, paired pin to

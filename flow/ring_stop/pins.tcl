@@ -42,10 +42,10 @@ foreach bit $ring_bits {
 }
 
 # Line ports on M5 along the north edge
-# Receive ports sit over the ingress logic between the queue column and the
-# group table, and transmit ports over the egress half.
+# Receive ports sit over the ingress logic east of the queue column, and
+# transmit ports over the egress half.
 set line_step 4
-foreach port {rx0 rx1 tx0 tx1} centre {0.2 0.3 0.625 0.875} {
+foreach port {rx0 rx1 tx0 tx1} centre {0.25 0.375 0.625 0.875} {
   set names [list ${port}_valid ${port}_last ${port}_ready]
   for {set i 0} {$i < 64} {incr i} {
     lappend names ${port}_data\[$i\]

@@ -33,13 +33,6 @@ set macro_halo_y 0.54
 set units {u_hop u_ingress u_egress u_ctrl}
 set hop_unit u_hop
 
-# Cells placed in the hop column
-# The placer keeps other cells out of the column, so the registers that the
-# hop feeds directly, the egress write path and the ingress insert register,
-# join it. Outside it they piled up against its west edge at over 90% and
-# global routing overflowed there (route-06).
-set hop_column_cells [list $hop_unit/* u_egress/capture_word* u_egress/g_bank*.u_mem.wdata* u_ingress/ins_*]
-
 
 # Scan
 set scan_chains 2

@@ -19,18 +19,19 @@ The design is **not signed off**. The bench figures below were measured on the c
 | Mutants caught (stop) | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff run signoff/ring_stop.toml --only mutants` |
 | Mutants caught (top, outside CI) | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run signoff/ring_top.toml --only mutants` |
 | Coverage (outside CI until RTL freeze) | 90% of lines and branches | stop 100% / 100%, top 100% / 99.8% | `signoff run --only coverage` |
-| Stop cells | about 22,000 (ceiling 44,000) | 34,180 at synthesis, `EGRESS_DEPTH` 64 | `place-12` |
+| Stop cells | about 22,000 (ceiling 44,000) | 34,180 at synthesis, `EGRESS_DEPTH` 64 | `place-11` |
 | Top's own cells | about 13,000 (ceiling 26,000) | 10,863 at synthesis | `top-place-03` |
-| SRAM macros and PLL | 12 per stop, 96 in all, and the PLL | 12 per stop, 96, PLL placed | `place-12`, `top-place-03` |
-| Stop utilization | 56% | 56.6% in a 205.20 x 102.60 um outline | `place-12` |
-| Stop setup at 888.8 ps, SS, 5% OCV, 30 ps | slack not negative | +2.7 ps placed, +1.6 ps after the tree | `place-12`, `cts-05` |
-| Stop hold, 8 ps | slack not negative | +10.8 ps SS, +7.9 ps FF after the tree (400 hold buffers) | `cts-05` |
-| Stop clock tree | 250 ps insertion and 80 ps skew budgets | 257 ps mean, 324 ps max, 109 ps spread (SS) | `cts-05` |
+| SRAM macros and PLL | 12 per stop, 96 in all, and the PLL | 12 per stop, 96, PLL placed | `place-11`, `top-place-03` |
+| Stop utilization | 56% | 57.0% in a 205.20 x 102.60 um outline | `place-11` |
+| Stop setup at 888.8 ps, SS, 5% OCV, 30 ps | slack not negative | +4.2 ps placed, -1.5 ps (TNS -5.6 ps) after the tree | `place-11`, `cts-04` |
+| Stop hold, 8 ps | slack not negative | +11.2 ps SS, +5.5 ps FF after the tree (535 hold buffers) | `cts-04` |
+| Stop clock tree | 250 ps insertion and 80 ps skew budgets | 253 ps mean, 355 ps max, 151 ps spread (SS) | `cts-04` |
 | Clock insertion, PLL output to any flop | at most 595 ps | about 626 ps at SS (estimate on the stop's abstract after its tree) | `top-cts-02` |
 | Clock skew across levels | at most 100 ps | over 100 ps: the stop's own spread is 109 to 151 ps | `cts-04`, `cts-05`, `top-cts-02` |
 | SLVT share | at most 28% of cells | 0.7% stop, 0.0% top (before the SLVT trees) | `checks` on `cts-01` and `top-place-02` |
 | PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes on the placed top | `checks` on `top-place-02` |
-| Stop routing | no overflow, no DRC marker | global route not converged: 1,352 to 2,827 overflow after 30 rounds | `route-05`, `route-06` |
+| Top routing | no overflow, no DRC marker | global route 0 overflow, detailed route 2 markers | `top-route-03` |
+| Stop routing | no overflow, no DRC marker | global route not converged: 1,352 overflow after 30 rounds at best | `route-05` |
 | Static IR drop | 3% core (1% stop, 2% top), 2% PLL rail | not run | none |
 | Sign-off | SIGNOFF PASS at both levels | not run past the function and early checks | none |
 
@@ -48,7 +49,8 @@ Landed and working:
 
 Open, in the order in which they hold the design back:
 
-* The stop does not route yet. The queue SRAMs no longer share a channel (`route-02`), the bank channels are kept free of logic, the ring pins keep no port buffers, and the placement target is lower (`route-03`), but global routing still overflows along the hop column's west edge (`route-05`, `route-06`). The cause found last is that the placer keeps every other cell out of the hop column, so the egress write registers and the ingress insert register, which the hop feeds, piled up against its edge at over 90%. They now join the column; that run was started at the end of the session and its result is not in this commit. No routed database, GDS, hand-off view or full sign-off run exists yet for either level, and RTL freeze is not declared.
+* The stop does not route yet. The queue SRAMs no longer share a channel (`route-02`), the bank channels are kept free of logic, the ring pins keep no port buffers, and the placement target is lower (`route-03`). The best global route still leaves 1,352 overflow, almost all within 10 um west of the hop column (`route-05`), where the ring input, the egress write path and the insert path end against the column's edge. Moving the group table north (`route-06`, 2,827) and placing those registers inside the column (`route-07`, 12,816) made it worse, so the flow stands at the floorplan of `route-05`. No routed stop, GDS, hand-off view or full sign-off run exists yet, and RTL freeze is not declared.
+* The top's detailed route, on the abstract of the stop after its tree (`cts-04`), ran to its end in 2 h 40 min on six threads and left 2 markers, both M4 spacing against `u_stop4`'s abstract obstruction near the east wrap station (`top-route-03`). Its timing ECO and final layout have not run, and its global-route timing misses setup by 86.4 ps on the top's reset fan-out to the east wrap station and hold by 19.8 ps at FF.
 * Clock insertion and skew miss the targets. The stop's tree spreads its flops over 109 to 151 ps, mostly between the hop's stage A and stage B, which the tree builder's H-tree clocks from different branches (`cts-03`); two settings of the tree builder did not help (`route-03`), so the stop needs a tree of its own. Insertion to the latest stop flop is about 626 ps against 595 ps (`top-cts-02`).
 * The top's timing after global routing misses setup on the reset and lock bounds to the port-gate copies and on some line ports into the stops, and hold at FF; the ECO stage is written but has not run on a routed top.
 * The stop is 34,180 cells against about 22,000 at the depth nearest the plan. Most of the size is the 7,700 flops of the planned registers.
