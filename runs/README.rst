@@ -284,7 +284,7 @@ so every figure that involves a macro's timing rests on them.
      - -10.0
      - not run
      - not run
-     - 57.0%
+     - 56.5%
    * - ``cts-04``
      - clock tree and two repair rounds, on ``place-11``
      - 34,180

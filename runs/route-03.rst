@@ -75,7 +75,8 @@ needed. The run after that change is the next record.
 route-05: no ring port buffers
 ------------------------------
 
-``place-11`` dropped the 1,118 ring port buffers and placed at +4.2 ps. Its
+``place-11`` dropped the 1,118 ring port buffers and placed at +4.2 ps and
+56.5%. Its
 tree (``cts-04``) ended at -1.5 ps (TNS -5.6 ps) at SS with hold met at both
 corners. Global routing after 30 rounds::
 

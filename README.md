@@ -22,7 +22,7 @@ The design is **not signed off**. The bench figures below were measured on the c
 | Stop cells | about 22,000 (ceiling 44,000) | 34,180 at synthesis, `EGRESS_DEPTH` 64 | `place-11` |
 | Top's own cells | about 13,000 (ceiling 26,000) | 10,863 at synthesis | `top-place-03` |
 | SRAM macros and PLL | 12 per stop, 96 in all, and the PLL | 12 per stop, 96, PLL placed | `place-11`, `top-place-03` |
-| Stop utilization | 56% | 57.0% in a 205.20 x 102.60 um outline | `place-11` |
+| Stop utilization | 56% | 56.5% in a 205.20 x 102.60 um outline | `place-11` |
 | Stop setup at 888.8 ps, SS, 5% OCV, 30 ps | slack not negative | +4.2 ps placed, -1.5 ps (TNS -5.6 ps) after the tree | `place-11`, `cts-04` |
 | Stop hold, 8 ps | slack not negative | +11.2 ps SS, +5.5 ps FF after the tree (535 hold buffers) | `cts-04` |
 | Stop clock tree | 250 ps insertion and 80 ps skew budgets | 253 ps mean, 355 ps max, 151 ps spread (SS) | `cts-04` |
