@@ -82,6 +82,31 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $touched nets to route again"
+
+# Take the wires off every net that the router left a marker on
+set marker_nets {}
+set drc_file [open $reports/route_drc.rpt]
+foreach line [split [read $drc_file] \n] {
+  if {[string match "*srcs:*" $line]} {
+    foreach source [lrange [string trim $line] 1 end] {
+      if {[string match net:* $source]} {
+        lappend marker_nets [string range $source 4 end]
+      }
+    }
+  }
+}
+close $drc_file
+foreach name [lsort -unique $marker_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: marker net $name is not in the design"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "eco: [llength [lsort -unique $marker_nets]] nets with router markers to route again"
 global_route -end_incremental
 global_connect
 

@@ -135,30 +135,39 @@ foreach inst [$block getInsts] {
 }
 verdict macro_keepout [expr {$intruders == 0}] "$intruders cells inside a macro or its halo of $macro_halo_x x $macro_halo_y um"
 
-# Hop column at the centre
-# Legalization may push a few cells just past the column's edge, so 98% must be inside.
-set region [$block findRegion hop_column]
-if {$region eq "NULL"} {
-  verdict hop_column 0 "no hop_column region"
-} else {
-  set box [lindex [$region getBoundaries] 0]
-  set inside 0
-  set total 0
-  foreach inst [$block getInsts] {
-    if {![string match $hop_unit/* [$inst getName]]} {
-      continue
-    }
-    incr total
-    lassign [$inst getLocation] x y
-    if {$x >= [$box xMin] && $x <= [$box xMax]} {
-      incr inside
-    }
+# Hop stages in the column at the centre
+# The column runs between the inner edges of the ingress and egress macros.
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set column_west [$core xMin]
+set column_east [$core xMax]
+foreach m $macros {
+  set box [$m getBBox]
+  if {[$box xMax] <= $middle && [$box xMax] > $column_west} {
+    set column_west [$box xMax]
   }
-  set centre [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-  set middle [expr {double([$core xMin] + [$core xMax]) / 2 / $dbu}]
-  verdict hop_column [expr {$total > 0 && $inside >= 0.98 * $total && abs($centre - $middle) < 10}] \
-    [format "%d of %d cells of %s in the column centred at %.1f um (core centre %.1f um)" $inside $total $hop_unit $centre $middle]
+  if {[$box xMin] >= $middle && [$box xMin] < $column_east} {
+    set column_east [$box xMin]
+  }
 }
+set inside 0
+set total 0
+set sum 0.0
+foreach inst $flops {
+  if {![string match $hop_unit/* [$inst getName]]} {
+    continue
+  }
+  incr total
+  set box [$inst getBBox]
+  set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+  if {[$box xMin] >= $column_west && [$box xMax] <= $column_east} {
+    incr inside
+  }
+}
+set centre [expr {$total > 0 ? $sum / $total / $dbu : 0}]
+set core_centre [expr {double($middle) / $dbu}]
+verdict hop_column [expr {$total > 0 && $inside == $total && abs($centre - $core_centre) < 10}] \
+  [format "%d of %d flops of %s between %.1f and %.1f um, centred at %.1f um (core centre %.1f um)" \
+    $inside $total $hop_unit [expr {double($column_west) / $dbu}] [expr {double($column_east) / $dbu}] $centre $core_centre]
 
 # Pin edges
 set die [$block getDieArea]

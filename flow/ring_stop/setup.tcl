@@ -33,6 +33,13 @@ set macro_halo_y 0.54
 set units {u_hop u_ingress u_egress u_ctrl}
 set hop_unit u_hop
 
+# Hop stages
+# Two lanes of scan flops would hold the 2.1 ring bits of each row at 70%,
+# so three lanes 3 um apart hold them at about 30%.
+set hop_stage_gap 8.0
+set hop_lane_count 3
+set hop_lane_pitch 3.0
+
 
 # Scan
 set scan_chains 2

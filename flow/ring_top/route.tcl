@@ -67,9 +67,10 @@ prepare_design
 
 # Route in detail up to M7
 # The layers come from set_routing_layers, and M8 and M9 carry only the grid.
-# A run that has not converged by the last iteration is stopped there and
-# fails below, so that its markers can be read.
+# A run that has not converged by the last iteration is stopped there, so
+# that its markers can be read.
 set route_iterations 40
+file delete -force $reports/route_drc.rpt
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/route_maze.log \
   -droute_end_iter $route_iterations -drc_report_iter_step 10 -verbose 1
 
@@ -86,11 +87,18 @@ if {[file exists $reports/route_drc.rpt]} {
 }
 puts "route: $markers router markers"
 
+# Keep an empty report for a clean run, since the ECO stage reads it
+close [open $reports/route_drc.rpt a]
+
 # Check antennas on the routed wires
 set antennas [check_antennas -report_file $reports/route_antennas.rpt]
 puts "route: $antennas nets break antenna rules"
 
-if {$markers > 0 || ![design_is_routed]} {
+# Hand a few markers to the ECO stage
+# The ECO routes their nets again from scratch. More markers mean a run that
+# did not converge, and it fails here.
+set marker_limit 50
+if {$markers > $marker_limit || ![design_is_routed]} {
   write_db $build/5_route_failed.odb
   error "route: detailed route left $markers markers"
 }
