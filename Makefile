@@ -86,7 +86,7 @@ $(STOP)/2_floorplan.odb: $(STOP)/floorplan.hash $(STOP)/1_synth.v
 
 # Global placement and scan stitching
 $(STOP)/global_place.hash: FORCE
-	$(call stamp,$@,$(STOP_COMMON) flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/ring_stop/hop_stages.tcl flow/ring_stop/global_place.tcl,)
+	$(call stamp,$@,$(STOP_COMMON) flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/ring_stop/ring_registers.tcl flow/ring_stop/hop_stages.tcl flow/ring_stop/global_place.tcl,)
 
 $(STOP)/3_1_global_place.odb: $(STOP)/global_place.hash $(STOP)/2_floorplan.odb
 	$(STOP_ENV) openroad -no_init -exit flow/ring_stop/global_place.tcl > $(STOP)/logs/3_1_global_place.log 2>&1 || (tail -30 $(STOP)/logs/3_1_global_place.log; false)
@@ -122,7 +122,7 @@ check-flow: $(STOP)/3_place.odb
 	$(STOP_ENV) CHECK_SDC=constraints/ring_stop/shift.sdc openroad -no_init -exit scripts/check_flow.tcl
 
 # The floorplan check must fail on a database with a rotated macro, a misplaced
-# pin and a hop flop out of its column, and name each of the three
+# pin and a stage A register out of the hop column, and name each of the three
 check-floorplan-bad: $(STOP)/3_place.odb
 	$(STOP_ENV) openroad -no_init -exit scripts/make_bad_floorplan.tcl
 	@if $(STOP_ENV) CHECK_DB=$(STOP)/bad_floorplan.odb openroad -no_init -exit scripts/check_floorplan.tcl > $(STOP)/logs/check_floorplan_bad.log 2>&1; then \

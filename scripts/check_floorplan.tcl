@@ -135,7 +135,7 @@ foreach inst [$block getInsts] {
 }
 verdict macro_keepout [expr {$intruders == 0}] "$intruders cells inside a macro or its halo of $macro_halo_x x $macro_halo_y um"
 
-# Hop stages in the column at the centre
+# Ring stages in the column at the centre
 # The column runs between the inner edges of the ingress and egress macros.
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set column_west [$core xMin]
@@ -149,13 +149,13 @@ foreach m $macros {
     set column_east [$box xMin]
   }
 }
+source flow/ring_stop/ring_registers.tcl
+lassign [ring_stage_registers $block 3] stage_a stage_b constant_outputs
 set inside 0
 set total 0
 set sum 0.0
-foreach inst $flops {
-  if {![string match $hop_unit/* [$inst getName]]} {
-    continue
-  }
+foreach entry [concat $stage_a $stage_b] {
+  set inst [lindex $entry 1]
   incr total
   set box [$inst getBBox]
   set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
@@ -166,8 +166,8 @@ foreach inst $flops {
 set centre [expr {$total > 0 ? $sum / $total / $dbu : 0}]
 set core_centre [expr {double($middle) / $dbu}]
 verdict hop_column [expr {$total > 0 && $inside == $total && abs($centre - $core_centre) < 10}] \
-  [format "%d of %d flops of %s between %.1f and %.1f um, centred at %.1f um (core centre %.1f um)" \
-    $inside $total $hop_unit [expr {double($column_west) / $dbu}] [expr {double($column_east) / $dbu}] $centre $core_centre]
+  [format "%d of %d stage A and B registers between %.1f and %.1f um, centred at %.1f um (core centre %.1f um)" \
+    $inside $total [expr {double($column_west) / $dbu}] [expr {double($column_east) / $dbu}] $centre $core_centre]
 
 # Pin edges
 set die [$block getDieArea]

@@ -25,14 +25,11 @@ odb::dbBox_create $pin [[ord::get_db_tech] findLayer M5] [expr {$x - 12}] [expr 
 $pin setPlacementStatus PLACED
 puts "bad floorplan: moved ring_out_header\[0\] to the north edge"
 
-# Move one hop flop out of the hop column
-foreach inst [$block getInsts] {
-  if {[string match $hop_unit/* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    $inst setLocation [[$block getCoreArea] xMin] $y
-    puts "bad floorplan: moved [$inst getName] to the west edge"
-    break
-  }
-}
+# Move one stage A register out of the hop column
+source flow/ring_stop/ring_registers.tcl
+set inst [lindex [lindex [ring_stage_registers $block 3] 0] 0 1]
+lassign [$inst getLocation] x y
+$inst setLocation [[$block getCoreArea] xMin] $y
+puts "bad floorplan: moved [$inst getName] to the west edge"
 
 write_db $build/bad_floorplan.odb
