@@ -32,6 +32,9 @@ STOP_RTL := rtl/ring_pkg.sv $(filter-out rtl/ring_pkg.sv,$(sort $(wildcard \
 STOP_UNITS := ring_hop ring_egress ring_ingress ring_stop_ctrl
 STOP_ENV = DESIGN=ring_stop BUILD=$(STOP) LIB_CACHE=$(STOP)/lib
 
+# Top level, named here because the stop's views use its typical Liberty
+TOP := build/ring_top
+
 # Tool versions, for stamps that want them
 # The stop's own stages leave them out, because a make started with another
 # PATH then saw other versions and rebuilt every stage.

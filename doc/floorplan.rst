@@ -13,13 +13,13 @@ half and the egress banks the east half.
 
    The placed stop of run ``place-11``, cells coloured by unit: hop red,
    ingress blue, egress green, stop control orange, macros violet (R0) and
-   pink (MY), the hop column region grey.
+   pink (MY).
 
 The scripts are ``flow/ring_stop/floorplan.tcl`` (outline, rows, tracks, scan
 flops, taps), ``macros.tcl``, ``pins.tcl``, ``pdn.tcl``, ``global_place.tcl``
 and ``place.tcl``. Every object is found by query, macros by their master and
-the hop's cells by their instance path ``u_hop/``, so the scripts follow the
-RTL's names without a list of instances.
+the ring stage registers by their connection to the ring pins, so the scripts
+follow the RTL without a list of instances.
 
 Outline
 -------
@@ -100,16 +100,29 @@ The pin escapes go over the macros on M5 and M6, which the macros leave free.
 Hop column
 ----------
 
-``global_place.tcl`` finds the gap between the last ingress macro and the
-first egress macro, less their halos, and makes it an inclusive region over
-the full core height for every cell under ``u_hop``. Stages A and B thus sit
-side by side at the centre, and the ring's crossing wire goes to the hop
-between stops. In the stop's outline the column spans 84.9 to 128.8 um,
-centred at 106.8 um against a core centre of 102.6 um, and all 5,635 hop
-cells were placed in it in ``place-06``. The column is wider than the hop
-needs (it filled about a third of it), because the ingress macros are held to
-the west edge and the egress macros to the east edge. In the plan's outline
-it spans 84.9 to 109.9 um.
+``hop_stages.tcl`` finds the gap between the last ingress macro and the first
+egress macro and places the two ring stages in it before global placement.
+Each stage A register stands in the row of its ``ring_in`` pin and each stage
+B register in the row of its ``ring_out`` pin, so every ring wire runs
+straight along its row between the pin and its register. The registers are
+found from the ring pins by connectivity (``ring_registers.tcl``). A ring
+input reaches its register directly or through the reset gate, and a ring
+output leaves its register through an inverter.
+
+About 2.1 ring bits share each row, so each stage spreads its registers over
+three lanes 3 um apart, which holds them at about 30% density. The stages
+stand 8 um apart on either side of the column's centre, stage A on the west
+side. The gap between them takes the decision logic and the insert select,
+and the placer puts the egress write registers, the insert register and the
+rest of the hop freely around them. The registers are fixed during global
+placement only, so that legalization can still move one that repair has
+resized.
+
+The column was first a placement region for every cell under ``u_hop``. The
+placer kept all other cells out of it, so the hop filled it to 20% while the
+registers that the hop feeds, and the ring input, piled up against its west
+edge and overflowed the global route there (see the run records
+``route-03`` to ``route-07``).
 
 Pins
 ----
@@ -182,17 +195,19 @@ Checks
 database. It reports each check as it runs and fails on any miss:
 utilization within 4 points of 56%, macro count, orientation (R0 or MY),
 inside the core and fixed, no overlap, pin edges facing a channel, no cell
-inside a macro's halo, the hop column at the centre, every pin on its edge and
+inside a macro's halo, every stage A and B register in the hop column and
+their centre within 10 um of the core's, every pin on its edge and
 each ``ring_out`` bit at its ``ring_in`` bit's height, routing and supply
 layers against the specification's limits, scan flops only, ``scan_en`` on
 every scan flop and clock gate, and both chains traced from ``scan_in`` to
 ``scan_out`` over every scan flop. ``make check-floorplan-bad`` rotates a macro
-to R90 and moves ``ring_out_header[0]`` to the north edge, and passes only if
-the check fails on that database. ``make check-flow`` reads the flow's,
+to R90, moves ``ring_out_header[0]`` to the north edge and moves one stage A
+register to the west edge, and passes only if the check names each of the
+three faults on that database. ``make check-flow`` reads the flow's,
 the functional and the shift constraints on the placed database and fails on
 a name that matches nothing, an unconstrained endpoint or an unconnected
-supply pin. On ``place-06`` every check passed, and the bad database failed
-six of them.
+supply pin. On the placed stop of ``place-14`` every check passed, and the
+bad database failed seven of them.
 
 Results
 -------

@@ -1,6 +1,5 @@
 # ring_top build
 
-TOP := build/ring_top
 TOP_RTL := rtl/ring_pkg.sv $(filter-out rtl/ring_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_UNITS := ring_wrap_west ring_wrap_east ring_cfg_injector ring_pll_ctrl ring_reset_dist ring_clock_root
 TOP_ENV = DESIGN=ring_top BUILD=$(TOP) LIB_CACHE=$(STOP)/lib
