@@ -21,7 +21,7 @@ endif
 
 export FLOW_HOME THREADS
 
-.PHONY: all synth floorplan place image ci ci-flow check-flow check-floorplan check-floorplan-bad clean-stop FORCE
+.PHONY: all signoff synth floorplan place image ci ci-flow check-flow check-floorplan check-floorplan-bad clean-stop FORCE
 
 all: place
 
@@ -138,6 +138,15 @@ check-floorplan-bad: $(STOP)/3_place.odb
 	@echo "check_floorplan failed on each fault of the bad database, as it must"
 
 ci-flow: check-flow check-floorplan check-floorplan-bad
+
+# Every level from the RTL to GDS, then the sign-off of each and the project's checks
+# Each step is a make of its own, so that the top's stages find the stop's
+# routed views that the first step writes. The last step runs every check,
+# even after a failure, and fails if any of them failed.
+signoff:
+	$(MAKE) stop-final stop-views
+	$(MAKE) top-final
+	$(MAKE) -k stop-signoff top-signoff checks
 
 # Test command of the continuous integration
 ci:

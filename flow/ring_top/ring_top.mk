@@ -129,10 +129,10 @@ TOP_BACK_THREADS := 6
 STOP_ROUTED_VIEW_DIR := $(STOP)/views
 TOP_STOP_VIEWS ?= $(if $(and $(wildcard $(STOP_ROUTED_VIEW_DIR)/ring_stop_ss.lib),$(wildcard $(STOP_ROUTED_VIEW_DIR)/ring_stop_ff.lib)),$(STOP_ROUTED_VIEW_DIR),$(ABSTRACT_CTS))
 TOP_BACK_ENV = $(TOP_ENV) THREADS=$(TOP_BACK_THREADS) STOP_VIEWS=$(TOP_STOP_VIEWS)
-TOP_BACK_COMMON := $(TOP_COMMON) $(wildcard $(TOP_STOP_VIEWS)/ring_stop_ss.lib $(TOP_STOP_VIEWS)/ring_stop_ff.lib)
+TOP_BACK_COMMON := $(TOP_COMMON) $(TOP_STOP_VIEWS)/ring_stop_ss.lib $(TOP_STOP_VIEWS)/ring_stop_ff.lib
 
 # Clock tree, balance to the stops' flops, timing repair and legalization
-$(TOP)/cts.hash: FORCE
+$(TOP)/cts.hash: $(ABSTRACT)/ring_stop.lef $(TOP_STOP_VIEWS)/ring_stop.lef FORCE
 	$(call stamp,$@,$(TOP_BACK_COMMON) flow/ring_top/cts.tcl,$(TOOLS) $(TOP_BACK_THREADS) $(TOP_STOP_VIEWS))
 
 $(TOP)/4_cts.odb: $(TOP)/cts.hash $(TOP)/3_place.odb
@@ -141,7 +141,7 @@ $(TOP)/4_cts.odb: $(TOP)/cts.hash $(TOP)/3_place.odb
 	@cat $(TOP)/reports/cts_timing.rpt
 
 # Global route, with slew and load repair on its parasitics
-$(TOP)/route.hash: FORCE
+$(TOP)/route.hash: $(ABSTRACT)/ring_stop.lef $(TOP_STOP_VIEWS)/ring_stop.lef FORCE
 	$(call stamp,$@,$(TOP_BACK_COMMON) flow/ring_top/route.tcl,$(TOOLS) $(TOP_BACK_THREADS) $(TOP_STOP_VIEWS))
 
 $(TOP)/5_1_grt.odb: $(TOP)/route.hash $(TOP)/4_cts.odb
@@ -154,7 +154,7 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
 	@grep "^route:" $(TOP)/logs/5_route.log
 
 # Timing ECO on extracted parasitics, new and resized cells only
-$(TOP)/eco.hash: FORCE
+$(TOP)/eco.hash: $(ABSTRACT)/ring_stop.lef $(TOP_STOP_VIEWS)/ring_stop.lef FORCE
 	$(call stamp,$@,$(TOP_BACK_COMMON) flow/eco.tcl,$(TOOLS) $(TOP_BACK_THREADS) $(TOP_STOP_VIEWS))
 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.hash $(TOP)/5_route.odb
@@ -162,7 +162,7 @@ $(TOP)/5_3_eco.odb: $(TOP)/eco.hash $(TOP)/5_route.odb
 	@grep "^eco:" $(TOP)/logs/5_3_eco.log
 
 # Fill, final database, DEF, netlist, GDS with the stop's, and parasitics
-$(TOP)/final.hash: FORCE
+$(TOP)/final.hash: $(ABSTRACT)/ring_stop.lef $(TOP_STOP_VIEWS)/ring_stop.lef FORCE
 	$(call stamp,$@,$(TOP_BACK_COMMON) flow/ring_top/final.tcl flow/ring_top/merge_gds.py $(wildcard $(STOP)/6_final.gds),$(TOOLS) $(TOP_BACK_THREADS))
 
 $(TOP)/6_final.odb: $(TOP)/final.hash $(TOP)/5_3_eco.odb
