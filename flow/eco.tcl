@@ -6,13 +6,11 @@ read_db $build/5_route.odb
 prepare_design
 set block [ord::get_db_block]
 
-# Time on extracted parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_start.spef
+# Time on the routed parasitics, extracted in a session of their own
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 foreach corner {ss ff} {
-  read_spef -corner $corner $build/eco_start.spef
+  read_spef -corner $corner $build/5_route.spef
 }
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/eco_start_paths.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $reports/eco_start_paths.rpt

@@ -155,9 +155,12 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
 
 # Timing ECO on extracted parasitics, new and resized cells only
 $(TOP)/eco.hash: $(ABSTRACT)/ring_stop.lef $(TOP_STOP_VIEWS)/ring_stop.lef FORCE
-	$(call stamp,$@,$(TOP_BACK_COMMON) flow/eco.tcl,$(TOOLS) $(TOP_BACK_THREADS) $(TOP_STOP_VIEWS))
+	$(call stamp,$@,$(TOP_BACK_COMMON) flow/extract.tcl flow/eco.tcl,$(TOOLS) $(TOP_BACK_THREADS) $(TOP_STOP_VIEWS))
 
-$(TOP)/5_3_eco.odb: $(TOP)/eco.hash $(TOP)/5_route.odb
+$(TOP)/5_route.spef: $(TOP)/eco.hash $(TOP)/5_route.odb
+	$(TOP_BACK_ENV) openroad -no_init -exit flow/extract.tcl > $(TOP)/logs/5_2_extract.log 2>&1 || (tail -30 $(TOP)/logs/5_2_extract.log; false)
+
+$(TOP)/5_3_eco.odb: $(TOP)/eco.hash $(TOP)/5_route.odb $(TOP)/5_route.spef
 	$(TOP_BACK_ENV) openroad -no_init -exit flow/eco.tcl > $(TOP)/logs/5_3_eco.log 2>&1 || (tail -30 $(TOP)/logs/5_3_eco.log; false)
 	@grep "^eco:" $(TOP)/logs/5_3_eco.log
 
