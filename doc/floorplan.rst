@@ -11,7 +11,7 @@ half and the egress banks the east half.
 .. figure:: ../runs/ring_stop_place.png
    :width: 100%
 
-   The placed stop of run ``place-11``, cells coloured by unit: hop red,
+   The placed stop of run ``place-14``, cells coloured by unit: hop red,
    ingress blue, egress green, stop control orange, macros violet (R0) and
    pink (MY).
 
@@ -216,20 +216,26 @@ Results
    :header-rows: 1
 
    * - Figure
-     - ``place-06`` (stop's outline)
+     - ``place-06`` (hop region)
      - ``place-07`` (plan's outline)
+     - ``place-14`` (stages in bit slices)
    * - Utilization after placement
      - 57.2%
      - 69%
+     - 56.1%
    * - WNS / TNS at SS, ideal clocks (ps)
      - +6.8 / 0
      - +8.0 / 0
+     - +3.1 / 0
    * - Standard cells with taps (um2)
      - 5,683
      - 5,620
+     - 5,450
    * - SLVT share of cells
      - 0.2%
      - 0.1%
+     - 0.0%
 
-Not run yet: the clock tree, hold repair, global and detailed routing, the
-congestion map and the static drop.
+``place-06`` and ``place-14`` use the stop's outline of 205.20 x 102.60 um.
+The clock tree and routing of ``place-14`` are in the run records
+(``cts-07`` and ``route-08``).

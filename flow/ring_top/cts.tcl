@@ -235,8 +235,11 @@ foreach group $groups {
 # The target is a stop pin's arrival plus the stop's latency, or the latest
 # group if that is later, and is fixed from the first measurement. Each round
 # adds one buffer ahead of the stop tree's root buffer or a group's chain
-# wherever that stands more than half a buffer's delay early.
-set delay_buffer BUFx4_ASAP7_75t_L
+# wherever that stands more than half a buffer's delay early. The delay
+# buffers are SLVT like the stop's tree, because LVT chains, balanced at SS,
+# left the top's registers ahead of the stops' flops at FF, and every
+# line port into a stop then missed hold by up to 45.6 ps (35.9 with SLVT).
+set delay_buffer BUFx4_ASAP7_75t_SL
 set balance_tolerance 12.0
 set delay_buffers 0
 for {set round 0} {$round < 40} {incr round} {
