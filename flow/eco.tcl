@@ -81,6 +81,42 @@ foreach net [$block getNets] {
 }
 puts "eco: $touched nets to route again"
 
+# Take the wires off the nets of the cells beside a new or resized cell
+# A cell placed against a neighbour can take the access point of one of its
+# pins, and the router then stops with DRT-1231 on a net that no repair
+# touched (route-08's ECO, u_links.entry_next[6]/SE).
+set reach [expr {round(0.5 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set row_cells {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach entry [dict get $row_cells [$box yMin]] {
+    lassign $entry left right other
+    if {$right < [$box xMin] - $reach || $left > [$box xMax] + $reach} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr neighbours
+        incr touched
+      }
+    }
+  }
+}
+puts "eco: $neighbours nets of neighbouring cells to route again"
+
 # Take the wires off every net that the router left a marker on
 set marker_nets {}
 set drc_file [open $reports/route_drc.rpt]

@@ -8,8 +8,9 @@ on the flow's constraints. Hold is the worst hold slack over both corners
 before the clock tree, with ideal clocks. Utilization counts standard cells,
 taps and macros over the core. Rows from the clock tree on are timed with
 propagated clocks, and their hold is after hold repair. Overflow is the
-global router's total, and no run has reached detailed routing yet, so DRC
-counts are not available. The SRAM views are typical only,
+global router's total. DRC is the detailed router's marker count, where
+a run reached it. Rows of a detailed route are timed on its extracted
+parasitics before the ECO. The SRAM views are typical only,
 so every figure that involves a macro's timing rests on them.
 
 .. list-table::
@@ -365,6 +366,36 @@ so every figure that involves a macro's timing rests on them.
      - 12,816
      - not run
      - 59%
+   * - ``place-14``
+     - detailed placement, stages in bit slices
+     - 34,180
+     - 205.20 x 102.60
+     - +3.1
+     - 0
+     - -10.8
+     - not run
+     - not run
+     - 56.1%
+   * - ``cts-07``
+     - clock tree on ``place-14``
+     - 34,180
+     - 205.20 x 102.60
+     - +4.4
+     - 0
+     - +8.9
+     - not run
+     - not run
+     - 59%
+   * - ``route-08``
+     - detailed route on ``cts-07``
+     - 34,180
+     - 205.20 x 102.60
+     - -21.3 (extracted)
+     - -99.6
+     - -0.1
+     - 0
+     - 0
+     - 59%
 
 Records:
 
@@ -391,8 +422,10 @@ Records:
   placement density, the ring port buffers, the group table, and the
   registers piled against the hop column (``route-03`` to ``route-07``).
 * ``top-cts-02.rst``: the top's SLVT trunk and its global route.
+* ``route-08.rst``: the ring stages placed in bit slices instead of a hop
+  region, and the stop's first detailed route without a marker.
 
-``ring_stop_place.png`` is the layout of ``place-11``, made by ``make image``
+``ring_stop_place.png`` is the layout of ``place-14``, made by ``make image``
 (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``) from its
 placed database.
 

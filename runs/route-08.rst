@@ -87,3 +87,20 @@ gave every instance the same place and master.
 The placed stop (``runs/ring_stop_place.png``) shows the two stages as
 vertical bars either side of the centre, with the ingress, egress and
 control logic spread evenly between the macros.
+
+Detailed route
+--------------
+
+The detailed route (``make stop-route``, six threads) converged in six
+passes and 1 h 12 min, with no marker and no antenna violation::
+
+   pass           0       1      2     3    4    5
+   violations  14,781   2,222  1,658   49    7    0
+
+   Total wire length = 528207 um.
+   Total number of vias = 480431.
+   route: 0 router markers
+   route: 0 nets break antenna rules
+
+M2 carried 79,411 um, M3 149,447 um, M4 116,403 um, M5 62,442 um and M6
+120,501 um, and nothing was routed above M6.
