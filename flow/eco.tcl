@@ -38,11 +38,17 @@ foreach net [$block getNets] {
 # Repair with the existing cells held in place
 # Only new and resized cells move in legalization.
 set hold_margin 10
-unset_dont_use [get_lib_cells HB*]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
+
+# Free the delay cells for hold repair alone
+# With them free from the start, slew repair used an HB1xp67 as a repeater
+# on a long wire of the egress, and the stop's setup fell from -21.3 to
+# -170.1 ps (route-08's ECO).
+unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells HB*]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
