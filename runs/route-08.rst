@@ -104,3 +104,54 @@ passes and 1 h 12 min, with no marker and no antenna violation::
 
 M2 carried 79,411 um, M3 149,447 um, M4 116,403 um, M5 62,442 um and M6
 120,501 um, and nothing was routed above M6.
+
+ECO and final layout
+--------------------
+
+On the extracted parasitics of the routed stop, before any ECO::
+
+   eco: start ss setup wns -21.3 tns -99.6 hold wns -0.1
+   eco: start ff setup wns 190.2 tns 0.0 hold wns 1.6
+
+The worst paths ran from the egress schedulers' cell index to the bank read
+addresses (-21.3 ps) and from the transmit ports' bank selects to their data
+registers (-14.4 ps).
+
+The first ECO stopped five minutes into its route with DRT-1231 on
+``u_egress/u_links.entry_next[6]/SE``, a pin of a cell beside a new buffer
+whose net no repair had touched. With the nets of the neighbouring cells
+routed again as well (704 changed and 1,955 neighbouring nets), the ECO's
+route converged to no marker in five passes (10,749, 504, 298, then 0). Its
+final layout, however, ended at -170.1 ps of setup (TNS -2,366.8 ps) at SS::
+
+   u_egress/_14784_/Y (INVx1_ASAP7_75t_R)        24.1 fF   151.6 ps
+   u_egress/wire8303/Y (HB1xp67_ASAP7_75t_L)     12.3 fF   193.6 ps
+   -170.1   slack (VIOLATED)   u_egress/u_tx1.land_bank[0] -> u_egress/tx1_data[4]
+
+Slew repair had placed an HB1xp67 delay cell as a repeater on a long egress
+wire, because the ECO freed the delay cells before it. They are now freed
+for hold repair alone (``flow/eco.tcl``). That ECO has not been run again.
+
+The final layout, GDS, parasitics and views of the stop were therefore made
+from the routed database without the ECO (``5_route.odb`` taken as the ECO's
+output, in a folder of its own), and the sign-off ran on them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (final layout, SS unless named)
+     - Value
+   * - Setup WNS / TNS
+     - -21.3 / -112.5 ps
+   * - Hold WNS, SS / FF
+     - +6.8 / +1.6 ps
+   * - Flop clock latency min / mean / max
+     - 209.6 / 256.8 / 297.3 ps (87.7 ps spread)
+   * - Cells (fillers left out)
+     - 41,502: 36.5% LVT, 60.3% RVT, 3.1% SLVT
+   * - Utilization after routing
+     - 59%
+
+The final stage renamed 450 nets that shared their scan enable buffer's
+name, which had stopped the sign-off's netlist reader (Yosys) on the first
+attempt.

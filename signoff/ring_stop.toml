@@ -49,6 +49,16 @@ reason = "each scan chain ends on a lockup latch that opens on the falling edge"
 
 [[allow]]
 what = "unread_input"
+names = ["ring_in_header[47]"]
+reason = "the slot header's spare bit, which no stop reads"
+
+[[allow]]
+what = "constant_output"
+names = ["ring_out_header[47]"]
+reason = "the slot header's spare bit, which every stop sends as 0"
+
+[[allow]]
+what = "unread_input"
 names = ["scan_mode"]
 reason = "the stop has no clock mux or test point, and keeps the port so that every level has the same scan interface"
 

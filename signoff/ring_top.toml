@@ -52,6 +52,64 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each of the top's own scan chains ends on a lockup latch that opens on the falling edge"
 
+[[allow]]
+what = "unread_input"
+names = [
+  "mgmt_rx_data[32]", "mgmt_rx_data[33]", "mgmt_rx_data[34]", "mgmt_rx_data[35]", "mgmt_rx_data[36]", "mgmt_rx_data[37]", "mgmt_rx_data[38]", "mgmt_rx_data[39]",
+  "mgmt_rx_data[40]", "mgmt_rx_data[41]", "mgmt_rx_data[42]", "mgmt_rx_data[43]", "mgmt_rx_data[44]", "mgmt_rx_data[45]", "mgmt_rx_data[46]", "mgmt_rx_data[47]",
+  "mgmt_rx_data[48]", "mgmt_rx_data[49]", "mgmt_rx_data[50]", "mgmt_rx_data[51]", "mgmt_rx_data[52]", "mgmt_rx_data[53]", "mgmt_rx_data[54]", "mgmt_rx_data[55]",
+  "mgmt_rx_data[56]", "mgmt_rx_data[57]", "mgmt_rx_data[58]", "mgmt_rx_data[59]", "mgmt_rx_data[60]", "mgmt_rx_data[61]", "mgmt_rx_data[62]", "mgmt_rx_data[63]",
+]
+reason = "bits 63 to 32 of both request beats are reserved and ignored (Interface, Management packets)"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "mgmt_tx_data[33]", "mgmt_tx_data[34]", "mgmt_tx_data[35]", "mgmt_tx_data[36]", "mgmt_tx_data[37]", "mgmt_tx_data[38]", "mgmt_tx_data[39]", "mgmt_tx_data[40]",
+  "mgmt_tx_data[41]", "mgmt_tx_data[42]", "mgmt_tx_data[43]", "mgmt_tx_data[44]", "mgmt_tx_data[45]", "mgmt_tx_data[46]", "mgmt_tx_data[47]", "mgmt_tx_data[48]",
+  "mgmt_tx_data[49]", "mgmt_tx_data[50]", "mgmt_tx_data[51]", "mgmt_tx_data[52]", "mgmt_tx_data[53]", "mgmt_tx_data[54]", "mgmt_tx_data[55]", "mgmt_tx_data[56]",
+  "mgmt_tx_data[57]", "mgmt_tx_data[58]", "mgmt_tx_data[59]", "mgmt_tx_data[60]", "mgmt_tx_data[61]", "mgmt_tx_data[62]", "mgmt_tx_data[63]",
+]
+reason = "bits 63 to 33 of beat 0 and 63 to 32 of beat 1 of a response are zero (Interface, Management packets)"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pll.lock"]
+reason = "the PLL's lock is asynchronous and has a synchronizer in each domain that reads it (Specification, Clocking)"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "core_rst_n clears the core reset synchronizer and the port gates asynchronously and is released through the synchronizer (Specification, Reset and start-up)"
+
+[[crossing]]
+scheme = "reset"
+from = ["ref_rst_n"]
+reason = "ref_rst_n clears the reference domain's reset synchronizer asynchronously and is released through it"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_pll.lock"]
+reason = "a low lock clears the core reset synchronizer asynchronously, because the core clock may have stopped (Specification, Reset and start-up)"
+
+[[crossing]]
+scheme = "static"
+from = ["u_stop*.ring_out_header[47]"]
+reason = "the slot header's spare bit, which every stop sends as a constant 0"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "the scan inputs reach only the scan flops' scan inputs, which are read only in shift mode"
+
+[[crossing]]
+scheme = "other"
+from = ["u_pll_ctrl.pll_reset", "u_pll_ctrl.pll_div"]
+modes = ["shift"]
+reason = "in shift mode the PLL control registers shift on scan_clk, and the PLL's inputs are timed to ref_clk only in the functional mode"
+
 # Modes
 [[mode]]
 name = "func"

@@ -2,9 +2,9 @@
 
 This repository holds the multicast cell ring of a switch ASIC, from RTL to layout on ASAP7 at 1.125 GHz. Sixteen 25G line ports on eight stops share one slotted ring of 20 slots. A cell is stored once with a 16-port fanout bitmap, copied by every stop whose ports are set, and kept in each receiving stop's output-queued egress buffer. A stop whose ingress queue passes a threshold reserves a slot when the circulating token passes, and every stop writes threshold backpressure into each slot. The stop partition `ring_stop` (12 SRAM macros) is hardened once and placed eight times. The top level `ring_top` holds the two wrap stations, the configuration injector, the token generator, the PLL control, the clock root and the `fabric_pll` black box.
 
-![Placed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_place.png)
+![Routed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_final.png)
 
-The design is **not signed off**. The bench figures below were measured on the commit that carries this README. The layout figures come from the runs named in each row, made on earlier states of the same day's RTL, and are recorded in `runs/`. They will be measured again at RTL freeze.
+The design is **not signed off**. Both levels have been taken to GDS once and through a full `signoff run` (SIGNOFF FAIL at both, with the misses below and in `signoff/pending`). The bench figures were measured on the commit that carries this README. The layout figures come from the runs named in each row, recorded in `runs/`, on the RTL of this commit; the top's layout is from an earlier tree and abstract of the stop (`top-route-03`), as the open items say. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates.
 
 ## Targets and results
 
@@ -15,26 +15,24 @@ The design is **not signed off**. The bench figures below were measured on the c
 | Dropped cells | 0 | 0 | bench `+test=workload` |
 | Ring loop | exactly 20 cycles | 20 | bench `+test=latency` |
 | Last ingress beat to the farthest buffer, idle ring | at most 25 cycles | 24 (lone cell 23) | bench `+test=latency` |
-| Bench runs passing | all | 10 of 10 at both levels | `signoff run --only lock,design,bench` |
+| Bench runs passing | all | 10 of 10 at both levels, on RTL and netlists | `signoff run` (bench, gatesim) |
 | Mutants caught (stop) | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff run signoff/ring_stop.toml --only mutants` |
 | Mutants caught (top, outside CI) | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run signoff/ring_top.toml --only mutants` |
 | Coverage (outside CI until RTL freeze) | 90% of lines and branches | stop 100% / 100%, top 100% / 99.8% | `signoff run --only coverage` |
-| Stop cells | about 22,000 (ceiling 44,000) | 34,180 at synthesis, `EGRESS_DEPTH` 64 | `place-11` |
+| Stop cells | about 22,000 (ceiling 44,000) | 34,180 at synthesis, 41,502 routed, `EGRESS_DEPTH` 64 | `route-08` |
 | Top's own cells | about 13,000 (ceiling 26,000) | 10,863 at synthesis | `top-place-03` |
-| SRAM macros and PLL | 12 per stop, 96 in all, and the PLL | 12 per stop, 96, PLL placed | `place-11`, `top-place-03` |
-| Stop utilization | 56% | 56.5% in a 205.20 x 102.60 um outline | `place-11` |
-| Stop setup at 888.8 ps, SS, 5% OCV, 30 ps | slack not negative | +4.2 ps placed, -1.5 ps (TNS -5.6 ps) after the tree | `place-11`, `cts-04` |
-| Stop hold, 8 ps | slack not negative | +11.2 ps SS, +5.5 ps FF after the tree (535 hold buffers) | `cts-04` |
-| Stop clock tree | 250 ps insertion and 80 ps skew budgets | 253 ps mean, 355 ps max, 151 ps spread (SS) | `cts-04` |
-| Clock insertion, PLL output to any flop | at most 595 ps | about 626 ps at SS (estimate on the stop's abstract after its tree) | `top-cts-02` |
-| Clock skew across levels | at most 100 ps | over 100 ps: the stop's own spread is 109 to 151 ps | `cts-04`, `cts-05`, `top-cts-02` |
-| SLVT share | at most 28% of cells | 0.7% stop, 0.0% top (before the SLVT trees) | `checks` on `cts-01` and `top-place-02` |
-| PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes on the placed top | `checks` on `top-place-02` |
-| Top routing | no overflow, no DRC marker | global route 0 overflow, detailed route 2 markers | `top-route-03` |
-| Stop routing | no overflow, no DRC marker | global route not converged: 1,352 overflow after 30 rounds at best | `route-05` |
-| Static IR drop | 3% core (1% stop, 2% top), 2% PLL rail | not run | none |
-| Sign-off | SIGNOFF PASS at both levels | not run past the function and early checks | none |
-
+| SRAM macros and PLL | 12 per stop, 96 in all, and the PLL | 12 per stop, 96, PLL placed | `route-08`, `top-route-03` |
+| Stop utilization | 56% | 56.1% placed, 59% routed, in a 205.20 x 102.60 um outline | `place-14`, `route-08` |
+| Stop setup at 888.8 ps, SS, 5% OCV, 30 ps | slack not negative | -21.3 ps (TNS -115 ps, 10 endpoints), egress scheduler to bank read address | sign-off on `route-08` |
+| Stop hold, 8 ps | slack not negative | met at SS and FF (+6.8 / +1.6 ps in the flow) | sign-off on `route-08` |
+| Stop routing | no overflow, no DRC marker | 0 overflow, 0 markers, 0 antenna violations | `route-08` |
+| Stop static IR drop | 1% of the 3% core budget | 1.26% VDD, 1.26% VSS | sign-off on `route-08` |
+| Clock insertion, PLL output to any flop | at most 595 ps | 481.5 to 665.8 ps at SS | flat check on `route-08` and `top-eco-01` |
+| Clock skew across levels | at most 100 ps | 184.4 ps at SS | flat check on `route-08` and `top-eco-01` |
+| Top setup and hold | slack not negative | see the sign-off rows of `top-eco-01` | sign-off on `top-eco-01` |
+| Top routing | no overflow, no DRC marker | 0 overflow, 0 markers after the ECO | `top-route-03`, `top-eco-01` |
+| SLVT share | at most 28% of cells | 3.1% stop | `route-08` |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both (see `signoff/pending`) | `route-08`, `top-eco-01` |
 
 ## What is done and what is open
 
@@ -42,22 +40,22 @@ Landed and working:
 
 * The specification in `doc/`: the plan with floorplan and clocking and the derived sizes and margins, the interface and register specification, the constraints, both floorplans, the protocol models, integration notes and the design review table (the plan's findings DR1 to DR13 and four cases of a second reading).
 * The RTL of both levels at full size, with every memory, clock gate, synchronizer and clock mux behind a wrapper, the PLL's LEF, Liberty and behavioural model, and own models of the SRAMs. `EGRESS_DEPTH` is 64, the depth nearest the planned stop size, with the congestion thresholds derived for it.
-* The top-level testbench (ten runs, about 22 s of simulation) and its reference model. Every run passes on the RTL at both levels, and the benches meet the mutant and coverage bars at both levels.
+* The top-level testbench (ten runs, about 22 s of simulation) and its reference model. Every run passes on the RTL and on the final netlists at both levels, and the benches meet the mutant and coverage bars at both levels.
 * Two Rumur models of the slot protocol (`make model`, all eight configurations pass).
-* The flow through placement and the clock tree at both levels, with scan chains that end on lockup latches and are stitched again by clock leaf after the tree, SLVT clock trees, and a timing ECO stage (`flow/eco.tcl`) between detailed routing and the final layout.
+* The stop from RTL to GDS (`route-08`): the ring stages placed in bit slices at the heights of their ring pins (`flow/ring_stop/hop_stages.tcl`), a clock tree whose flops spread over 87.7 ps, and a detailed route with no marker. Its sign-off passes equivalence, crossings, LVS, the grid, placement, the bench on its netlist and everything else except setup by 21.3 ps, static IR drop and the items in `signoff/pending`.
+* The top from RTL to GDS with the stop's GDS merged (`top-route-03`, `top-eco-01`), its sign-off run in full.
+* `make signoff`, which builds both levels to GDS and views and runs both sign-offs and the project's checks (not yet run from a clean checkout).
 * CI (`make ci`): the function checks of both levels with the stop's mutants, the stop's flow through placement with the floorplan and flow checks (the floorplan check is also seen to fail on a bad database), and the early constraint checks of both levels.
 
 Open, in the order in which they hold the design back:
 
-* The stop does not route yet. The queue SRAMs no longer share a channel (`route-02`), the bank channels are kept free of logic, the ring pins keep no port buffers, and the placement target is lower (`route-03`). The best global route still leaves 1,352 overflow, almost all within 10 um west of the hop column (`route-05`), where the ring input, the egress write path and the insert path end against the column's edge. Moving the group table north (`route-06`, 2,827) and placing those registers inside the column (`route-07`, 12,816) made it worse, so the flow stands at the floorplan of `route-05`. No routed stop, GDS, hand-off view or full sign-off run exists yet, and RTL freeze is not declared.
-* The top's detailed route, on the abstract of the stop after its tree (`cts-04`), ran to its end in 2 h 40 min on six threads and left 2 markers, both M4 spacing against `u_stop4`'s abstract obstruction near the east wrap station (`top-route-03`). Its timing ECO and final layout have not run, and its global-route timing misses setup by 86.4 ps on the top's reset fan-out to the east wrap station and hold by 19.8 ps at FF.
-* Clock insertion and skew miss the targets. The stop's tree spreads its flops over 109 to 151 ps, mostly between the hop's stage A and stage B, which the tree builder's H-tree clocks from different branches (`cts-03`); two settings of the tree builder did not help (`route-03`), so the stop needs a tree of its own. Insertion to the latest stop flop is about 626 ps against 595 ps (`top-cts-02`).
-* The top's timing after global routing misses setup on the reset and lock bounds to the port-gate copies and on some line ports into the stops, and hold at FF; the ECO stage is written but has not run on a routed top.
+* The top was routed and its ECO run on the abstract of an earlier stop (`cts-04`) and balanced to that abstract's latency (306 ps, against 257 ps for the routed stop). Its final layout was then timed and signed off with the routed stop's views, so its clock insertion reaches 665.8 ps and its skew 184.4 ps at SS (flat check). A new top on the routed stop failed in its tree step: hold repair ran out of buffers on the line ports into the stops, which the top's LVT balance chains left 36 to 46 ps short of hold at FF (SLVT chains now, not yet run through routing).
+* The stop's timing ECO made setup worse (-170.1 ps, an HB delay cell used as a repeater) and was not used; the fix is committed but not yet run, so the stop's final layout is its routed database and misses setup by 21.3 ps at SS.
+* The stop's static IR drop is 1.26% against its 1% share of the 3% budget.
 * The stop is 34,180 cells against about 22,000 at the depth nearest the plan. Most of the size is the 7,700 flops of the planned registers.
 * The bench cannot reach the PLL control's lock-lost branch, because the PLL model drops its lock only in reset; it is excluded from coverage with that reason. Scan is not simulated by the bench (the project's scan shift check covers it).
-* The hold false path from the PLL's lock (`constraints/ring_top/crossings.sdc`) rests on the lock's synchronizers, which the sign-off's crossings check will judge once a final netlist exists. No proof or bench assertion stands for it yet, as the early run notes.
-* Gate-level simulation, equivalence, crossings, IR drop, DRC and LVS have not been run. Flat timing and the clock tree across both levels wait for the routed levels (`checks/README.rst`).
-
+* RTL freeze is not declared, because the top's timing may still call for a change in the reset distribution. The outline is fixed at 205.20 x 102.60 um for the stop (56.1% after placement with scan).
+* The project's scan shift, four-state, utilization and PLL keep-out checks were not run on the routed levels this time (`checks/README.rst`).
 
 ## Building and testing
 
