@@ -33,3 +33,43 @@ Timing at the start of the ECO, on the extracted top::
    eco: start ff setup wns 119.1 tns 0.0 hold wns -26.9
 
 The global route's estimate had been -86.4 ps at SS (``top-route-03``).
+
+ECO and final layout
+--------------------
+
+With the parasitics extracted in their own session, the ECO repaired 110
+slew violations (111 buffers, 16 cells resized), setup (37 cells resized,
+10 pin swaps, RSZ-0062 left 8 endpoints) and hold (211 delay cells,
+RSZ-0064 left some), and routed 423 changed nets and the net of the two
+markers again. The route converged in 18 passes and 2 h 3 min on six
+threads (4,839, 370, 242, 29, 9, 6, then one to three for eleven passes,
+then 0)::
+
+   eco: 0 router markers
+
+This run used the ECO script from before the delay cells were held back for
+hold repair alone.
+
+The final layout merged the GDS of the stop of ``route-08`` and was timed
+with the routed stop's views (``build/ring_stop/views``), not with the
+abstract that the top's tree and ECO had used::
+
+   ss setup wns -107.6 tns -1711.9 hold wns -24.4 tns -116.7
+   ff setup wns 134.2 tns 0.0 hold wns -16.0 tns -92.7
+
+The top's tree had balanced its registers to the abstract's latency of
+306.3 ps, midway between its shortest and longest clock paths (207.5 to
+405.1 ps), while the routed stop's flops sit between 209.6 and 297.3 ps
+(mean 256.8 ps). The flat timing of both routed levels (``checks``,
+``func_ss``) read::
+
+   flat_sta: setup worst slack -183.7 ps, total -4509.2 ps, 178 endpoints failing
+   flat_sta: hold worst slack -57.2 ps, total -1946.9 ps, 141 endpoints failing
+   flat_sta: 64982 flops on core_clk, insertion 481.5 to 665.8 ps, skew 184.4 ps
+
+A new top on the routed stop's abstract (``build/ring_top_b``) stopped in
+its tree step: with the top's registers balanced to 557.4 ps at SS by LVT
+delay buffers, 1,142 endpoints, mostly line ports into the stops, missed hold
+at FF by up to 45.6 ps, and hold repair ran out of buffers after 4,543
+(RSZ-0060). The same step with SLVT delay buffers left 1,009 endpoints and
+-35.9 ps. That top has not been routed.

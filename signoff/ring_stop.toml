@@ -47,6 +47,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends on a lockup latch that opens on the falling edge"
 
+# Registers that synthesis replaced
+[[retimed]]
+registers = ["rsp_word0[3]"]
+reason = "bit 3 of the response word is loaded with 1 by every response and has no reset, so synthesis replaced the register by a constant 1"
+
 [[allow]]
 what = "unread_input"
 names = ["ring_in_header[47]"]
