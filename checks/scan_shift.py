@@ -154,7 +154,8 @@ def trace_chains(module, modules, chains_below):
             if port:
                 found.append(("port", int(port.group(1)), parity, None))
             for cell, name, pin, pins in loads.get(current, []):
-                if cell.startswith("BUF") and pin == "A" and "Y" in pins:
+                # Hold repair's delay cells (HB) sit on the routed chains like buffers
+                if cell.startswith(("BUF", "HB")) and pin == "A" and "Y" in pins:
                     stack.append((pins["Y"], parity))
                 elif cell.startswith("INV") and pin == "A" and "Y" in pins:
                     stack.append((pins["Y"], parity ^ 1))

@@ -31,7 +31,8 @@ The design is **not signed off**. Both levels have been taken to GDS once and th
 | Clock skew across levels | at most 100 ps | 184.4 ps at SS | flat check on `route-08` and `top-eco-01` |
 | Top setup and hold | slack not negative | see the sign-off rows of `top-eco-01` | sign-off on `top-eco-01` |
 | Top routing | no overflow, no DRC marker | 0 overflow, 0 markers after the ECO | `top-route-03`, `top-eco-01` |
-| SLVT share | at most 28% of cells | 3.1% stop | `route-08` |
+| SLVT share | at most 28% of cells | 3.4% stop, 2.2% top | `checks` on `route-08` and `top-eco-01` |
+| PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes on the routed top | `checks` on `top-eco-01` |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both (see `signoff/pending`) | `route-08`, `top-eco-01` |
 
 ## What is done and what is open
