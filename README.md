@@ -29,7 +29,7 @@ The design is **not signed off**. Both levels have been taken to GDS once and th
 | Stop static IR drop | 1% of the 3% core budget | 1.26% VDD, 1.26% VSS | sign-off on `route-08` |
 | Clock insertion, PLL output to any flop | at most 595 ps | 481.5 to 665.8 ps at SS | flat check on `route-08` and `top-eco-01` |
 | Clock skew across levels | at most 100 ps | 184.4 ps at SS | flat check on `route-08` and `top-eco-01` |
-| Top setup and hold | slack not negative | see the sign-off rows of `top-eco-01` | sign-off on `top-eco-01` |
+| Top setup and hold | slack not negative | setup -107.6 ps (TNS -1,711.9 ps) at SS, hold -24.4 ps at SS and -16.0 ps at FF, with the routed stop's views | final report of `top-eco-01` |
 | Top routing | no overflow, no DRC marker | 0 overflow, 0 markers after the ECO | `top-route-03`, `top-eco-01` |
 | SLVT share | at most 28% of cells | 3.4% stop, 2.2% top | `checks` on `route-08` and `top-eco-01` |
 | PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes on the routed top | `checks` on `top-eco-01` |
@@ -56,7 +56,7 @@ Open, in the order in which they hold the design back:
 * The stop is 34,180 cells against about 22,000 at the depth nearest the plan. Most of the size is the 7,700 flops of the planned registers.
 * The bench cannot reach the PLL control's lock-lost branch, because the PLL model drops its lock only in reset; it is excluded from coverage with that reason. Scan is not simulated by the bench (the project's scan shift check covers it).
 * RTL freeze is not declared, because the top's timing may still call for a change in the reset distribution. The outline is fixed at 205.20 x 102.60 um for the stop (56.1% after placement with scan).
-* The project's scan shift, four-state, utilization and PLL keep-out checks were not run on the routed levels this time (`checks/README.rst`).
+* The project's scan shift check fails on the routed stop (53 and 59 mismatches in 97 bits, cause not yet shown), and the shift-mode flat timing of the routed levels reads about -56.5 ns of setup, whose cause has not been read; the top's scan shift was not run on the routed netlists (`checks/README.rst`).
 
 ## Building and testing
 
