@@ -423,7 +423,11 @@ Records:
   registers piled against the hop column (``route-03`` to ``route-07``).
 * ``top-cts-02.rst``: the top's SLVT trunk and its global route.
 * ``route-08.rst``: the ring stages placed in bit slices instead of a hop
-  region, and the stop's first detailed route without a marker.
+  region, the stop's first detailed route without a marker, its failed ECO
+  and its final layout.
+* ``top-eco-01.rst``: the ECO stage on the routed top, the extraction fault,
+  the final layout with the stop's GDS, and the top that stopped in its tree
+  step on the routed stop.
 
 ``ring_stop_place.png`` is the layout of ``place-14``, made by ``make image``
 (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``) from its
@@ -431,6 +435,10 @@ placed database.
 
 ``ring_stop_cts.png`` is the layout of ``cts-01`` after timing repair, made
 with the same two scripts from ``4_cts.odb``.
+
+``ring_stop_final.png`` and ``ring_top_final.png`` are the final layouts of
+``route-08`` and ``top-eco-01`` (fillers grey), made with the same scripts
+from each level's ``6_final.odb``.
 
 ``ring_top_place.png`` is the layout of ``top-place-02``, made by
 ``make top-image`` (``flow/ring_top/layout_boxes.tcl`` and
