@@ -66,7 +66,8 @@ You need the tools installed on the project's machine: Yosys (with its built-in 
 |---|---|
 | `make ci` | the test command of the continuous integration: the function checks of both levels (`signoff run --only lock,design,bench`, with mutants on the stop), the stop's flow through placement with the floorplan and flow checks, the early constraint checks of both levels; ends with `N passed, N failed` |
 | `make place` | `ring_stop` through synthesis, scan flops, floorplan, placement |
-| `make stop-cts stop-route stop-final stop-views` | the stop's clock tree, routing, GDS and hand-off views |
+| `make signoff` | both levels from the RTL to GDS and views, then both sign-off runs and the project's checks (hours; outside CI) |
+| `make stop-cts stop-route stop-final stop-views` | the stop's clock tree, routing, extraction and timing ECO, GDS and hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF) |
 | `make top-place top-cts top-route top-final` | the same for `ring_top`, on the stop's views |
 | `make stop-signoff top-signoff` | the full sign-off run of each level |
 | `make checks` | the project's own checks (four-state reset, scan shift, flat timing, clock tree, utilization and Vt mix, PLL keep-out), see `checks/README.rst` |
