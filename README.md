@@ -55,7 +55,7 @@ Open, in the order in which they hold the design back:
 * The stop's static IR drop is 1.26% against its 1% share of the 3% budget.
 * The stop is 34,180 cells against about 22,000 at the depth nearest the plan. Most of the size is the 7,700 flops of the planned registers.
 * The bench cannot reach the PLL control's lock-lost branch, because the PLL model drops its lock only in reset; it is excluded from coverage with that reason. Scan is not simulated by the bench (the project's scan shift check covers it).
-* RTL freeze is not declared, because the top's timing may still call for a change in the reset distribution. The outline is fixed at 205.20 x 102.60 um for the stop (56.1% after placement with scan).
+* RTL freeze is not declared, because the top's RTL check and timing may still call for changes in the reset distribution and the management output. After placement with scan (`place-14`) the stop holds 5,449.7 um2 of cells and taps and 5,991.4 um2 of macros, so 56% gives a core of 20,430 um2; the stop's core of 203.04 x 100.44 um (20,393 um2, 56.1%) in a 205.20 x 102.60 um outline stands as the outline to fix.
 * The top's flow builds no scan enable tree, so `scan_en` drives about 3,200 scan enable pins directly (4.1 pF, slew up to 135 ns); shift-mode timing at the top and in the flat check misses by about 56 ns. The stop's flow builds one (`flow/scan_enable_tree.tcl`), and the top needs it too.
 * The project's scan shift check fails on the routed stop (53 and 59 mismatches in 97 bits, cause not yet shown); the top's scan shift was not run on the routed netlists (`checks/README.rst`).
 
