@@ -43,7 +43,7 @@ Landed and working:
 * The RTL of both levels at full size, with every memory, clock gate, synchronizer and clock mux behind a wrapper, the PLL's LEF, Liberty and behavioural model, and own models of the SRAMs. `EGRESS_DEPTH` is 64, the depth nearest the planned stop size, with the congestion thresholds derived for it.
 * The top-level testbench (ten runs, about 22 s of simulation) and its reference model. Every run passes on the RTL and on the final netlists at both levels, and the benches meet the mutant and coverage bars at both levels.
 * Two Rumur models of the slot protocol (`make model`, all eight configurations pass).
-* The stop from RTL to GDS (`route-08`): the ring stages placed in bit slices at the heights of their ring pins (`flow/ring_stop/hop_stages.tcl`), a clock tree whose flops spread over 87.7 ps, and a detailed route with no marker. Its sign-off passes equivalence, crossings, LVS, the grid, placement, the bench on its netlist and everything else except setup by 21.3 ps, static IR drop and the items in `signoff/pending`.
+* The stop from RTL to GDS (`route-08`): the ring stages placed in bit slices at the heights of their ring pins (`flow/ring_stop/hop_stages.tcl`), a clock tree whose flops spread over 87.7 ps, and a detailed route with no marker. Its sign-off passes equivalence, the RTL check, crossings, LVS, DRC, the grid, placement, routing, and the bench on its netlist, and misses setup by 21.3 ps, slew on 616 pins, clock slew at TT on 18 pins and static IR drop (`signoff/pending`).
 * The top from RTL to GDS with the stop's GDS merged (`top-route-03`, `top-eco-01`), its sign-off run in full.
 * `make signoff`, which builds both levels to GDS and views and runs both sign-offs and the project's checks (not yet run from a clean checkout).
 * CI (`make ci`): the function checks of both levels with the stop's mutants, the stop's flow through placement with the floorplan and flow checks (the floorplan check is also seen to fail on a bad database), and the early constraint checks of both levels.
