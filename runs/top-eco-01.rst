@@ -73,3 +73,23 @@ delay buffers, 1,142 endpoints, mostly line ports into the stops, missed hold
 at FF by up to 45.6 ps, and hold repair ran out of buffers after 4,543
 (RSZ-0060). The same step with SLVT delay buffers left 1,009 endpoints and
 -35.9 ps. That top has not been routed.
+
+Sign-off
+--------
+
+``signoff run signoff/ring_top.toml`` on this top, with the routed stop's
+views and GDS, passed lock, size, design, equivalence, bench, coverage,
+netlist simulation, grid, mutants, LVS, macros, power, placement, parasitics
+and corners. Crossings and structure failed on missing entries, which were
+then added and passed in runs of their own. It failed the RTL check
+(registers that synthesis merged), electrical (``scan_en`` has no buffer
+tree at the top: 4.1 pF, slew up to 135 ns) and slack::
+
+   fail setup/func/SS: -0.10764 ns, u_wrap_east/ring_out_payload[156] to u_stop4/ring_in_payload[156]; 33 of 11994 endpoints
+   fail hold/func/SS: -0.024365 ns, u_stop3/ring_out_payload[199] to u_wrap_east/mid_payload[199]; 20 of 11992 endpoints
+   fail setup/shift/SS: -56.598 ns, scan_en to u_wrap_east/mid_payload[506]/SE; 2717 of 15227 endpoints
+
+Its DRC had run 271 of 517 windows after 75 minutes, with many via markers
+(V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, V6.M7.AUX.2, V6.S.1-2-3,
+V7.M8.AUX.2) that have not been read yet, and its IR, routing and clock
+groups had not ended either, when this record was written.

@@ -4,7 +4,7 @@ This repository holds the multicast cell ring of a switch ASIC, from RTL to layo
 
 ![Routed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_final.png)
 
-The design is **not signed off**. Both levels have been taken to GDS once and through a full `signoff run` (SIGNOFF FAIL at both, with the misses below and in `signoff/pending`). The bench figures were measured on the commit that carries this README. The layout figures come from the runs named in each row, recorded in `runs/`, on the RTL of this commit; the top's layout is from an earlier tree and abstract of the stop (`top-route-03`), as the open items say. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates.
+The design is **not signed off**. Both levels have been taken to GDS once and through `signoff run`: the stop's run ended with SIGNOFF FAIL, and the top's run had not ended its DRC, IR, routing and clock groups when this landed, with failures already in others (the misses are below and in `signoff/pending`). The bench figures were measured on the commit that carries this README. The layout figures come from the runs named in each row, recorded in `runs/`, on the RTL of this commit; the top's layout is from an earlier tree and abstract of the stop (`top-route-03`), as the open items say. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates.
 
 ## Targets and results
 
@@ -33,7 +33,7 @@ The design is **not signed off**. Both levels have been taken to GDS once and th
 | Top routing | no overflow, no DRC marker | 0 overflow, 0 markers after the ECO | `top-route-03`, `top-eco-01` |
 | SLVT share | at most 28% of cells | 3.4% stop, 2.2% top | `checks` on `route-08` and `top-eco-01` |
 | PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes on the routed top | `checks` on `top-eco-01` |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both (see `signoff/pending`) | `route-08`, `top-eco-01` |
+| Sign-off | SIGNOFF PASS at both levels | stop SIGNOFF FAIL; top failing, its run not ended (see `signoff/pending`) | `route-08`, `top-eco-01` |
 
 ## What is done and what is open
 
@@ -44,7 +44,7 @@ Landed and working:
 * The top-level testbench (ten runs, about 22 s of simulation) and its reference model. Every run passes on the RTL and on the final netlists at both levels, and the benches meet the mutant and coverage bars at both levels.
 * Two Rumur models of the slot protocol (`make model`, all eight configurations pass).
 * The stop from RTL to GDS (`route-08`): the ring stages placed in bit slices at the heights of their ring pins (`flow/ring_stop/hop_stages.tcl`), a clock tree whose flops spread over 87.7 ps, and a detailed route with no marker. Its sign-off passes equivalence, the RTL check, crossings, LVS, DRC, the grid, placement, routing, and the bench on its netlist, and misses setup by 21.3 ps, slew on 616 pins, clock slew at TT on 18 pins and static IR drop (`signoff/pending`).
-* The top from RTL to GDS with the stop's GDS merged (`top-route-03`, `top-eco-01`), its sign-off run in full.
+* The top from RTL to GDS with the stop's GDS merged (`top-route-03`, `top-eco-01`). Its sign-off passes the bench and netlist simulation, equivalence, coverage, mutants, LVS, the grid, placement, macros and power; its crossings and structure items pass after their entries were added; its DRC, IR, routing and clock groups had not ended when this landed, and the DRC windows that had ended held many via markers, not yet read.
 * `make signoff`, which builds both levels to GDS and views and runs both sign-offs and the project's checks (not yet run from a clean checkout).
 * CI (`make ci`): the function checks of both levels with the stop's mutants, the stop's flow through placement with the floorplan and flow checks (the floorplan check is also seen to fail on a bad database), and the early constraint checks of both levels.
 
