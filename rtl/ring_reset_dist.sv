@@ -12,11 +12,11 @@ module ring_reset_dist
   output logic             top_rst_n
 );
 
-  logic                    clear_n;
-  logic                    release_stage;
-  logic                    release_n;
-  logic [STOPS-1:0]        stop_stage [RESET_STAGES];
-  logic [RESET_STAGES-1:0] top_stage;
+  logic                                clear_n;
+  logic                                release_stage;
+  logic                                release_n;
+  logic [RESET_STAGES-1:0][STOPS-1:0] stop_stage;
+  logic [RESET_STAGES-1:0]             top_stage;
 
   // Clear on reset pin or lost lock
   // The core clock stops while the PLL is unlocked, so lock must clear the

@@ -67,12 +67,17 @@ $(STOP_VIEWS)/ring_stop.lef: $(STOP)/views.hash $(STOP)/6_final.odb
 $(STOP_VIEWS)/ring_stop_%.lib: $(STOP)/views.hash $(STOP)/6_final.odb $(TOP)/lib/.done
 	$(STOP_BACK_ENV) $(if $(filter tt,$*),LIB_CACHE=$(TOP)/lib) VIEW_CORNER=$* openroad -no_init -exit flow/ring_stop/views.tcl > $(STOP)/logs/views_$*.log 2>&1 || (tail -30 $(STOP)/logs/views_$*.log; false)
 
+# Each mode's constraints, with the port budgets that the final tree gives
+$(STOP_VIEWS)/ring_stop_%.sdc: $(STOP)/views.hash $(STOP)/6_final.odb
+	$(STOP_BACK_ENV) VIEW_CORNER=ss VIEW_MODE=$* openroad -no_init -exit flow/ring_stop/views.tcl > $(STOP)/logs/views_$*_sdc.log 2>&1 || (tail -30 $(STOP)/logs/views_$*_sdc.log; false)
+
 stop-cts: $(STOP)/4_cts.odb
 stop-grt: $(STOP)/5_1_grt.odb
 stop-route: $(STOP)/5_route.odb
 stop-eco: $(STOP)/5_3_eco.odb
 stop-final: $(STOP)/6_final.odb $(STOP)/6_final.png
-stop-views: $(STOP_VIEWS)/ring_stop.lef $(STOP_VIEWS)/ring_stop_ss.lib $(STOP_VIEWS)/ring_stop_tt.lib $(STOP_VIEWS)/ring_stop_ff.lib
+stop-views: $(STOP_VIEWS)/ring_stop.lef $(STOP_VIEWS)/ring_stop_ss.lib $(STOP_VIEWS)/ring_stop_tt.lib $(STOP_VIEWS)/ring_stop_ff.lib \
+  $(STOP_VIEWS)/ring_stop_func.sdc $(STOP_VIEWS)/ring_stop_shift.sdc
 
 # Sign-off of the stop, every check
 stop-signoff: $(STOP)/6_final.odb $(STOP)/1_synth.v

@@ -33,6 +33,16 @@ foreach master {fakeram7_256x32 fakeram7_64x256 fakeregfile_128x64} {
 read_db $build/6_final.odb
 read_spef $build/6_final.spef
 
+# Write one mode's constraints, as timed on the built tree
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+  set ::clock_tree_built 1
+  read_sdc constraints/$design/$mode.sdc
+  write_sdc -digits 4 $views/${design}_$mode.sdc
+  puts "views: wrote ${design}_$mode.sdc"
+  exit
+}
+
 # Read the flow constraints without driving cells
 # write_timing_model counts a port's driving cell into every arc from it,
 # and the top times its own drivers.

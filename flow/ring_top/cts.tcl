@@ -337,11 +337,18 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 estimate_parasitics -placement
 
+# Free the HB delay cells for hold repair
+# The stops' flops stand about 50 ps after the top's registers at FF, though
+# both are balanced at SS, so every line port into a stop needs padding at FF.
+# Plain buffers ran out at 4,543 cells with 1,009 endpoints left.
+unset_dont_use [get_lib_cells HB*]
+
 # Repair setup, then hold with a margin
 set repair_utilization 75
 set hold_margin 10
 repair_timing -setup -setup_margin 0 -max_utilization $repair_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization -max_buffer_percent 40
+set_dont_use [get_lib_cells HB*]
 detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose

@@ -141,8 +141,10 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $reports/global_place_timing.rpt
 report_tns -digits 1 >> $reports/global_place_timing.rpt
 
-# Stitch the top's own scan chains
-# The stitch edits the netlist behind the estimator's back, so the database
-# is saved here and repair starts from it in a fresh session.
+# Stitch the top's own scan chains and build the scan enable tree
+# Both edit the netlist behind the estimator's back, so the database is saved
+# here and repair starts from it in a fresh session. Repair leaves scan_en
+# alone, because the functional constraints hold it at zero.
 source flow/scan_stitch.tcl
+source flow/ring_top/scan_enable_tree.tcl
 write_db $build/3_1_global_place.odb

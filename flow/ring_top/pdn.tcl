@@ -13,7 +13,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Rails on M1 and M2 follow the rows, M7 straps cross the stops and the
-# top's rows, and M8 and M9 form the mesh under the bumps.
+# top's rows, and M8 and M9 form the mesh under the bumps. The V6 and V7 cuts
+# stand 78 nm apart, because pdngen's default array breaks their 45 nm
+# spacing.
 set m7_pitch 10.8
 set mesh_pitch 21.6
 define_pdn_grid -name core -voltage_domains CORE
@@ -23,8 +25,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch $m7_pitch
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch $mesh_pitch -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch $mesh_pitch -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
-add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Stop grid

@@ -54,6 +54,17 @@ set scan_first_chain 16
 set scan_exempt_patterns {u_pll_ctrl/* u_lock_sync.meta*}
 set scan_column_width 10.0
 
+# Scan enable tree
+# The wrap stations' registers stand in columns 21.6 um wide, so a region
+# spans one such column. A repeater goes at least every 100 um from the port.
+set scan_enable_region_width 22.0
+set scan_enable_region_height 12.0
+set scan_enable_fanout 24
+set scan_enable_trunk_columns 5
+set scan_enable_reach 100.0
+set scan_enable_leaf BUFx6f_ASAP7_75t_L
+set scan_enable_branch BUFx12f_ASAP7_75t_L
+
 # Constraints read by the flow
 set flow_sdc constraints/ring_top/flow.sdc
 
