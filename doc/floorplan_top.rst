@@ -110,8 +110,12 @@ and each copy is fixed beside its ports before global placement.
 
 Each stop's chain of reset stages is kept apart in synthesis, so that the
 placer can put its last stage below the stop's ``rst_n`` pin, whose budget is
-250 ps. The configuration injector and the token logic settle at the west
-end, beside the management pins and the west station.
+250 ps. The top's own logic has two chains, one for the west station and the
+configuration injector and one for the east station, because a single last
+stage at the centre of the die reached both ends through about 600 ps of
+repeated wire after global routing (``top-route-04``). The configuration
+injector and the token logic settle at the west end, beside the management
+pins and the west station.
 
 Pins
 ----

@@ -196,7 +196,8 @@ Reset and start-up
 The core reset synchronizer clears asynchronously on ``core_rst_n`` or on a
 low PLL lock, because the core clock may have stopped, and its output closes
 the ports directly. ``RESET_STAGES`` register stages carry its output to every
-stop and to the top's own logic, so every stop leaves reset in the same cycle.
+stop and to the top's own logic (one chain for each end of the die), so every
+stop and both wrap stations leave reset in the same cycle.
 The synchronizer's last stage has one copy for each group of ports (the
 management port and the line ports of each stop) and one that starts the stage
 chains. Because all copies share the clear and the stage before them, every

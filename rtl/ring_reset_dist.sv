@@ -9,14 +9,15 @@ module ring_reset_dist
   output logic             ports_open,
   output logic [STOPS-1:0] line_ports_open,
   output logic [STOPS-1:0] stop_rst_n,
-  output logic             top_rst_n
+  output logic             west_rst_n,
+  output logic             east_rst_n
 );
 
   logic                                clear_n;
   logic                                release_stage;
   logic                                release_n;
   logic [RESET_STAGES-1:0][STOPS-1:0] stop_stage;
-  logic [RESET_STAGES-1:0]             top_stage;
+  logic [RESET_STAGES-1:0][1:0]        top_stage;
 
   // Clear on reset pin or lost lock
   // The core clock stops while the PLL is unlocked, so lock must clear the
@@ -51,16 +52,22 @@ module ring_reset_dist
 
   // Stage the reset equally to every stop and the top
   // The chains are identical, so synthesis merges them unless they are kept
-  // apart to be placed near each stop.
+  // apart to be placed near each stop. The top's own logic sits at both ends
+  // of the die, about 880 um apart, so it has one chain for the west wrap
+  // station and the configuration injector and one for the east wrap station.
   always_ff @(posedge core_clk) begin
     stop_stage[0] <= {STOPS{release_n}};
     for (int k = 1; k < RESET_STAGES; k++) begin
       stop_stage[k] <= stop_stage[k-1];
     end
-    top_stage <= {top_stage[RESET_STAGES-2:0], release_n};
+    top_stage[0] <= {2{release_n}};
+    for (int k = 1; k < RESET_STAGES; k++) begin
+      top_stage[k] <= top_stage[k-1];
+    end
   end
 
   assign stop_rst_n = stop_stage[RESET_STAGES-1];
-  assign top_rst_n = top_stage[RESET_STAGES-1];
+  assign west_rst_n = top_stage[RESET_STAGES-1][0];
+  assign east_rst_n = top_stage[RESET_STAGES-1][1];
 
 endmodule

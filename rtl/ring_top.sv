@@ -174,7 +174,8 @@ module ring_top
   logic             ports_open;
   logic [STOPS-1:0] line_ports_open;
   logic [STOPS-1:0] stop_rst_n;
-  logic             top_rst_n;
+  logic             west_rst_n;
+  logic             east_rst_n;
 
   logic [PAYLOAD_BITS-1:0] stop_out_payload [STOPS];
   logic [HEADER_BITS-1:0]  stop_out_header [STOPS];
@@ -238,7 +239,8 @@ module ring_top
     .ports_open     (ports_open),
     .line_ports_open(line_ports_open),
     .stop_rst_n     (stop_rst_n),
-    .top_rst_n      (top_rst_n)
+    .west_rst_n     (west_rst_n),
+    .east_rst_n     (east_rst_n)
   );
 
   cell_sync u_lock_sync (
@@ -293,7 +295,7 @@ module ring_top
   // West wrap station and configuration
   ring_wrap_west u_wrap_west (
     .clk             (core_clk),
-    .rst_n           (top_rst_n),
+    .rst_n           (west_rst_n),
     .ring_in_payload (stop_out_payload[7]),
     .ring_in_header  (stop_out_header[7]),
     .ring_out_payload(west_out_payload),
@@ -314,7 +316,7 @@ module ring_top
 
   ring_cfg_injector u_cfg_injector (
     .clk           (core_clk),
-    .rst_n         (top_rst_n),
+    .rst_n         (west_rst_n),
     .ports_open    (ports_open),
     .mgmt_rx_data  (mgmt_rx_data[31:0]),
     .mgmt_rx_valid (mgmt_rx_valid),
@@ -342,7 +344,7 @@ module ring_top
   // East wrap station
   ring_wrap_east u_wrap_east (
     .clk             (core_clk),
-    .rst_n           (top_rst_n),
+    .rst_n           (east_rst_n),
     .ring_in_payload (stop_out_payload[3]),
     .ring_in_header  (stop_out_header[3]),
     .ring_out_payload(east_out_payload),
