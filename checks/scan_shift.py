@@ -21,6 +21,8 @@ KIT_MODEL_FILES = (
 )
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 PATTERN_BITS = 96
+# In ns, one step of the kit models' 10 ps precision
+CLOCK_TO_OUTPUT = 0.01
 
 
 class CheckError(Exception):
@@ -235,6 +237,19 @@ def write_simulation_copy(path, directory):
     return copy, renamed
 
 
+def delay_storage_outputs(text, source):
+    """Give the output buffer of every flop and latch model a clock-to-output delay."""
+    # The clock tree's buffers and clock gates stay at zero delay, so every clock
+    # pin changes in the same time step. A flop or latch output that also changed
+    # in that step could reach a flop deeper in the tree before its clock edge.
+    storage = [name for name in re.findall(r"^module\s+(\w+)", text, re.M) if not name.startswith("ICG")]
+    text, count = re.subn(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);",
+                          rf"\1buf #({CLOCK_TO_OUTPUT}) (\2, \3);", text, flags=re.M)
+    if count != len(storage):
+        raise CheckError(f"{source}: {count} output buffers delayed for {len(storage)} flops and latches")
+    return text
+
+
 def write_models(directory, flow_home):
     """Write the kit's cell models once for each threshold voltage."""
     kit = os.path.join(flow_home, "platforms/asap7/verilog/stdcell")
@@ -246,6 +261,8 @@ def write_models(directory, flow_home):
                 raise CheckError(f"missing kit model {source}")
             with open(source) as handle:
                 text = handle.read()
+            if file_name.startswith("asap7sc7p5t_SEQ"):
+                text = delay_storage_outputs(text, source)
             out.write(text + "\n")
             cells = re.sub(r"\bprimitive\b.*?\bendprimitive\b", "", text, flags=re.S)
             for suffix in VT_SUFFIXES:
@@ -317,13 +334,14 @@ def write_bench(directory, top, module, clock, chains, cycles, seed):
         f"    {clock} = 0;",
         "    scan_in = drive[1];",
         f"    for (cycle = 0; cycle <= {cycles}; cycle = cycle + 1) begin",
+        # Strobe scan_out 1 ns before the next rising edge, not at the falling one.
+        # Each chain ends on a lockup latch that only opens on the falling edge, so
+        # a strobe in that time step reads the bit of the cycle before.
         "      if (cycle > 0) begin",
-        f"        #5 {clock} = 1;",
+        f"        #1 {clock} = 1;",
         f"        #5 {clock} = 0;",
-        "      end else begin",
-        "        #10;",
         "      end",
-        "      seen = scan_out;",
+        "      #4 seen = scan_out;",
         f"      for (chain = 0; chain < {width}; chain = chain + 1) begin",
         "        if (seen[chain] !== expected[cycle][chain]) begin",
         "          mismatches[chain] = mismatches[chain] + 1;",
