@@ -145,7 +145,7 @@ ci-flow: check-flow check-floorplan check-floorplan-bad
 # even after a failure, and fails if any of them failed.
 signoff:
 	$(MAKE) stop-final stop-views
-	$(MAKE) top-final
+	$(MAKE) top-final top-views
 	$(MAKE) -k stop-signoff top-signoff checks
 
 # Test command of the continuous integration

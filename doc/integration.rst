@@ -12,8 +12,9 @@ Cell Ring Specification.
 Hand-off views
 --------------
 
-``make views`` builds every view from the routed databases of both levels into
-``build/views/``. The PLL views are written from the analog team's figures and
+``make stop-views`` writes the stop's views into ``build/ring_stop/views/``
+and ``make top-views`` the top's into ``build/ring_top/views/``, both from the
+final databases. The PLL views are written from the analog team's figures and
 kept in ``views/fabric_pll/``. Nothing in ``build/`` is committed, so you
 rebuild the views from a checkout with the installed tools.
 
@@ -21,12 +22,14 @@ rebuild the views from a checkout with the installed tools.
 View                        Level             Content
 ==========================  ================  ==================================================
 abstract LEF                ``ring_stop``     outline, pins and blockages for placing the stop
-Liberty                     ``ring_stop``     timing model, one file for each corner
+Liberty                     ``ring_stop``     timing model at SS, TT and FF, each corner written
+                                              in a session of its own
 LEF                         ``ring_top``      outline, pins and blockages of the whole block
 GDS                         ``ring_top``      final layout, stops and macros included
 netlist                     both              routed Verilog netlist with scan
-SPEF                        both              extracted parasitics, one file for each corner
-SDC                         both              constraints for the ``func`` and ``shift`` modes
+SPEF                        both              extracted parasitics, one file read at every corner
+SDC                         both              constraints of the ``func`` and ``shift`` modes,
+                                              with the port budgets of the final clock tree
 PLL LEF, Liberty, model     ``fabric_pll``    ``fabric_pll.lef``, ``fabric_pll_{ss,tt,ff}.lib``,
                                               ``fabric_pll.v`` (behavioural)
 PLL rail report             ``ring_top``      static IR drop on ``VDD_PLL`` and the keep-out

@@ -2,7 +2,21 @@
 source flow/common.tcl
 source flow/$::env(DESIGN)/setup.tcl
 
-read_db $build/5_route.odb
+# Pick the start and result of this pass
+# The first pass starts from the detailed route. Its new wires can run long
+# around the cells that it placed, so a second pass repairs again on their
+# extracted parasitics (the stop's first pass read +5.6 ps after repair and
+# -109.3 ps once routed, route-09).
+set start 5_route
+set result 5_3_eco
+set start_markers $reports/route_drc.rpt
+if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) == 2} {
+  set start 5_3_eco
+  set result 5_4_eco
+  set start_markers $reports/5_3_eco_drc.rpt
+}
+
+read_db $build/$start.odb
 prepare_design
 set block [ord::get_db_block]
 
@@ -10,12 +24,12 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 foreach corner {ss ff} {
-  read_spef -corner $corner $build/5_route.spef
+  read_spef -corner $corner $build/$start.spef
 }
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/eco_start_paths.rpt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $reports/eco_start_paths.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/${result}_start_paths.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $reports/${result}_start_paths.rpt
 foreach corner {ss ff} {
-  puts [format "eco: start %s setup wns %.1f tns %.1f hold wns %.1f" $corner \
+  puts [format "eco: $start %s setup wns %.1f tns %.1f hold wns %.1f" $corner \
     [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
     [sta::worst_slack -scene $corner -min]]
 }
@@ -125,7 +139,7 @@ puts "eco: $neighbours nets of neighbouring cells to route again"
 
 # Take the wires off every net that the router left a marker on
 set marker_nets {}
-set drc_file [open $reports/route_drc.rpt]
+set drc_file [open $start_markers]
 foreach line [split [read $drc_file] \n] {
   if {[string match "*srcs:*" $line]} {
     foreach source [lrange [string trim $line] 1 end] {
@@ -152,12 +166,13 @@ global_connect
 
 # Route the changed nets
 set route_iterations 40
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+file delete -force $reports/${result}_drc.rpt
+detailed_route -output_drc $reports/${result}_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # Count the markers
 set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set drc_file [open $reports/eco_drc.rpt]
+if {[file exists $reports/${result}_drc.rpt]} {
+  set drc_file [open $reports/${result}_drc.rpt]
   foreach line [split [read $drc_file] \n] {
     if {[string match "violation type*" $line]} {
       incr markers
@@ -166,8 +181,9 @@ if {[file exists $reports/eco_drc.rpt]} {
   close $drc_file
 }
 puts "eco: $markers router markers"
+close [open $reports/${result}_drc.rpt a]
 if {$markers > 0 || ![design_is_routed]} {
-  write_db $build/5_3_eco_failed.odb
+  write_db $build/${result}_failed.odb
   error "eco: detailed route left $markers markers"
 }
-write_db $build/5_3_eco.odb
+write_db $build/$result.odb

@@ -2,11 +2,17 @@
 source flow/common.tcl
 source flow/$::env(DESIGN)/setup.tcl
 
+# Pick the database of this ECO pass
+set start 5_route
+if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) == 2} {
+  set start 5_3_eco
+}
+
 # Extract in a session of its own
 # Extraction drops the router's patches from the wires in memory, so a
 # database written or routed further after it breaks the spacing rules.
-read_db $build/5_route.odb
+read_db $build/$start.odb
 prepare_design
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_route.spef
-puts "extract: wrote $build/5_route.spef"
+write_spef $build/$start.spef
+puts "extract: wrote $build/$start.spef"

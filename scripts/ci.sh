@@ -32,9 +32,9 @@ signoff_step() {
   step "$name" signoff run "$@" --out "build/ci/$name.out"
 }
 
-# Function of both levels
-signoff_step stop_function signoff/ring_stop.toml --only lock,design,bench,mutants
-signoff_step top_function signoff/ring_top.toml --only lock,design,bench
+# Function and coverage of both levels
+signoff_step stop_function signoff/ring_stop.toml --only lock,design,bench,mutants,coverage
+signoff_step top_function signoff/ring_top.toml --only lock,design,bench,coverage
 
 # Stop flow through placement, with its own checks
 step stop_flow make ci-flow

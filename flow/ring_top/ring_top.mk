@@ -123,7 +123,7 @@ top-early: $(TOP_EARLY) $(ABSTRACT)/ring_stop.lef
 # Every back-end stage runs on the same number of threads, because detailed
 # routing differs with the thread count. The stop's routed views replace the
 # abstract of the stop after its clock tree as soon as they are written.
-.PHONY: top-cts top-grt top-route top-eco top-final top-signoff
+.PHONY: top-cts top-grt top-route top-eco top-final top-views top-signoff
 
 TOP_BACK_THREADS := 6
 STOP_ROUTED_VIEW_DIR := $(STOP)/views
@@ -164,11 +164,19 @@ $(TOP)/5_3_eco.odb: $(TOP)/eco.hash $(TOP)/5_route.odb $(TOP)/5_route.spef
 	$(TOP_BACK_ENV) openroad -no_init -exit flow/eco.tcl > $(TOP)/logs/5_3_eco.log 2>&1 || (tail -30 $(TOP)/logs/5_3_eco.log; false)
 	@grep "^eco:" $(TOP)/logs/5_3_eco.log
 
+# Second ECO pass on the first pass's extracted wires
+$(TOP)/5_3_eco.spef: $(TOP)/eco.hash $(TOP)/5_3_eco.odb
+	$(TOP_BACK_ENV) ECO_PASS=2 openroad -no_init -exit flow/extract.tcl > $(TOP)/logs/5_4_extract.log 2>&1 || (tail -30 $(TOP)/logs/5_4_extract.log; false)
+
+$(TOP)/5_4_eco.odb: $(TOP)/eco.hash $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef
+	$(TOP_BACK_ENV) ECO_PASS=2 openroad -no_init -exit flow/eco.tcl > $(TOP)/logs/5_4_eco.log 2>&1 || (tail -30 $(TOP)/logs/5_4_eco.log; false)
+	@grep "^eco:" $(TOP)/logs/5_4_eco.log
+
 # Fill, final database, DEF, netlist, GDS with the stop's, and parasitics
 $(TOP)/final.hash: $(ABSTRACT)/ring_stop.lef $(TOP_STOP_VIEWS)/ring_stop.lef FORCE
 	$(call stamp,$@,$(TOP_BACK_COMMON) flow/ring_top/final.tcl flow/ring_top/merge_gds.py $(wildcard $(STOP)/6_final.gds),$(TOOLS) $(TOP_BACK_THREADS))
 
-$(TOP)/6_final.odb: $(TOP)/final.hash $(TOP)/5_3_eco.odb
+$(TOP)/6_final.odb: $(TOP)/final.hash $(TOP)/5_4_eco.odb
 	$(TOP_BACK_ENV) openroad -no_init -exit flow/ring_top/final.tcl > $(TOP)/logs/6_final.log 2>&1 || (tail -30 $(TOP)/logs/6_final.log; false)
 	@grep -h "^final:\|ERROR" $(TOP)/logs/6_final.log $(TOP)/logs/6_gds.log || true
 	@cat $(TOP)/reports/final_timing.rpt
@@ -180,11 +188,23 @@ $(TOP)/6_final.png: $(TOP)/image.hash $(TOP)/6_final.odb
 	$(TOP_ENV) IMAGE_DB=$(TOP)/6_final.odb IMAGE_BOXES=$(TOP)/6_final.boxes openroad -no_init -exit flow/ring_top/layout_boxes.tcl
 	$(PYTHON_EXE) flow/ring_top/layout_image.py $(TOP)/6_final.boxes $@
 
+# Hand-off views: abstract, netlist, parasitics, layout and each mode's constraints
+TOP_VIEWS := $(TOP)/views
+$(TOP)/views.hash: FORCE
+	$(call stamp,$@,$(TOP_BACK_COMMON) flow/ring_top/views.tcl,$(TOOLS) $(TOP_STOP_VIEWS))
+
+$(TOP_VIEWS)/ring_top.lef: $(TOP)/views.hash $(TOP)/6_final.odb
+	$(TOP_BACK_ENV) openroad -no_init -exit flow/ring_top/views.tcl > $(TOP)/logs/views.log 2>&1 || (tail -30 $(TOP)/logs/views.log; false)
+
+$(TOP_VIEWS)/ring_top_%.sdc: $(TOP)/views.hash $(TOP)/6_final.odb
+	$(TOP_BACK_ENV) VIEW_MODE=$* openroad -no_init -exit flow/ring_top/views.tcl > $(TOP)/logs/views_$*.log 2>&1 || (tail -30 $(TOP)/logs/views_$*.log; false)
+
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
-top-eco: $(TOP)/5_3_eco.odb
+top-eco: $(TOP)/5_4_eco.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.png
+top-views: $(TOP_VIEWS)/ring_top.lef $(TOP_VIEWS)/ring_top_func.sdc $(TOP_VIEWS)/ring_top_shift.sdc
 
 # Sign-off of the top, every check
 # The stop's routed views are named in the configuration. Until they exist,
