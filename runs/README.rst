@@ -176,6 +176,26 @@ so every figure that involves a macro's timing rests on them.
      - 0
      - 2
      - 70%
+   * - ``top-route-04`` (top)
+     - global route, stopped (reset from the die's centre), on the abstract of ``cts-07``
+     - 10,863
+     - 882.14 x 280.80
+     - -115.9
+     - -6,860.1
+     - -13.5
+     - 0
+     - not run
+     - 70%
+   * - ``top-route-05`` (top)
+     - detailed route, 2 markers left, on the abstract of ``cts-07``
+     - 10,869
+     - 882.14 x 280.80
+     - -56.5 (global route)
+     - -117.2
+     - -19.4
+     - 0
+     - 2
+     - 70%
    * - ``cts-01``
      - clock tree and repair, on ``place-06``
      - 35,255
@@ -396,6 +416,16 @@ so every figure that involves a macro's timing rests on them.
      - 0
      - 0
      - 59%
+   * - ``route-09``
+     - final layout after two ECO passes, on ``cts-07``
+     - 34,180
+     - 205.20 x 102.60
+     - +2.3 (extracted)
+     - 0.0
+     - +10.1
+     - 0
+     - 0
+     - 59%
 
 Records:
 
@@ -428,6 +458,9 @@ Records:
 * ``top-eco-01.rst``: the ECO stage on the routed top, the extraction fault,
   the final layout with the stop's GDS, and the top that stopped in its tree
   step on the routed stop.
+* ``top-route-04.rst``: the top's single reset stage at the die's centre,
+  and the transmit ports' hold at FF.
+* ``route-09.rst``: the stop's ECO in two passes and its final layout.
 
 ``ring_stop_place.png`` is the layout of ``place-14``, made by ``make image``
 (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``) from its
