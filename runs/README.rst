@@ -469,9 +469,10 @@ placed database.
 ``ring_stop_cts.png`` is the layout of ``cts-01`` after timing repair, made
 with the same two scripts from ``4_cts.odb``.
 
-``ring_stop_final.png`` and ``ring_top_final.png`` are the final layouts of
-``route-08`` and ``top-eco-01`` (fillers grey), made with the same scripts
-from each level's ``6_final.odb``.
+``ring_stop_final.png`` is the final layout of ``route-09`` and
+``ring_top_final.png`` the final layout made from the routed database of
+``top-route-05`` without its ECO (fillers grey), both made with the same
+scripts from each level's ``6_final.odb``.
 
 ``ring_top_place.png`` is the layout of ``top-place-02``, made by
 ``make top-image`` (``flow/ring_top/layout_boxes.tcl`` and
