@@ -22,6 +22,11 @@ foreach master {fakeram7_256x32 fakeram7_64x256 fakeregfile_128x64} {
 # Read the placed stop
 read_db $::env(STOP_DB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Estimate the clock wires as the stop's own tree does
+# With the kit's 51 ohm/um the abstract of cts-07 gave 257.9 ps of latency
+# at SS, where the routed stop's view gives 221.3 ps (top-route-05).
+set_wire_rc -clock -layer M5
 puts "abstract: [llength [get_cells *]] instances from $::env(STOP_DB), corner $corner"
 
 # Constrain the model
