@@ -85,7 +85,13 @@ tree on them::
 
 Repair left ``tx*_ready`` into the stops at -6.5 ps of setup at SS and
 -6.0 ps of hold at FF (RSZ-0062, RSZ-0064), with 480 hold cells and 105 slew
-buffers. Its detailed route had not ended when this record was written.
+buffers. Its detailed route was killed by the kernel's out-of-memory handler
+25 minutes in (14.9 GB resident), while the four flat timing sessions of
+both levels and both sign-off runs were loaded beside it::
+
+   Out of memory: Killed process 17774 (openroad.bin) total-vm:15818200kB, anon-rss:14889408kB
+
+It was not started again in this session.
 
 Sign-off
 --------

@@ -4,7 +4,7 @@ This repository holds the multicast cell ring of a switch ASIC, from RTL to layo
 
 ![Routed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_final.png)
 
-The design is **not signed off**. The stop (`route-09`) was taken to GDS in this commit's flow and through a full `signoff run`; it meets setup and hold at both corners and misses slew on one tie net and 56 wires, port buffers on its ring inputs, clock slew at TT and static IR drop (`signoff/pending`). The top was rebuilt on this commit's RTL and routed (`top-route-05`, two router markers); its ECO had not ended when this landed, so its sign-off figures come from a final layout made from its routed database without the ECO. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
+The design is **not signed off**. The stop (`route-09`) was taken to GDS in this commit's flow and through a full `signoff run`; it meets setup and hold at both corners and misses slew on one tie net and 56 wires, port buffers on its ring inputs, clock slew at TT and static IR drop (`signoff/pending`). The top was rebuilt on this commit's RTL and routed (`top-route-05`, two router markers); its ECO on the routed stop's views was stopped by the kernel for want of memory during its detailed route, while the flat timing sessions and both sign-off runs shared the machine, so its figures come from a final layout made from its routed database without the ECO. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
 
 ## Targets and results
 
@@ -52,7 +52,7 @@ Landed and working:
 
 Open, in the order in which they hold the design back:
 
-* The top's ECO and final layout on the routed stop. This session's top was built on the abstract of the stop after its tree, whose clock latency came from the kit's wire estimate (51 ohm/um): 257.9 ps at SS where the routed stop's view gives 221.3 ps. The top's registers therefore stand about 36 ps after the stops' flops at SS, and the transmit ports' `tx*_ready` miss both setup at SS (-6.5 ps) and hold at FF (-6.0 ps) after the ECO's repair. Balancing on both corners and a tighter `tx*_ready` budget inside the stop are the next steps.
+* The top's ECO and final layout on the routed stop (its run was killed for want of memory, `top-route-05`). This session's top was built on the abstract of the stop after its tree, whose clock latency came from the kit's wire estimate (51 ohm/um): 257.9 ps at SS where the routed stop's view gives 221.3 ps. The top's registers therefore stand about 36 ps after the stops' flops at SS, and the transmit ports' `tx*_ready` miss both setup at SS (-6.5 ps) and hold at FF (-6.0 ps) after the ECO's repair. Balancing on both corners and a tighter `tx*_ready` budget inside the stop are the next steps.
 * The stop's electrical check: one tie cell drives bit 6 of every egress bank's read and write address across the egress (3.07 ns slew), 56 other wires exceed 320 ps at SS, and 180 ring input ports reach a gate with no port buffer between (the flow removes the ring ports' buffers to keep their wires off the macros).
 * The stop's static IR drop is 1.26% against its 1% share of the 3% budget, at the egress banks.
 * Clock slew at TT in the stop: 70.3 ps against 60 ps on 18 flops of a receive skid buffer, whose gated clock leaf spans 36 x 32 um.
