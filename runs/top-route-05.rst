@@ -99,8 +99,9 @@ Sign-off
 ``signoff run`` on the layout without the ECO (a copy of
 ``signoff/ring_top.toml`` pointed at ``build/ring_top_noeco``) passed lock,
 size, design, structure, equivalence, the RTL check, bench, gatesim,
-crossings, coverage and placement by the time this record was written; the
-README and ``signoff/pending`` give the rest.
+crossings, coverage, placement, grid, power and LVS by the time this record
+was written. Its DRC had ended 18 of 517 windows, with no V6.S.1-2-3 marker;
+its IR, routing, clock and timing groups had not ended.
 
 Next
 ----
