@@ -99,9 +99,19 @@ Sign-off
 ``signoff run`` on the layout without the ECO (a copy of
 ``signoff/ring_top.toml`` pointed at ``build/ring_top_noeco``) passed lock,
 size, design, structure, equivalence, the RTL check, bench, gatesim,
-crossings, coverage, placement, grid, power and LVS by the time this record
-was written. Its DRC had ended 18 of 517 windows, with no V6.S.1-2-3 marker;
-its IR, routing, clock and timing groups had not ended.
+crossings, coverage, mutants, placement, grid, power, LVS, parasitics and
+corners by the time this record was written, and missed these::
+
+   fail setup/func/SS: -0.08736 ns (at least 0), rx1_valid to u_stop0/rx1_valid; 275 of 12000 endpoints miss
+   fail hold/func/FF: -0.03357 ns (at least 0), u_cfg_injector/request_word0[23]$_DFFE_PP_/QN to u_wrap_west/next_header[28]$_SDFF_PP0_/SI; 167 of 11998 endpoints miss
+   fail hold/shift/SS: -0.084881 ns (at least 0), scan_in[16] to u_cfg_injector/mgmt_tx_data[27]$_SDFFE_PN0P_/SI; 15 of 15233 endpoints miss
+   fail slew/func/SS: 442 pins over; worst u_reset_dist/line_ports_open[3]$_DFF_PN0_/SETN 3.111 ns (at most 0.32)
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: ref_clk
+
+The worst slew is the synchronizer's asynchronous clear, which reaches the
+port gate copies at the die's edges with no buffer. Its DRC had ended 18 of
+517 windows, with no V6.S.1-2-3 marker; its IR, routing and clock groups had
+not ended.
 
 Next
 ----

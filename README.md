@@ -29,7 +29,7 @@ The design is **not signed off**. The stop (`route-09`) was taken to GDS in this
 | Stop static IR drop | 1% of the 3% core budget | 1.26% VDD, 1.26% VSS | sign-off on `route-09` |
 | Clock insertion, PLL output to any flop | at most 595 ps | 477.3 to 606.7 ps at SS, 338.0 to 425.3 ps at FF | flat check on `route-09` and `top-route-05` without its ECO |
 | Clock skew across levels | at most 100 ps | 129.4 ps at SS, 87.3 ps at FF | flat check on `route-09` and `top-route-05` without its ECO |
-| Top setup and hold | slack not negative | setup -85.9 ps at SS, hold -14.8 ps at SS and -33.6 ps at FF, before the ECO, with the routed stop's views | final layout of `top-route-05` without the ECO |
+| Top setup and hold | slack not negative | setup -87.4 ps at SS, hold -14.8 / -24.1 / -33.6 ps at SS / TT / FF, shift hold -84.9 ps at SS, before the ECO, with the routed stop's views | sign-off on `top-route-05` without the ECO |
 | Top routing | no overflow, no DRC marker | 0 overflow, 2 markers before the ECO | `top-route-05` |
 | SLVT share | at most 28% of cells | 3.5% stop, 3.4% top | `checks` on `route-09` and `top-route-05` without its ECO |
 | PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes on the routed top | `checks` on `top-route-05` without its ECO |
@@ -45,7 +45,7 @@ Landed and working:
 * The top-level testbench (ten runs, about 22 s of simulation) and its reference model. Every run passes on the RTL and on the final netlists at both levels, and the benches meet the mutant and coverage bars at both levels.
 * Two Rumur models of the slot protocol (`make model`, all eight configurations pass).
 * The stop from RTL to GDS and hand-off views in one `make` (`route-09`): the ring stages placed in bit slices at the heights of their ring pins, a clock tree whose flops spread over 88.2 ps, a detailed route with no marker, and an ECO in two passes, the second on the first pass's extracted wires. It meets setup (+2.3 ps) and hold at SS and FF. Its sign-off passes everything but electrical, clock slew at TT and IR (below).
-* The top on this commit's RTL, with a scan enable tree and V6 and V7 cuts spaced for the kit's rules, routed with two markers (`top-route-05`). A sign-off run on its layout without the ECO, with the stop's GDS merged, passed lock, size, design, structure, equivalence, the RTL check, bench, netlist simulation, crossings, coverage, placement, the grid, power and LVS; its DRC, IR, routing, clock and timing groups had not ended when this landed.
+* The top on this commit's RTL, with a scan enable tree and V6 and V7 cuts spaced for the kit's rules, routed with two markers (`top-route-05`). A sign-off run on its layout without the ECO, with the stop's GDS merged, passed lock, size, design, structure, equivalence, the RTL check, bench, netlist simulation, crossings, coverage, mutants, placement, the grid, power, LVS, parasitics and corners, and missed slack and electrical (slew on the synchronizer's unbuffered asynchronous clear to the port gate copies, 3.1 ns); its DRC, IR, routing and clock groups had not ended when this landed.
 * The project's scan shift check passes on the routed stop. It had read every chain one cycle late, because its bench strobed `scan_out` at the falling edge, before the chain's lockup latch opened.
 * `make signoff`, which builds both levels to GDS and hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and runs both sign-offs and the project's checks (not yet run from a clean checkout in one go).
 * CI (`make ci`): the function and coverage checks of both levels with the stop's mutants, the stop's flow through placement with the floorplan and flow checks (the floorplan check is also seen to fail on a bad database), and the early constraint checks of both levels.
