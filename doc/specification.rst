@@ -291,6 +291,12 @@ mean internal latency, not to the pin, because the wrap stations and the
 stops exchange slots register to register. The skew budget is therefore set
 between flops, across both levels.
 
+The balance is made twice. The clock tree stage balances on placement
+estimates, which were up to 36 ps off a branch's routed arrival. The first
+ECO pass then measures each stop column and each register group on the
+routed top's extracted parasitics, adds delay buffers ahead of the early
+columns and groups, and takes them out of the late groups' chains.
+
 The reference domain holds the PLL control. Its registers drive the PLL's
 ``reset`` and ``div`` inputs directly to meet the PLL's 150 ps setup and
 100 ps hold to ``ref_clk``. The lock output is asynchronous and has a

@@ -53,6 +53,11 @@ foreach net [$block getNets] {
 # Only new and resized cells move in legalization.
 set hold_margin 10
 global_route -start_incremental
+
+# Balance the clock first, where the level has a step for it
+if {$result eq "5_3_eco" && [file exists flow/$design/eco_clock.tcl]} {
+  source flow/$design/eco_clock.tcl
+}
 repair_design
 repair_timing -setup -setup_margin 0
 

@@ -85,7 +85,11 @@ abc {*}$abc_args
 # Clean up
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
+
+# Tie each constant pin with a cell of its own
+# One shared tie cell drove bit 6 of every egress bank address across the
+# stop, at 3.07 ns of slew, and the timing repair leaves tie nets alone.
+hilomap -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 insbuf -buf BUFx2_ASAP7_75t_R A Y
 hierarchy -top $top
 check -assert -mapped

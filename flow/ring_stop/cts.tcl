@@ -112,6 +112,60 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers 40 -repair_clock_nets
 
+# Split wide leaves
+# One leaf of u_rx1's skid clock gate, a BUFx24 over 18 flops spread across
+# 36 x 32 um, gave 70.3 ps of clock slew at TT against 60 (route-09). A leaf
+# whose flops span more than 50 um, half-perimeter, gets a second driver for
+# the half of its flops farther along its longer side.
+set leaf_span_limit 50000
+set split_leaves 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] < 4} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $leaf_span_limit} {
+    continue
+  }
+  set sinks [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set near [lmap sink [lrange $sinks 0 [expr {$half - 1}]] {lindex $sink 0}]
+  set far [lmap sink [lrange $sinks $half end] {lindex $sink 0}]
+  set leaf_buffer [$driver getInst]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] [$leaf_buffer getName]_split]
+  set split_net [odb::dbNet_create $block [$net getName]_split]
+  $split_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $split_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  lassign [centre_of $near] x y
+  $leaf_buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  lassign [centre_of $far] x y
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  incr split_leaves
+  puts [format "cts: split leaf %s over %.1f x %.1f um, %d flops" [$net getName] \
+    [expr {$width / 1000.0}] [expr {$height / 1000.0}] [llength $sinks]]
+}
+puts "cts: split $split_leaves wide leaves"
+
 # Find the leaf nets of the ungated tree
 # The walk goes down from the clock port through buffers and inverters only,
 # so that no SRAM lands behind a clock gate.
@@ -192,6 +246,46 @@ dict for {name iterms} $macro_clocks {
 
 # Reorder the scan chains by clock leaf
 source flow/scan_reorder.tcl
+
+# Buffer the input ports that meet logic
+# The ring ports lose their port buffers at placement, and a ring register
+# near its pin then had none, while the reorder hangs each chain's first
+# flop straight on its scan_in port. Each such port gets a buffer beside
+# the cells that it drives.
+set port_buffer BUFx2_ASAP7_75t_R
+set buffered_ports 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set loads {}
+  set clock_port 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK clk}} {
+      set clock_port 1
+    }
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0 || $clock_port || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_$buffered_ports]
+  set buffered_net [odb::dbNet_create $block port_buffer_net_$buffered_ports]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  lassign [centre_of $loads] x y
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  incr buffered_ports
+}
+puts "cts: buffered $buffered_ports input ports that met logic"
 
 # Legalize the tree buffers
 detailed_placement -max_displacement {1000 200}

@@ -174,6 +174,31 @@ foreach group $groups {
     [expr {$tap_y / 1000.0}] $stages $count]
 }
 
+# Buffer the reference clock from its port to the PLL
+# The port alone drove 422 um of wire to the PLL and the clock root's mux.
+# A buffer at the port and one at least every 100 um carry it instead, the
+# last beside the clock root's mux, outside the PLL's keep-out.
+set reference_port [$block findBTerm ref_clk]
+set reference_port_net [$reference_port getNet]
+set reference_loads [$reference_port_net getITerms]
+set port_box [[lindex [$reference_port getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+foreach iterm $reference_loads {
+  if {[[$iterm getInst] getName] ne "u_pll"} {
+    lassign [$iterm getAvgXY] found load_x load_y
+  }
+}
+set reference_buffer BUFx12f_ASAP7_75t_L
+set reference_stages [expr {int(ceil((abs($load_x - $port_x) + abs($load_y - $port_y)) / double($stage_length)))}]
+set reference_chain_net [add_clock_buffer clkbuf_ref_port $reference_buffer $reference_port_net $port_x $port_y]
+set reference_chain_net [add_clock_chain clkbuf_ref $reference_buffer $reference_chain_net $port_x $port_y $load_x $load_y $reference_stages]
+foreach iterm $reference_loads {
+  $iterm disconnect
+  $iterm connect $reference_chain_net
+}
+puts [format "cts: ref_clk buffered at its port and %d times to the PLL" $reference_stages]
+
 # Build the register trees of both clocks from BUFx12f and larger
 # The tree builder gets the tap nets and the reference clock's net only, so
 # the chains and the stop tree are left as they are.

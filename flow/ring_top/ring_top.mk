@@ -125,7 +125,7 @@ top-early: $(TOP_EARLY) $(ABSTRACT)/ring_stop.lef
 # abstract of the stop after its clock tree as soon as they are written.
 .PHONY: top-cts top-grt top-route top-eco top-final top-views top-signoff
 
-TOP_BACK_THREADS := 6
+TOP_BACK_THREADS := 8
 STOP_ROUTED_VIEW_DIR := $(STOP)/views
 TOP_STOP_VIEWS ?= $(if $(and $(wildcard $(STOP_ROUTED_VIEW_DIR)/ring_stop_ss.lib),$(wildcard $(STOP_ROUTED_VIEW_DIR)/ring_stop_ff.lib)),$(STOP_ROUTED_VIEW_DIR),$(ABSTRACT_CTS))
 TOP_BACK_ENV = $(TOP_ENV) THREADS=$(TOP_BACK_THREADS) STOP_VIEWS=$(TOP_STOP_VIEWS)
@@ -155,7 +155,7 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
 
 # Timing ECO on extracted parasitics, new and resized cells only
 $(TOP)/eco.hash: $(ABSTRACT)/ring_stop.lef $(TOP_STOP_VIEWS)/ring_stop.lef FORCE
-	$(call stamp,$@,$(TOP_BACK_COMMON) flow/extract.tcl flow/eco.tcl,$(TOOLS) $(TOP_BACK_THREADS) $(TOP_STOP_VIEWS))
+	$(call stamp,$@,$(TOP_BACK_COMMON) flow/extract.tcl flow/eco.tcl flow/ring_top/eco_clock.tcl,$(TOOLS) $(TOP_BACK_THREADS) $(TOP_STOP_VIEWS))
 
 $(TOP)/5_route.spef: $(TOP)/eco.hash $(TOP)/5_route.odb
 	$(TOP_BACK_ENV) openroad -no_init -exit flow/extract.tcl > $(TOP)/logs/5_2_extract.log 2>&1 || (tail -30 $(TOP)/logs/5_2_extract.log; false)

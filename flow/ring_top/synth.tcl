@@ -95,7 +95,12 @@ abc {*}$abc_args
 # Clean up
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
+
+# Tie each constant pin with a cell of its own
+# One shared tie cell drove the unused asynchronous set of every port gate
+# copy across the die, at 3.1 ns of slew, and timing repair leaves tie nets
+# alone.
+hilomap -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 insbuf -buf BUFx2_ASAP7_75t_R A Y
 hierarchy -top $top
 check -assert -mapped
