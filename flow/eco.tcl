@@ -172,7 +172,10 @@ global_connect
 # Route the changed nets
 set route_iterations 40
 file delete -force $reports/${result}_drc.rpt
-detailed_route -output_drc $reports/${result}_drc.rpt -droute_end_iter $route_iterations -verbose 1
+if {[catch {detailed_route -output_drc $reports/${result}_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]} {
+  write_db $build/${result}_failed.odb
+  error "eco: detailed route stopped: $message"
+}
 
 # Count the markers
 set markers 0
@@ -187,7 +190,12 @@ if {[file exists $reports/${result}_drc.rpt]} {
 }
 puts "eco: $markers router markers"
 close [open $reports/${result}_drc.rpt a]
-if {$markers > 0 || ![design_is_routed]} {
+
+# Leave the first pass's markers to the second
+# The second pass routes the nets of every marker again. At the top, three
+# markers stood between top wires and a stop's blocked edge after the first
+# pass (top-route-06).
+if {($markers > 0 && $result eq "5_4_eco") || ![design_is_routed]} {
   write_db $build/${result}_failed.odb
   error "eco: detailed route left $markers markers"
 }
