@@ -143,11 +143,13 @@ foreach inst [$block getInsts] {
 puts "eco: $neighbours nets of neighbouring cells to route again"
 
 # Take the wires off every net that the router left a marker on
+# The report escapes brackets as the database does, so its lines are split
+# as plain text, never read as Tcl lists.
 set marker_nets {}
 set drc_file [open $start_markers]
 foreach line [split [read $drc_file] \n] {
   if {[string match "*srcs:*" $line]} {
-    foreach source [lrange [string trim $line] 1 end] {
+    foreach source [lrange [split [string trim $line]] 1 end] {
       if {[string match net:* $source]} {
         lappend marker_nets [string range $source 4 end]
       }
