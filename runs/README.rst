@@ -196,6 +196,16 @@ so every figure that involves a macro's timing rests on them.
      - 0
      - 2
      - 70%
+   * - ``top-route-06`` (top)
+     - second ECO pass, on the routed views of ``route-09``
+     - 10,943
+     - 882.14 x 280.80
+     - -13.3 (extracted, after the first ECO pass)
+     - -283.0
+     - +5.0
+     - 0
+     - 3 after the first ECO pass
+     - not counted
    * - ``cts-01``
      - clock tree and repair, on ``place-06``
      - 35,255
@@ -426,6 +436,16 @@ so every figure that involves a macro's timing rests on them.
      - 0
      - 0
      - 59%
+   * - ``route-10``
+     - detailed route; first ECO pass stopped (DRT-1231); final layout without the ECO
+     - 34,878
+     - 205.20 x 102.60
+     - -46.4 (extracted)
+     - -135.4
+     - -6.4
+     - 0
+     - 0
+     - 60%
 
 Records:
 
@@ -461,6 +481,10 @@ Records:
 * ``top-route-04.rst``: the top's single reset stage at the die's centre,
   and the transmit ports' hold at FF.
 * ``route-09.rst``: the stop's ECO in two passes and its final layout.
+* ``route-10.rst``: tie cells per pin, port buffers, split clock leaves and
+  a denser M5 grid in the stop; its first ECO pass stops in the router.
+* ``top-route-06.rst``: the top balanced on the routed stop's views and again
+  on its own routed parasitics.
 
 ``ring_stop_place.png`` is the layout of ``place-14``, made by ``make image``
 (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``) from its

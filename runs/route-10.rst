@@ -1,0 +1,129 @@
+route-10: the stop with tie cells per pin, port buffers and a denser M5 grid
+===========================================================================
+
+The stop was built again from synthesis, in a folder of its own, to close the
+open items of ``route-09``'s sign-off: a shared tie cell, ring inputs with no
+port buffer, one wide clock leaf and the static drop at the egress banks.
+Each change answers one finding:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding on ``route-09``
+     - Change
+   * - One TIELOx1 drove bit 6 of every egress bank address, 3.07 ns of slew
+     - ``hilomap`` without ``-singleton``, one tie cell per pin (714 cells)
+   * - 178 ring inputs and both ``scan_in`` ports met logic with no buffer
+     - a BUFx2 beside the loads of every input port that still meets logic
+       after the scan reorder (561 ports)
+   * - 70.3 ps of clock slew at TT on one leaf over 36 x 32 um
+     - leaves whose flops span more than 50 um get a second driver (3 split)
+   * - 8.8 mV (1.26%) in the channels between the egress banks
+     - core M5 straps at 2.7 um, half the M6 pitch
+   * - ``tx*_ready`` had no window at the top
+     - the stop's budget for it is 420 ps, 40 ps tighter
+
+The M5 strap next to each bank's halo gets no via stack to the rails in the
+banks' rows, so cells in those channels were fed from the next strap, 4 um
+along the M2 rail. A trial of the grid alone (the floorplan's database with
+the grid built again) showed the added straps at 150.97 and 156.37 um with
+124 via stacks each in the channel between banks 0 and 2.
+
+Placement to detailed route
+---------------------------
+
+::
+
+   place: worst slack max 3.1, hold -10.9 (ideal clocks)
+   cts: split 3 wide leaves
+   cts: buffered 561 input ports that met logic
+   ss setup wns 5.5 tns 0.0 hold wns 17.6 tns 0.0 mean latency 256.2
+   ff setup wns 127.7 tns 0.0 hold wns 2.6 tns 0.0 mean latency 170.8
+   ss setup wns -36.1 tns -96.5 hold wns 19.4 tns 0.0      (global route)
+   route: 0 router markers
+   route: 0 nets break antenna rules
+
+The global route had no overflow and 60% utilization. The detailed route
+converged in eight passes (17,263, 3,893, 2,811, 90, 12, 11, 11, 0) in
+1 h 32 min on six threads, against 14,781 markers in the first pass of
+``route-09``. Timed on its extracted parasitics::
+
+   eco: 5_route ss setup wns -46.4 tns -135.4 hold wns 21.4
+   eco: 5_route ff setup wns 179.2 tns 0.0 hold wns -6.4
+
+The worst path runs from ``u_egress/u_tx1.land_valid`` to bank 2's read
+port (-46.4 ps), then the schedulers' cell index to bank 6 (-18.9 ps).
+
+ECO
+---
+
+The first ECO pass repaired 309 slew violations (177 buffers, 162 resized
+cells) and 72 hold endpoints (71 buffers), then stopped three times at the
+same point of its route::
+
+   [ERROR DRT-1231] Pin u_egress/u_tx1.entry0_data\[59\]$_DFF_P_/SE does not have access point
+
+The flop and every cell in its row and the rows beside it stand exactly as
+in the routed database, so no new cell took the pin's access. Padding the
+legalization of new cells by one site, which was tried on the second
+attempt, did not change it, and was not kept. The cause is not found.
+
+Sign-off without the ECO
+------------------------
+
+The final layout was made from the routed database as it stood
+(``5_route.odb`` taken as the ECO's output, as for ``route-08``) and the
+whole sign-off ran on it::
+
+   ss setup wns -46.4 tns -2743.6 hold wns 21.4 tns 0.0 mean latency 264.8
+   ff setup wns 69.2 tns 0.0 hold wns -6.4 tns -8.7 mean latency 178.2
+   SIGNOFF FAIL ring_stop (not signed off): 23 passed; failed: slack, record; open: ir, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``route-09`` (ECO in two passes)
+     - ``route-10`` (no ECO)
+   * - slack
+     - pass, +2.3 ps at SS
+     - setup -46.4 ps at SS (7 endpoints), hold -6.4 ps at FF (2 SRAM
+       write data pins)
+   * - slew, SS
+     - 57 pins, worst 3.07 ns on the shared tie net
+     - 509 pins, worst 468.6 ps (``u_hop/_6687_/Y``), none on a tie net
+   * - port buffers
+     - 180 ports meet logic
+     - pass
+   * - clock slew at TT
+     - 70.3 ps on 18 pins
+     - 67.0 ps on 9 pins of ``u_ingress/u_rx1.g_skid[0]``
+   * - static IR drop
+     - 1.26% on VDD and VSS
+     - VDD within 1%, VSS 1.259% (8.81 mV) at bank 4's macro pin
+   * - record
+     - pass
+     - synthesis now 34,878 cells (714 tie cells), 34,168 recorded
+   * - cells, utilization, SLVT (final report)
+     - 41,814, 59%, 3.3%
+     - 42,644, 60%, 3.0%
+
+Every other check passed, DRC and LVS among them. The slew and slack misses
+are what the ECO repairs, so they say nothing yet of this flow. The tie
+cells, the port buffers and the grid did what they were meant to: no tie net
+and no port is listed, and VDD meets its share. VSS still misses at a
+macro's pin, where the macro grid feeds the bank through the M5 straps over
+it and single M5 to M6 vias that carry about 0.95 mA each. The remaining
+clock slew sits on a skid leaf whose flops span less than the 50 um split
+limit.
+
+Not run: the second ECO pass, the stop's views and the top on this stop.
+
+Next
+----
+
+* Find what takes the SE pin's access in the ECO's route, with the
+  database that the ECO now leaves when its route stops
+  (``5_3_eco_failed.odb``).
+* Denser M5 straps in the macro grid, or more M5 to M6 vias over the banks.
+* A clock-pin slew limit in the tree, rather than a span limit.

@@ -4,7 +4,7 @@ This repository holds the multicast cell ring of a switch ASIC, from RTL to layo
 
 ![Routed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_final.png)
 
-The design is **not signed off**. The stop (`route-09`) was taken to GDS in this commit's flow and through a full `signoff run`; it meets setup and hold at both corners and misses slew on one tie net and 56 wires, port buffers on its ring inputs, clock slew at TT and static IR drop (`signoff/pending`). The top was rebuilt on this commit's RTL and routed (`top-route-05`, two router markers); its ECO on the routed stop's views was stopped by the kernel for want of memory during its detailed route, while the flat timing sessions and both sign-off runs shared the machine, so its figures come from a final layout made from its routed database without the ECO. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
+The design is **not signed off**. This commit's flow gives each constant pin its own tie cell, buffers every stop input that meets logic, splits wide clock leaves, doubles the stop's M5 straps, tightens the stop's `tx*_ready` budget, buffers `ref_clk` from its port and balances the top's tree again on its routed parasitics. The stop built on it (`route-10`) routes with no marker, but its first ECO pass stops in the router (DRT-1231 on a flop's scan enable pin), so `make` does not yet get past `stop-eco` from a clean checkout; its sign-off without the ECO clears the tie net and the port buffers and misses slack, slew, VSS drop and clock slew at TT (`runs/route-10.rst`). The stop with met timing is still `route-09`, built on the previous flow. The top (`top-route-06`) was built on `route-09`'s routed views and balanced on its own routed parasitics; its figures are in `runs/top-route-06.rst`. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
 
 ## Targets and results
 
@@ -19,21 +19,21 @@ The design is **not signed off**. The stop (`route-09`) was taken to GDS in this
 | Mutants caught (stop) | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff run signoff/ring_stop.toml --only mutants` |
 | Mutants caught (top, outside CI) | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run signoff/ring_top.toml --only mutants` |
 | Coverage | 90% of lines and branches | stop 100% / 100%, top 100% / 99.8% | `signoff run --only coverage` (in CI) |
-| Stop cells | about 22,000 (ceiling 44,000) | 34,180 at synthesis, 41,814 routed, `EGRESS_DEPTH` 64 | `route-09` |
-| Top's own cells | about 13,000 (ceiling 26,000) | 10,869 at synthesis | `top-route-05` |
-| SRAM macros and PLL | 12 per stop, 96 in all, and the PLL | 12 per stop, 96, PLL placed | `route-09`, `top-route-05` |
-| Stop utilization | 56% | 56.1% placed, 59% routed, in a 205.20 x 102.60 um outline | `place-14`, `route-09` |
-| Stop setup at 888.8 ps, SS, 5% OCV, 30 ps | slack not negative | +2.3 ps | sign-off on `route-09` |
-| Stop hold, 8 ps | slack not negative | met at SS and FF (+13.8 / +10.1 ps in the flow) | sign-off on `route-09` |
-| Stop routing | no overflow, no DRC marker | 0 overflow, 0 markers after both ECO passes | `route-09` |
-| Stop static IR drop | 1% of the 3% core budget | 1.26% VDD, 1.26% VSS | sign-off on `route-09` |
-| Clock insertion, PLL output to any flop | at most 595 ps | 477.3 to 606.7 ps at SS, 338.0 to 425.3 ps at FF | flat check on `route-09` and `top-route-05` without its ECO |
-| Clock skew across levels | at most 100 ps | 129.4 ps at SS, 87.3 ps at FF | flat check on `route-09` and `top-route-05` without its ECO |
-| Top setup and hold | slack not negative | setup -87.4 ps at SS, hold -14.8 / -24.1 / -33.6 ps at SS / TT / FF, shift hold -84.9 ps at SS, before the ECO, with the routed stop's views | sign-off on `top-route-05` without the ECO |
-| Top routing | no overflow, no DRC marker | 0 overflow, 2 markers before the ECO | `top-route-05` |
-| SLVT share | at most 28% of cells | 3.5% stop, 3.4% top | `checks` on `route-09` and `top-route-05` without its ECO |
-| PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes on the routed top | `checks` on `top-route-05` without its ECO |
-| Sign-off | SIGNOFF PASS at both levels | stop SIGNOFF FAIL, whose only failures were two pending rows that nothing failed under any more (now removed), with 23 checks passed and electrical, clocks and IR open; top not run on its ECO (see `signoff/pending`) | `route-09`, `top-route-05` |
+| Stop cells | about 22,000 (ceiling 44,000) | 34,878 at synthesis (714 tie cells), 42,644 routed, `EGRESS_DEPTH` 64 | `route-10` |
+| Top's own cells | about 13,000 (ceiling 26,000) | 10,943 at synthesis | `top-route-06` |
+| SRAM macros and PLL | 12 per stop, 96 in all, and the PLL | 12 per stop, 96, PLL placed | `route-10`, `top-route-06` |
+| Stop utilization | 56% | 56% placed, 60% routed, in a 205.20 x 102.60 um outline | `route-10` |
+| Stop setup at 888.8 ps, SS, 5% OCV, 30 ps | slack not negative | +2.3 ps after the ECO on the previous flow; -46.4 ps before the ECO on this flow | sign-off on `route-09`, `route-10` |
+| Stop hold, 8 ps | slack not negative | met at SS and FF after the ECO on the previous flow; -6.4 ps at FF before the ECO on this flow | sign-off on `route-09`, `route-10` |
+| Stop routing | no overflow, no DRC marker | 0 overflow, 0 markers before the ECO | `route-10` |
+| Stop static IR drop | 1% of the 3% core budget | VDD within 1%, VSS 1.259% | sign-off on `route-10` |
+| Clock insertion, PLL output to any flop | at most 595 ps | 477.3 to 606.7 ps at SS, 338.0 to 425.3 ps at FF (before the balance on routed parasitics) | flat check on `route-09` and `top-route-05` without its ECO |
+| Clock skew across levels | at most 100 ps | 129.4 ps at SS, 87.3 ps at FF (the same) | flat check on `route-09` and `top-route-05` without its ECO |
+| Top setup and hold | slack not negative | setup -13.3 ps at SS (management inputs), hold met at SS and FF, after the first ECO pass on its extracted parasitics; the second pass was running when this landed | `top-route-06` |
+| Top routing | no overflow, no DRC marker | 0 overflow, 1 marker after the route, 3 after the first ECO pass, for the second to route again | `top-route-06` |
+| SLVT share | at most 28% of cells | 3.0% stop (final report), top not counted on this run | `route-10`, `top-route-06` |
+| PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes (on `top-route-05`; not yet run on `top-route-06`) | `checks` on `top-route-06` |
+| Sign-off | SIGNOFF PASS at both levels | stop SIGNOFF FAIL without its ECO (23 checks passed; slack and record failed; electrical, clocks and IR open); top not yet run on `top-route-06` (see `signoff/pending`) | `route-10`, `top-route-06` |
 
 ## What is done and what is open
 
@@ -44,21 +44,22 @@ Landed and working:
 * RTL freeze at commit 46f0044. Its last two changes came from the top's runs: the reset stages are packed, so that the RTL check pairs the netlist's registers with the RTL's, and the top's own logic has one reset chain for each end of the die (`top-route-04`). After placement with scan (`place-14`) the stop holds 5,449.7 um2 of cells and taps and 5,991.4 um2 of macros, so 56% gives a core of 20,430 um2; the stop's core of 203.04 x 100.44 um (20,393 um2, 56.1%) in a 205.20 x 102.60 um outline is the outline to fix.
 * The top-level testbench (ten runs, about 22 s of simulation) and its reference model. Every run passes on the RTL and on the final netlists at both levels, and the benches meet the mutant and coverage bars at both levels.
 * Two Rumur models of the slot protocol (`make model`, all eight configurations pass).
-* The stop from RTL to GDS and hand-off views in one `make` (`route-09`): the ring stages placed in bit slices at the heights of their ring pins, a clock tree whose flops spread over 88.2 ps, a detailed route with no marker, and an ECO in two passes, the second on the first pass's extracted wires. It meets setup (+2.3 ps) and hold at SS and FF. Its sign-off passes everything but electrical, clock slew at TT and IR (below).
-* The top on this commit's RTL, with a scan enable tree and V6 and V7 cuts spaced for the kit's rules, routed with two markers (`top-route-05`). A sign-off run on its layout without the ECO, with the stop's GDS merged, passed lock, size, design, structure, equivalence, the RTL check, bench, netlist simulation, crossings, coverage, mutants, placement, the grid, power, LVS, parasitics and corners, and missed slack and electrical (slew on the synchronizer's unbuffered asynchronous clear to the port gate copies, 3.1 ns); its DRC, IR, routing and clock groups had not ended when this landed.
-* The project's scan shift check passes on the routed stop. It had read every chain one cycle late, because its bench strobed `scan_out` at the falling edge, before the chain's lockup latch opened.
-* `make signoff`, which builds both levels to GDS and hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and runs both sign-offs and the project's checks (not yet run from a clean checkout in one go).
+* The stop on the previous flow (`route-09`): RTL to GDS and views in one `make`, setup +2.3 ps and hold met at SS and FF after two ECO passes.
+* The stop on this flow (`route-10`) to a detailed route with no marker. Without its ECO, its sign-off passes 23 checks, DRC and LVS among them, and no longer lists a tie net or a port without a buffer; VDD meets its 1% share of the IR budget.
+* The top balanced on the routed stop's latency and again on its own routed parasitics in the first ECO pass (`top-route-06`): the stop columns and register groups, up to 38 ps and 102 ps apart on the routed wires, were brought to the stops' flops with 9 delay buffers added and 10 taken out, and the receive ports' 87 ps setup miss of `top-route-05` is gone. Hold is met at both corners after the first pass.
+* The project's scan shift check passes on the routed stop (`route-09`).
+* `make signoff`, which builds both levels to GDS and hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and runs both sign-offs and the project's checks (not yet run from a clean checkout in one go, and it now stops at the stop's first ECO pass).
 * CI (`make ci`): the function and coverage checks of both levels with the stop's mutants, the stop's flow through placement with the floorplan and flow checks (the floorplan check is also seen to fail on a bad database), and the early constraint checks of both levels.
 
 Open, in the order in which they hold the design back:
 
-* The top's ECO and final layout on the routed stop (its run was killed for want of memory, `top-route-05`). This session's top was built on the abstract of the stop after its tree, whose clock latency came from the kit's wire estimate (51 ohm/um): 257.9 ps at SS where the routed stop's view gives 221.3 ps. The top's registers therefore stand about 36 ps after the stops' flops at SS, and the transmit ports' `tx*_ready` miss both setup at SS (-6.5 ps) and hold at FF (-6.0 ps) after the ECO's repair. Balancing on both corners and a tighter `tx*_ready` budget inside the stop are the next steps.
-* The stop's electrical check: one tie cell drives bit 6 of every egress bank's read and write address across the egress (3.07 ns slew), 56 other wires exceed 320 ps at SS, and 180 ring input ports reach a gate with no port buffer between (the flow removes the ring ports' buffers to keep their wires off the macros).
-* The stop's static IR drop is 1.26% against its 1% share of the 3% budget, at the egress banks.
-* Clock slew at TT in the stop: 70.3 ps against 60 ps on 18 flops of a receive skid buffer, whose gated clock leaf spans 36 x 32 um.
-* The stop is 34,180 cells against about 22,000 at the depth nearest the plan. Most of the size is the 7,700 flops of the planned registers.
+* The stop's first ECO pass on `route-10` stops in the detailed router with DRT-1231 (no access point) on `u_egress/u_tx1.entry0_data[59]/SE`, although the ECO moved nothing within 10 um of that flop. Until it runs, the stop's slack, slew and record are open on this flow, and `make` stops there.
+* The stop's VSS drop, 1.259% at an egress bank's macro pin, fed through the macro grid's M5 straps and single M5 to M6 vias.
+* Clock slew at TT in the stop: 67.0 ps against 60 ps on 9 flops of a receive skid buffer, whose leaf is narrower than the split limit.
+* The top's second ECO pass, final layout, sign-off and the flat checks on `top-route-06` had not ended when this landed. Its worst paths after the first pass are management inputs into the injector (-13.3 ps at SS), because the tree of the register group at the west end of the spine (1,249 registers of the injector and the west wrap station) clocks some of them 87 ps ahead of the port registers' mean.
+* The stop is 34,878 cells against about 22,000 at the depth nearest the plan. Most of the size is the 7,700 flops of the planned registers.
 * The bench cannot reach the PLL control's lock-lost branch, because the PLL model drops its lock only in reset; it is excluded from coverage with that reason. Scan is not simulated by the bench (the project's scan shift check covers it).
-* Not run: the top's scan shift on routed netlists, `make signoff` from a clean checkout.
+* Not run: `make signoff` from a clean checkout.
 
 ## Building and testing
 
