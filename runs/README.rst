@@ -197,15 +197,15 @@ so every figure that involves a macro's timing rests on them.
      - 2
      - 70%
    * - ``top-route-06`` (top)
-     - second ECO pass, on the routed views of ``route-09``
+     - final layout from the second ECO pass's database, on the routed views of ``route-09``
      - 10,943
      - 882.14 x 280.80
-     - -13.3 (extracted, after the first ECO pass)
-     - -283.0
-     - +5.0
+     - +13.9 (extracted)
+     - 0.0
+     - -7.3
      - 0
-     - 3 after the first ECO pass
-     - not counted
+     - 2
+     - 70%
    * - ``cts-01``
      - clock tree and repair, on ``place-06``
      - 35,255
@@ -494,8 +494,8 @@ placed database.
 with the same two scripts from ``4_cts.odb``.
 
 ``ring_stop_final.png`` is the final layout of ``route-09`` and
-``ring_top_final.png`` the final layout made from the routed database of
-``top-route-05`` without its ECO (fillers grey), both made with the same
+``ring_top_final.png`` the final layout of ``top-route-06``, made from the
+database of its second ECO pass (fillers grey), both made with the same
 scripts from each level's ``6_final.odb``.
 
 ``ring_top_place.png`` is the layout of ``top-place-02``, made by

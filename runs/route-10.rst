@@ -66,7 +66,11 @@ same point of its route::
 The flop and every cell in its row and the rows beside it stand exactly as
 in the routed database, so no new cell took the pin's access. Padding the
 legalization of new cells by one site, which was tried on the second
-attempt, did not change it, and was not kept. The cause is not found.
+attempt, did not change it, and neither did a ``pin_access`` run of its own
+ahead of the route on the third (the first stop was on the plain script).
+Neither was kept. The nearest cell that the ECO added or resized stands
+9.8 um away, and the flop's own nets are those of the routed database. The
+cause is not found.
 
 Sign-off without the ECO
 ------------------------

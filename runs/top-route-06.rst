@@ -85,5 +85,62 @@ The group at the west end of the spine holds 1,249 registers of the
 injector and the west wrap station, and its tree clocks some of them 87 ps
 ahead of the port registers' mean.
 
-The second pass's route was running when this record first landed; its
-results, the final layout and the sign-off follow below once they end.
+The second pass repaired 164 slew violations (6 buffers, 81 cells swapped
+to a faster Vt) and 17 hold endpoints, and routed 419 nets again in 34
+passes (1,793, 279, 222, 16, 12, 6, then 2). Two markers stayed, both
+between ``east_out_payload[259]`` and ``u_stop4``'s blocked east edge on
+M4::
+
+   violation type: Metal Spacing
+     srcs: net:east_out_payload\[259\] inst:u_stop4
+     bbox = (859.4640, 88.8960) - (859.4970, 88.9200) on Layer M4
+   eco: 2 router markers
+
+The ECO stage refuses a second pass with markers, so ``make`` stops there.
+The final layout was made from that database by hand
+(``flow/ring_top/final.tcl`` with ``ROUTE_DB`` naming
+``5_4_eco_failed.odb``), so that sign-off could judge it, and the markers
+stand against the stop's abstract, whose M4 is blocked whole up to its
+edge.
+
+Final layout
+------------
+
+::
+
+   final: wrote build/ring_top/6_final.gds with build/ring_stop/6_final.gds
+   ss setup wns 13.9 tns 0.0 hold wns 33.4 tns 0.0
+   ff setup wns 168.5 tns 0.0 hold wns -7.3 tns -28.5
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top-route-05`` (no ECO)
+     - ``top-route-06``
+   * - setup at SS
+     - -85.9 ps (receive ports' valid into the stops)
+     - +13.9 ps (management inputs)
+   * - hold at SS / FF
+     - -14.8 / -33.6 ps
+     - +33.4 / -7.3 ps
+   * - router markers
+     - 2 (no ECO)
+     - 2, at ``u_stop4``'s blocked edge
+   * - cells, utilization
+     - 70%
+     - 16,040 cells, 70%
+   * - SLVT share
+     - 3.4%
+     - 3.7%
+   * - PLL keep-out
+     - pass
+     - pass (0 cells, 0 signal shapes, 0 other supply shapes)
+
+The only hold misses left in the flow's timing are four ``tx*_ready`` inputs
+into the stops at FF (-7.3 to -6.7 ps, and ``tx1_ready`` at -0.3 ps). These
+run from the top's port straight to the stop's output registers' load
+enable, and the routed view of ``route-09`` still holds the stop's 380 ps
+budget for them, so the top cannot pad them without losing setup. The stop
+of ``route-10`` takes 40 ps less for them, and the top has not been built on
+it.

@@ -4,7 +4,7 @@ This repository holds the multicast cell ring of a switch ASIC, from RTL to layo
 
 ![Routed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_final.png)
 
-The design is **not signed off**. This commit's flow gives each constant pin its own tie cell, buffers every stop input that meets logic, splits wide clock leaves, doubles the stop's M5 straps, tightens the stop's `tx*_ready` budget, buffers `ref_clk` from its port and balances the top's tree again on its routed parasitics. The stop built on it (`route-10`) routes with no marker, but its first ECO pass stops in the router (DRT-1231 on a flop's scan enable pin), so `make` does not yet get past `stop-eco` from a clean checkout; its sign-off without the ECO clears the tie net and the port buffers and misses slack, slew, VSS drop and clock slew at TT (`runs/route-10.rst`). The stop with met timing is still `route-09`, built on the previous flow. The top (`top-route-06`) was built on `route-09`'s routed views and balanced on its own routed parasitics; its figures are in `runs/top-route-06.rst`. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
+The design is **not signed off**. This commit's flow gives each constant pin its own tie cell, buffers every stop input that meets logic, splits wide clock leaves, doubles the stop's M5 straps, tightens the stop's `tx*_ready` budget, buffers `ref_clk` from its port and balances the top's tree again on its routed parasitics. The stop built on it (`route-10`) routes with no marker, but its first ECO pass stops in the router (DRT-1231 on a flop's scan enable pin), so `make` does not yet get past `stop-eco` from a clean checkout; its sign-off without the ECO clears the tie net and the port buffers and misses slack, slew, VSS drop and clock slew at TT (`runs/route-10.rst`). The stop with met timing is still `route-09`, built on the previous flow. The top (`top-route-06`) was built on `route-09`'s routed views and balanced again on its own routed parasitics; it meets setup, clock insertion and skew, and misses hold on `tx*_ready` at FF, shift hold and slew on the scan nets (`runs/top-route-06.rst`); its second ECO pass left two router markers, so its final layout was made by hand from that database. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
 
 ## Targets and results
 
@@ -27,13 +27,13 @@ The design is **not signed off**. This commit's flow gives each constant pin its
 | Stop hold, 8 ps | slack not negative | met at SS and FF after the ECO on the previous flow; -6.4 ps at FF before the ECO on this flow | sign-off on `route-09`, `route-10` |
 | Stop routing | no overflow, no DRC marker | 0 overflow, 0 markers before the ECO | `route-10` |
 | Stop static IR drop | 1% of the 3% core budget | VDD within 1%, VSS 1.259% | sign-off on `route-10` |
-| Clock insertion, PLL output to any flop | at most 595 ps | 477.3 to 606.7 ps at SS, 338.0 to 425.3 ps at FF (before the balance on routed parasitics) | flat check on `route-09` and `top-route-05` without its ECO |
-| Clock skew across levels | at most 100 ps | 129.4 ps at SS, 87.3 ps at FF (the same) | flat check on `route-09` and `top-route-05` without its ECO |
-| Top setup and hold | slack not negative | setup -13.3 ps at SS (management inputs), hold met at SS and FF, after the first ECO pass on its extracted parasitics; the second pass was running when this landed | `top-route-06` |
-| Top routing | no overflow, no DRC marker | 0 overflow, 1 marker after the route, 3 after the first ECO pass, for the second to route again | `top-route-06` |
-| SLVT share | at most 28% of cells | 3.0% stop (final report), top not counted on this run | `route-10`, `top-route-06` |
-| PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes (on `top-route-05`; not yet run on `top-route-06`) | `checks` on `top-route-06` |
-| Sign-off | SIGNOFF PASS at both levels | stop SIGNOFF FAIL without its ECO (23 checks passed; slack and record failed; electrical, clocks and IR open); top not yet run on `top-route-06` (see `signoff/pending`) | `route-10`, `top-route-06` |
+| Clock insertion, PLL output to any flop | at most 595 ps | 501.1 to 577.7 ps at SS, 340.8 to 416.2 ps at FF | flat check on `route-09` and `top-route-06` |
+| Clock skew across levels | at most 100 ps | 76.6 ps at SS, 75.4 ps at FF | flat check on `route-09` and `top-route-06` |
+| Top setup and hold | slack not negative | setup met in both modes at every corner; hold -7.3 ps at FF on `tx*_ready` into the stops, shift hold -104.8 ps at SS from `scan_in[16]` | sign-off on `top-route-06` (timing checks) |
+| Top routing | no overflow, no DRC marker | 0 overflow, 2 markers after both ECO passes, at a stop's blocked edge | `top-route-06` |
+| SLVT share | at most 28% of cells | 3.0% stop (final report), 3.7% top | `route-10`, `top-route-06` |
+| PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes | `checks` on `top-route-06` |
+| Sign-off | SIGNOFF PASS at both levels | stop SIGNOFF FAIL without its ECO (23 checks passed; slack and record failed; electrical, clocks and IR open); top timing checks on `top-route-06`: parasitics and corners pass, slack fails (hold at FF and in shift mode), electrical open (see `signoff/pending`) | `route-10`, `top-route-06` |
 
 ## What is done and what is open
 
@@ -46,7 +46,7 @@ Landed and working:
 * Two Rumur models of the slot protocol (`make model`, all eight configurations pass).
 * The stop on the previous flow (`route-09`): RTL to GDS and views in one `make`, setup +2.3 ps and hold met at SS and FF after two ECO passes.
 * The stop on this flow (`route-10`) to a detailed route with no marker. Without its ECO, its sign-off passes 23 checks, DRC and LVS among them, and no longer lists a tie net or a port without a buffer; VDD meets its 1% share of the IR budget.
-* The top balanced on the routed stop's latency and again on its own routed parasitics in the first ECO pass (`top-route-06`): the stop columns and register groups, up to 38 ps and 102 ps apart on the routed wires, were brought to the stops' flops with 9 delay buffers added and 10 taken out, and the receive ports' 87 ps setup miss of `top-route-05` is gone. Hold is met at both corners after the first pass.
+* The top balanced on the routed stop's latency and again on its own routed parasitics in the first ECO pass (`top-route-06`): the stop columns and register groups, up to 38 ps and 102 ps apart on the routed wires, were brought to the stops' flops with 9 delay buffers added and 10 taken out. Its final layout meets setup in both modes (+13.9 ps at SS in the flow), and the flat check across both levels meets the insertion and skew targets (501.1 to 577.7 ps, 76.6 ps at SS). `ref_clk` has its port buffer, and the PLL keep-out and Vt mix pass.
 * The project's scan shift check passes on the routed stop (`route-09`).
 * `make signoff`, which builds both levels to GDS and hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and runs both sign-offs and the project's checks (not yet run from a clean checkout in one go, and it now stops at the stop's first ECO pass).
 * CI (`make ci`): the function and coverage checks of both levels with the stop's mutants, the stop's flow through placement with the floorplan and flow checks (the floorplan check is also seen to fail on a bad database), and the early constraint checks of both levels.
@@ -56,7 +56,7 @@ Open, in the order in which they hold the design back:
 * The stop's first ECO pass on `route-10` stops in the detailed router with DRT-1231 (no access point) on `u_egress/u_tx1.entry0_data[59]/SE`, although the ECO moved nothing within 10 um of that flop. Until it runs, the stop's slack, slew and record are open on this flow, and `make` stops there.
 * The stop's VSS drop, 1.259% at an egress bank's macro pin, fed through the macro grid's M5 straps and single M5 to M6 vias.
 * Clock slew at TT in the stop: 67.0 ps against 60 ps on 9 flops of a receive skid buffer, whose leaf is narrower than the split limit.
-* The top's second ECO pass, final layout, sign-off and the flat checks on `top-route-06` had not ended when this landed. Its worst paths after the first pass are management inputs into the injector (-13.3 ps at SS), because the tree of the register group at the west end of the spine (1,249 registers of the injector and the west wrap station) clocks some of them 87 ps ahead of the port registers' mean.
+* The top (`top-route-06`): hold at FF on `tx*_ready` into the stops (-7.3 ps), whose window needs the stop's tighter budget of `route-10`; shift hold from `scan_in[16]` (-104.8 ps at SS), which the ECO does not repair because it times the functional mode only; slew on `scan_mode` (1.50 ns) and the scan enable leaves in the wrap stations, for the same reason; two router markers at a stop's blocked edge, so `make` stops at its second ECO pass; flat setup -20.5 ps at SS on 65 endpoints. Its DRC, IR and routing checks were not run on this layout.
 * The stop is 34,878 cells against about 22,000 at the depth nearest the plan. Most of the size is the 7,700 flops of the planned registers.
 * The bench cannot reach the PLL control's lock-lost branch, because the PLL model drops its lock only in reset; it is excluded from coverage with that reason. Scan is not simulated by the bench (the project's scan shift check covers it).
 * Not run: `make signoff` from a clean checkout.
