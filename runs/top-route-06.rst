@@ -144,3 +144,48 @@ enable, and the routed view of ``route-09`` still holds the stop's 380 ps
 budget for them, so the top cannot pad them without losing setup. The stop
 of ``route-10`` takes 40 ps less for them, and the top has not been built on
 it.
+
+Sign-off of the timing checks
+-----------------------------
+
+``signoff run`` on this layout, with ``stop_views`` pointed at
+``route-09``'s routed views and ``--only`` naming the timing checks::
+
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   7 of 13 items passed
+   FAIL  slack        32 of 37 items passed
+   PASS  corners      11 of 11 items passed
+   fail pending/setup/func/*: nothing fails under the pending row ring_top:slack:setup/func/*: remove the row
+   fail hold/func/FF: -0.007294 ns (at least 0), tx5_ready to u_stop2/tx1_ready; 8 of 11998 endpoints miss
+   fail hold/shift/SS: -0.10481 ns (at least 0), scan_in[16] to u_cfg_injector/mgmt_tx_data[26]$_SDFFE_PN0P_/SI; 6 of 15233 endpoints miss
+   fail slew/func/SS: 237 pins over; worst u_clock_root/_3_/B 1.499 ns (at most 0.32)
+
+Setup passes in both modes at every corner, so the pending row for it is
+removed. ``ref_clk``'s port buffer clears the port check. The worst slew is
+``scan_mode`` on its way to the clock root's muxes, and most of the rest are
+the scan enable leaves in the wrap stations' columns. Both nets hold one
+value in the functional mode, which is the only mode that placement, the
+tree and the ECO repair in, and the shift-mode hold from ``scan_in[16]`` has
+the same cause.
+
+The project's own checks on this top and ``route-09``::
+
+   clock_tree: func ss: 64985 flops, insertion 501.1 to 577.7 ps (limit 595), skew 76.6 ps (limit 100): pass
+   clock_tree: func ff: 64985 flops, insertion 340.8 to 416.2 ps (limit 595), skew 75.4 ps (limit 100): pass
+   flat_timing: func ss: setup -20.5 ps (65 failing), hold 33.4 ps (0 failing): miss
+   flat_timing: func ff: setup 140.0 ps (0 failing), hold 2.7 ps (0 failing): pass
+   flat_timing: shift ss: setup 653.9 ps (0 failing), hold -77.8 ps (4 failing): miss
+   flat_timing: shift ff: setup 739.9 ps (0 failing), hold -45.2 ps (311 failing): miss
+   utilization: ring_top: SLVT 599 of 16040 cells, 3.7% (LVT 8725, RVT 6716), limit 28%: pass
+   pll_keepout: PASS
+
+Not run on this layout: DRC, LVS, IR, routing, power and the function
+checks of the sign-off.
+
+Next
+----
+
+* Build the top on a stop whose ECO runs, with its 420 ps ``tx*_ready``
+  budget, and repair hold in shift mode and slew on the scan nets as well.
+* Tree the register group at the west end of the spine by its columns, so
+  that the management port registers stand near their mean.
