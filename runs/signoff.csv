@@ -17,3 +17,10 @@ ring_stop,setup_slack_ns,0.002348
 ring_stop,synth_cells,34168
 ring_stop,timed_endpoints,42796
 ring_stop,wire_length_um,533027
+ring_top,excepted_endpoints,144
+ring_top,exceptions,10
+ring_top,hold_slack_ns,-0.104808
+ring_top,max_delays_ns,2.6664
+ring_top,period_ns,8
+ring_top,setup_slack_ns,0.014615
+ring_top,timed_endpoints,29504

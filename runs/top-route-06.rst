@@ -155,13 +155,20 @@ Sign-off of the timing checks
    OPEN  electrical   7 of 13 items passed
    FAIL  slack        32 of 37 items passed
    PASS  corners      11 of 11 items passed
+   FAIL  clocks       10 of 11 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          21 of 21 items passed
+   SIGNOFF FAIL ring_top (not signed off): 5 passed; failed: slack, clocks, record; open: electrical; not run: lock, design
    fail pending/setup/func/*: nothing fails under the pending row ring_top:slack:setup/func/*: remove the row
    fail hold/func/FF: -0.007294 ns (at least 0), tx5_ready to u_stop2/tx1_ready; 8 of 11998 endpoints miss
    fail hold/shift/SS: -0.10481 ns (at least 0), scan_in[16] to u_cfg_injector/mgmt_tx_data[26]$_SDFFE_PN0P_/SI; 6 of 15233 endpoints miss
    fail slew/func/SS: 237 pins over; worst u_clock_root/_3_/B 1.499 ns (at most 0.32)
 
-Setup passes in both modes at every corner, so the pending row for it is
-removed. ``ref_clk``'s port buffer clears the port check. The worst slew is
+Setup passes in both modes at every corner, and the clock check passes
+(its only failure, like the record's, is a pending row that nothing fails
+under any more), so those rows are removed. The run was made with
+``--record``, which wrote the top's first rows into ``runs/signoff.csv``. ``ref_clk``'s port buffer clears the port check. The worst slew is
 ``scan_mode`` on its way to the clock root's muxes, and most of the rest are
 the scan enable leaves in the wrap stations' columns. Both nets hold one
 value in the functional mode, which is the only mode that placement, the

@@ -33,7 +33,7 @@ The design is **not signed off**. This commit's flow gives each constant pin its
 | Top routing | no overflow, no DRC marker | 0 overflow, 2 markers after both ECO passes, at a stop's blocked edge | `top-route-06` |
 | SLVT share | at most 28% of cells | 3.0% stop (final report), 3.7% top | `route-10`, `top-route-06` |
 | PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes | `checks` on `top-route-06` |
-| Sign-off | SIGNOFF PASS at both levels | stop SIGNOFF FAIL without its ECO (23 checks passed; slack and record failed; electrical, clocks and IR open); top timing checks on `top-route-06`: parasitics and corners pass, slack fails (hold at FF and in shift mode), electrical open (see `signoff/pending`) | `route-10`, `top-route-06` |
+| Sign-off | SIGNOFF PASS at both levels | stop SIGNOFF FAIL without its ECO (23 checks passed; slack and record failed; electrical, clocks and IR open); top's timing checks on `top-route-06`: clocks, sdc, constrained, exceptions, parasitics and corners pass, slack fails (hold at FF and in shift mode), electrical open (see `signoff/pending`) | `route-10`, `top-route-06` |
 
 ## What is done and what is open
 
