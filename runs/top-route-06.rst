@@ -185,6 +185,8 @@ The project's own checks on this top and ``route-09``::
    flat_timing: shift ff: setup 739.9 ps (0 failing), hold -45.2 ps (311 failing): miss
    utilization: ring_top: SLVT 599 of 16040 cells, 3.7% (LVT 8725, RVT 6716), limit 28%: pass
    pll_keepout: PASS
+   scan_shift: figures: 18 chains, lengths 3860 (16 chains) 1605 1604, 0 failing
+   scan_shift: PASS
 
 Not run on this layout: DRC, LVS, IR, routing, power and the function
 checks of the sign-off.

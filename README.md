@@ -47,7 +47,7 @@ Landed and working:
 * The stop on the previous flow (`route-09`): RTL to GDS and views in one `make`, setup +2.3 ps and hold met at SS and FF after two ECO passes.
 * The stop on this flow (`route-10`) to a detailed route with no marker. Without its ECO, its sign-off passes 23 checks, DRC and LVS among them, and no longer lists a tie net or a port without a buffer; VDD meets its 1% share of the IR budget.
 * The top balanced on the routed stop's latency and again on its own routed parasitics in the first ECO pass (`top-route-06`): the stop columns and register groups, up to 38 ps and 102 ps apart on the routed wires, were brought to the stops' flops with 9 delay buffers added and 10 taken out. Its final layout meets setup in both modes (+13.9 ps at SS in the flow), and the flat check across both levels meets the insertion and skew targets (501.1 to 577.7 ps, 76.6 ps at SS). `ref_clk` has its port buffer, and the PLL keep-out and Vt mix pass.
-* The project's scan shift check passes on the routed stop (`route-09`).
+* The project's scan shift check passes on the routed stop (`route-09`) and through all 18 chains of the routed top (`top-route-06`) with the routed stop in every position.
 * `make signoff`, which builds both levels to GDS and hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and runs both sign-offs and the project's checks (not yet run from a clean checkout in one go, and it now stops at the stop's first ECO pass).
 * CI (`make ci`): the function and coverage checks of both levels with the stop's mutants, the stop's flow through placement with the floorplan and flow checks (the floorplan check is also seen to fail on a bad database), and the early constraint checks of both levels.
 
