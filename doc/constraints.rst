@@ -52,10 +52,16 @@ clocks, case analysis and loads.
      - flow
      - ``ring_top/flow.sdc``
      - as functional
-     - ``scan_mode`` = 0
+     - ``scan_mode`` = 0, ``scan_en`` = 0
 
-The flow files leave ``scan_en`` free, so that placement and timing repair see
-the shift paths at the core clock's period, which covers the 10 ns scan clock.
+The stop's flow file leaves ``scan_en`` free, so that placement and timing
+repair see the shift paths at the core clock's period, which covers the 10 ns
+scan clock. The top's flow file reads its functional file unchanged, with
+``scan_en`` held low. The last ECO pass of each level reads the level's shift file instead, and repairs hold
+on the scan inputs and the slew of the scan enable and ``scan_mode`` nets,
+which the functional file holds constant. Every ECO pass lifts the case
+analysis of ``scan_mode`` and ``scan_en`` for its slew repair alone, since
+the repair passes over a net with a set value.
 The sign-off modes hold the test inputs by case analysis. In the stop,
 ``scan_mode`` reaches no logic and has no case analysis. Note that ``scan_en``
 is left free in the stop's shift mode as well, so that both the shift and the

@@ -2,18 +2,27 @@
 source flow/common.tcl
 source flow/$::env(DESIGN)/setup.tcl
 
-# Pick the start and result of this pass
+# Pick the start, result and mode of this pass
 # The first pass starts from the detailed route. Its new wires can run long
 # around the cells that it placed, so a second pass repairs again on their
 # extracted parasitics (the stop's first pass read +5.6 ps after repair and
-# -109.3 ps once routed, route-09).
-set start 5_route
-set result 5_3_eco
-set start_markers $reports/route_drc.rpt
-if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) == 2} {
-  set start 5_3_eco
-  set result 5_4_eco
-  set start_markers $reports/5_3_eco_drc.rpt
+# -109.3 ps once routed, route-09). The third pass times shift mode, in which
+# scan_en and scan_mode switch. The functional constraints hold both
+# constant, so the earlier repairs never saw their slew or the hold of the
+# scan inputs (top-route-06: 1.50 ns on scan_mode, -104.8 ps from scan_in[16]).
+set pass 1
+if {[info exists ::env(ECO_PASS)]} {
+  set pass $::env(ECO_PASS)
+}
+set start [dict get {1 5_route 2 5_3_eco 3 5_4_eco} $pass]
+set result [dict get {1 5_3_eco 2 5_4_eco 3 5_5_eco} $pass]
+set start_markers $reports/${start}_drc.rpt
+if {$pass == 1} {
+  set start_markers $reports/route_drc.rpt
+}
+set eco_sdc $flow_sdc
+if {$pass == 3} {
+  set eco_sdc constraints/$design/shift.sdc
 }
 
 read_db $build/$start.odb
@@ -22,7 +31,7 @@ set block [ord::get_db_block]
 
 # Time on the routed parasitics, extracted in a session of their own
 set ::clock_tree_built 1
-read_sdc $flow_sdc
+read_sdc $eco_sdc
 foreach corner {ss ff} {
   read_spef -corner $corner $build/$start.spef
 }
@@ -55,10 +64,26 @@ set hold_margin 10
 global_route -start_incremental
 
 # Balance the clock first, where the level has a step for it
-if {$result eq "5_3_eco" && [file exists flow/$design/eco_clock.tcl]} {
+if {$pass == 1 && [file exists flow/$design/eco_clock.tcl]} {
   source flow/$design/eco_clock.tcl
 }
+
+# Free the test ports that the mode holds for slew repair
+# Repair passes over a net with a set value, and the modes hold scan_mode
+# and, in the functional mode, scan_en, so their slew stayed through every
+# pass (top-route-06: 1.50 ns on scan_mode at the clock root's mux).
+set held_ports {}
+foreach port [get_ports -quiet {scan_mode scan_en}] {
+  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  if {$value ne "X"} {
+    lappend held_ports $port $value
+    unset_case_analysis $port
+  }
+}
 repair_design
+foreach {port value} $held_ports {
+  set_case_analysis $value $port
+}
 repair_timing -setup -setup_margin 0
 
 # Free the delay cells for hold repair alone
@@ -144,8 +169,14 @@ puts "eco: $neighbours nets of neighbouring cells to route again"
 
 # Take the wires off every net that the router left a marker on
 # The report escapes brackets as the database does, so its lines are split
-# as plain text, never read as Tcl lists.
+# as plain text, never read as Tcl lists. A marker against a fixed shape
+# came back on the same net after it alone was routed again (top-route-06,
+# east_out_payload[259] beside u_stop4's edge), so the nets that pass within
+# a micron of a marker, by their global route guides, are routed again as
+# well to give it room.
 set marker_nets {}
+set marker_boxes {}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set drc_file [open $start_markers]
 foreach line [split [read $drc_file] \n] {
   if {[string match "*srcs:*" $line]} {
@@ -154,6 +185,10 @@ foreach line [split [read $drc_file] \n] {
         lappend marker_nets [string range $source 4 end]
       }
     }
+  } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+    lappend marker_boxes [lmap value [list [expr {$x1 - 1}] [expr {$y1 - 1}] [expr {$x2 + 1}] [expr {$y2 + 1}]] {expr {round($value * $dbu)}}]
+  } elseif {[string trim $line] ne "" && ![string match "violation type*" $line]} {
+    error "eco: marker report line not understood: $line"
   }
 }
 close $drc_file
@@ -167,38 +202,61 @@ foreach name [lsort -unique $marker_nets] {
     incr touched
   }
 }
-puts "eco: [llength [lsort -unique $marker_nets]] nets with router markers to route again"
+set near_markers 0
+if {[llength $marker_boxes] > 0} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set near 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      foreach marker $marker_boxes {
+        lassign $marker left bottom right top
+        if {[$box xMin] <= $right && [$box xMax] >= $left && [$box yMin] <= $top && [$box yMax] >= $bottom} {
+          set near 1
+        }
+      }
+    }
+    if {$near} {
+      odb::dbWire_destroy [$net getWire]
+      incr near_markers
+      incr touched
+    }
+  }
+}
+puts "eco: [llength [lsort -unique $marker_nets]] nets with router markers and $near_markers nets beside them to route again"
 global_route -end_incremental
 global_connect
 
-# Route the changed nets
-set route_iterations 40
-file delete -force $reports/${result}_drc.rpt
-if {[catch {detailed_route -output_drc $reports/${result}_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]} {
-  write_db $build/${result}_failed.odb
-  error "eco: detailed route stopped: $message"
-}
-
-# Count the markers
-set markers 0
-if {[file exists $reports/${result}_drc.rpt]} {
-  set drc_file [open $reports/${result}_drc.rpt]
-  foreach line [split [read $drc_file] \n] {
-    if {[string match "violation type*" $line]} {
-      incr markers
-    }
+# Count the nets left without wires
+# Repair can replace a net whole, so its nets are counted here, not above.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
   }
-  close $drc_file
 }
-puts "eco: $markers router markers"
-close [open $reports/${result}_drc.rpt a]
+puts "eco: $unrouted nets to route"
 
-# Leave the first pass's markers to the second
-# The second pass routes the nets of every marker again. At the top, three
-# markers stood between top wires and a stop's blocked edge after the first
-# pass (top-route-06).
-if {($markers > 0 && $result eq "5_4_eco") || ![design_is_routed]} {
-  write_db $build/${result}_failed.odb
-  error "eco: detailed route left $markers markers"
+# Route the changed nets, each try in a session of its own
+# The router can stop with DRT-1231 on a pin of a net that it left routed,
+# although nothing near the pin changed (route-10: u_tx1.entry0_data[59]/SE,
+# and the same with no repair at all). With that net's wire taken off, the
+# route passes the pin. A second route in the same session kept the first
+# one's 4,158 markers and ended its first pass with 12,125, so each try
+# starts afresh from the database written here.
+write_db $build/${result}_unrouted.odb
+set ::env(ECO_PASS) $pass
+set ::env(ECO_RESULT) $result
+set route_tries 4
+for {set try 1} {1} {incr try} {
+  if {![catch {exec openroad -no_init -exit flow/eco_route.tcl >@ stdout 2>@ stderr} message options]} {
+    break
+  }
+  set code [dict get $options -errorcode]
+  if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 3 || $try == $route_tries} {
+    error "eco: detailed route stopped on try $try: $message"
+  }
 }
-write_db $build/$result.odb
+file delete $build/${result}_unrouted.odb

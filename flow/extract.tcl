@@ -4,8 +4,8 @@ source flow/$::env(DESIGN)/setup.tcl
 
 # Pick the database of this ECO pass
 set start 5_route
-if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) == 2} {
-  set start 5_3_eco
+if {[info exists ::env(ECO_PASS)]} {
+  set start [dict get {1 5_route 2 5_3_eco 3 5_4_eco} $::env(ECO_PASS)]
 }
 
 # Extract in a session of its own

@@ -1,6 +1,6 @@
 # ring_top constraints for the flow
 
 # Read the functional mode
-# scan_en stays held low here, so the top's shift paths are timed in shift
-# mode and repaired for hold after the tree.
+# scan_en stays held low here. The last ECO pass times the shift paths in
+# shift mode and repairs their hold.
 source constraints/ring_top/func.sdc

@@ -30,7 +30,7 @@ $(STOP)/5_route.odb: $(STOP)/5_1_grt.odb
 
 # Timing ECO on extracted parasitics, new and resized cells only
 $(STOP)/eco.hash: FORCE
-	$(call stamp,$@,$(STOP_COMMON) flow/extract.tcl flow/eco.tcl,$(TOOLS) $(STOP_BACK_THREADS))
+	$(call stamp,$@,$(STOP_COMMON) flow/extract.tcl flow/eco.tcl flow/eco_route.tcl,$(TOOLS) $(STOP_BACK_THREADS))
 
 $(STOP)/5_route.spef: $(STOP)/eco.hash $(STOP)/5_route.odb
 	$(STOP_BACK_ENV) openroad -no_init -exit flow/extract.tcl > $(STOP)/logs/5_2_extract.log 2>&1 || (tail -30 $(STOP)/logs/5_2_extract.log; false)
@@ -47,11 +47,19 @@ $(STOP)/5_4_eco.odb: $(STOP)/eco.hash $(STOP)/5_3_eco.odb $(STOP)/5_3_eco.spef
 	$(STOP_BACK_ENV) ECO_PASS=2 openroad -no_init -exit flow/eco.tcl > $(STOP)/logs/5_4_eco.log 2>&1 || (tail -30 $(STOP)/logs/5_4_eco.log; false)
 	@grep "^eco:" $(STOP)/logs/5_4_eco.log
 
+# Third ECO pass in shift mode, for scan enable slew and scan input hold
+$(STOP)/5_4_eco.spef: $(STOP)/eco.hash $(STOP)/5_4_eco.odb
+	$(STOP_BACK_ENV) ECO_PASS=3 openroad -no_init -exit flow/extract.tcl > $(STOP)/logs/5_5_extract.log 2>&1 || (tail -30 $(STOP)/logs/5_5_extract.log; false)
+
+$(STOP)/5_5_eco.odb: $(STOP)/eco.hash $(STOP)/5_4_eco.odb $(STOP)/5_4_eco.spef
+	$(STOP_BACK_ENV) ECO_PASS=3 openroad -no_init -exit flow/eco.tcl > $(STOP)/logs/5_5_eco.log 2>&1 || (tail -30 $(STOP)/logs/5_5_eco.log; false)
+	@grep "^eco:" $(STOP)/logs/5_5_eco.log
+
 # Fill, final database, DEF, netlist, GDS and parasitics
 $(STOP)/final.hash: FORCE
 	$(call stamp,$@,$(STOP_COMMON) flow/ring_stop/final.tcl,$(TOOLS) $(STOP_BACK_THREADS))
 
-$(STOP)/6_final.odb: $(STOP)/final.hash $(STOP)/5_4_eco.odb
+$(STOP)/6_final.odb: $(STOP)/final.hash $(STOP)/5_5_eco.odb
 	$(STOP_BACK_ENV) openroad -no_init -exit flow/ring_stop/final.tcl > $(STOP)/logs/6_final.log 2>&1 || (tail -30 $(STOP)/logs/6_final.log; false)
 	@grep -h "ERROR\|WARNING" $(STOP)/logs/6_gds.log || true
 	@cat $(STOP)/reports/final_timing.rpt
@@ -82,7 +90,7 @@ $(STOP_VIEWS)/ring_stop_%.sdc: $(STOP)/views.hash $(STOP)/6_final.odb
 stop-cts: $(STOP)/4_cts.odb
 stop-grt: $(STOP)/5_1_grt.odb
 stop-route: $(STOP)/5_route.odb
-stop-eco: $(STOP)/5_4_eco.odb
+stop-eco: $(STOP)/5_5_eco.odb
 stop-final: $(STOP)/6_final.odb $(STOP)/6_final.png
 stop-views: $(STOP_VIEWS)/ring_stop.lef $(STOP_VIEWS)/ring_stop_ss.lib $(STOP_VIEWS)/ring_stop_tt.lib $(STOP_VIEWS)/ring_stop_ff.lib \
   $(STOP_VIEWS)/ring_stop_func.sdc $(STOP_VIEWS)/ring_stop_shift.sdc

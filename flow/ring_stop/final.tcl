@@ -2,7 +2,7 @@
 source flow/common.tcl
 source flow/ring_stop/setup.tcl
 
-read_db $build/5_4_eco.odb
+read_db $build/5_5_eco.odb
 prepare_design
 tee -file $reports/final_area.rpt {report_design_area}
 
