@@ -27,7 +27,7 @@ if {$pass == 3} {
 
 read_db $build/$start.odb
 prepare_design
-set block [ord::get_db_block]
+source flow/net_names.tcl
 
 # Time on the routed parasitics, extracted in a session of their own
 set ::clock_tree_built 1
@@ -91,6 +91,29 @@ repair_timing -setup -setup_margin 0
 # on a long wire of the egress, and the stop's setup fell from -21.3 to
 # -170.1 ps (route-08's ECO).
 unset_dont_use [get_lib_cells HB*]
+
+# Leave the ports that both modes time out of shift-mode hold repair
+# Their hold in shift mode and their setup in the functional mode share one
+# window, and this session sees the shift side alone. Padded here, the
+# management port lost 74.5 ps of functional setup to one HB4xp67 (the
+# top's third pass on top-route-06), so paths from and to the other ports
+# are left out.
+if {$pass == 3} {
+  set functional_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend functional_inputs $port
+    }
+  }
+  set functional_outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend functional_outputs $port
+    }
+  }
+  set_false_path -hold -from $functional_inputs
+  set_false_path -hold -to $functional_outputs
+}
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells HB*]
 foreach inst [$block getInsts] {

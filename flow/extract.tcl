@@ -13,6 +13,7 @@ if {[info exists ::env(ECO_PASS)]} {
 # database written or routed further after it breaks the spacing rules.
 read_db $build/$start.odb
 prepare_design
+source flow/net_names.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$start.spef
 puts "extract: wrote $build/$start.spef"

@@ -27,25 +27,7 @@ check_placement -verbose
 global_connect
 
 # Rename nets that share an instance's name
-# Verilog keeps instances and nets in one name space, and the scan enable
-# tree names each buffer's output net after the buffer, which stops Yosys
-# reading the netlist.
-set block [ord::get_db_block]
-set instance_names [dict create]
-foreach inst [$block getInsts] {
-  dict set instance_names [$inst getName] 1
-}
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $instance_names $name]} {
-    if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
-      error "final: cannot rename net $name"
-    }
-    incr renamed
-  }
-}
-puts "final: renamed $renamed nets that shared an instance's name"
+source flow/net_names.tcl
 
 # Write the layout before extraction, which drops the router's patches
 write_db $build/6_final.odb

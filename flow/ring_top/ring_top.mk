@@ -155,7 +155,7 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
 
 # Timing ECO on extracted parasitics, new and resized cells only
 $(TOP)/eco.hash: $(ABSTRACT)/ring_stop.lef $(TOP_STOP_VIEWS)/ring_stop.lef FORCE
-	$(call stamp,$@,$(TOP_BACK_COMMON) flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/ring_top/eco_clock.tcl,$(TOOLS) $(TOP_BACK_THREADS) $(TOP_STOP_VIEWS))
+	$(call stamp,$@,$(TOP_BACK_COMMON) flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/net_names.tcl flow/ring_top/eco_clock.tcl,$(TOOLS) $(TOP_BACK_THREADS) $(TOP_STOP_VIEWS))
 
 $(TOP)/5_route.spef: $(TOP)/eco.hash $(TOP)/5_route.odb
 	$(TOP_BACK_ENV) openroad -no_init -exit flow/extract.tcl > $(TOP)/logs/5_2_extract.log 2>&1 || (tail -30 $(TOP)/logs/5_2_extract.log; false)
@@ -182,7 +182,7 @@ $(TOP)/5_5_eco.odb: $(TOP)/eco.hash $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef
 
 # Fill, final database, DEF, netlist, GDS with the stop's, and parasitics
 $(TOP)/final.hash: $(ABSTRACT)/ring_stop.lef $(TOP_STOP_VIEWS)/ring_stop.lef FORCE
-	$(call stamp,$@,$(TOP_BACK_COMMON) flow/ring_top/final.tcl flow/ring_top/merge_gds.py $(wildcard $(STOP)/6_final.gds),$(TOOLS) $(TOP_BACK_THREADS))
+	$(call stamp,$@,$(TOP_BACK_COMMON) flow/ring_top/final.tcl flow/net_names.tcl flow/ring_top/merge_gds.py $(wildcard $(STOP)/6_final.gds),$(TOOLS) $(TOP_BACK_THREADS))
 
 $(TOP)/6_final.odb: $(TOP)/final.hash $(TOP)/5_5_eco.odb
 	$(TOP_BACK_ENV) openroad -no_init -exit flow/ring_top/final.tcl > $(TOP)/logs/6_final.log 2>&1 || (tail -30 $(TOP)/logs/6_final.log; false)
