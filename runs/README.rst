@@ -206,6 +206,16 @@ so every figure that involves a macro's timing rests on them.
      - 0
      - 2
      - 70%
+   * - ``top-eco-02`` (top)
+     - final layout after a third ECO pass in shift mode on ``top-route-06``
+     - 10,943
+     - 882.14 x 280.80
+     - +15.9 (extracted)
+     - 0.0
+     - -7.6
+     - 0
+     - 0
+     - 70%
    * - ``cts-01``
      - clock tree and repair, on ``place-06``
      - 35,255
@@ -446,6 +456,16 @@ so every figure that involves a macro's timing rests on them.
      - 0
      - 0
      - 60%
+   * - ``route-10`` ECO
+     - final layout after three ECO passes (the first routed on its second try)
+     - 34,878
+     - 205.20 x 102.60
+     - +7.9 (extracted, after the second pass)
+     - 0.0
+     - +1.8
+     - 0
+     - 0
+     - 60%
 
 Records:
 
@@ -482,9 +502,13 @@ Records:
   and the transmit ports' hold at FF.
 * ``route-09.rst``: the stop's ECO in two passes and its final layout.
 * ``route-10.rst``: tie cells per pin, port buffers, split clock leaves and
-  a denser M5 grid in the stop; its first ECO pass stops in the router.
+  a denser M5 grid in the stop; the router's stop in the first ECO pass
+  (DRT-1231), the route in sessions of its own, and the ECO in three passes.
 * ``top-route-06.rst``: the top balanced on the routed stop's views and again
   on its own routed parasitics.
+* ``top-eco-02.rst``: the third ECO pass in shift mode on ``top-route-06``,
+  the functional setup that padding the shared ports cost, and the router
+  markers at the stop's edge cleared.
 
 ``ring_stop_place.png`` is the layout of ``place-14``, made by ``make image``
 (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``) from its
@@ -494,8 +518,8 @@ placed database.
 with the same two scripts from ``4_cts.odb``.
 
 ``ring_stop_final.png`` is the final layout of ``route-09`` and
-``ring_top_final.png`` the final layout of ``top-route-06``, made from the
-database of its second ECO pass (fillers grey), both made with the same
+``ring_top_final.png`` the final layout of ``top-eco-02``, made from the
+database of its third ECO pass (fillers grey), both made with the same
 scripts from each level's ``6_final.odb``.
 
 ``ring_top_place.png`` is the layout of ``top-place-02``, made by

@@ -69,8 +69,26 @@ legalization of new cells by one site, which was tried on the second
 attempt, did not change it, and neither did a ``pin_access`` run of its own
 ahead of the route on the third (the first stop was on the plain script).
 Neither was kept. The nearest cell that the ECO added or resized stands
-9.8 um away, and the flop's own nets are those of the routed database. The
-cause is not found.
+9.8 um away, and the flop's own nets are those of the routed database.
+
+A trial on the routed database with no repair at all, in which the wire of
+one small net far from the flop was taken off and the incremental route
+run, stopped on the same pin at the same point (70% of the first pass, after
+10 min 57 s). Its pin access statistics were those of the detailed route
+(444 unique instances, 0 pins without an access point). With the wire of
+the pin's own net (``scan_en_leaf_18_15_0``, which the routed database had
+left in place) taken off as well, the same trial passed that point with no
+error. The router therefore fails on a routed net whose wire meets the pin
+on the pin's M2 bar, where its fresh pin access finds no access point. Why
+this one pin of the 7,370 scan enable pins that are met the same way is not
+known.
+
+The ECO's route now runs in a session of its own (``flow/eco_route.tcl``).
+When it stops with DRT-1231, it takes the wire off the named pin's net in the
+ECO's unrouted database and ends, and the ECO starts it again, up to four
+times. A second route in the same session was tried first and kept the
+failed route's 4,158 markers, ending its first pass with 12,125, so it was
+stopped.
 
 Sign-off without the ECO
 ------------------------
@@ -121,13 +139,101 @@ it and single M5 to M6 vias that carry about 0.95 mA each. The remaining
 clock slew sits on a skid leaf whose flops span less than the 50 um split
 limit.
 
-Not run: the second ECO pass, the stop's views and the top on this stop.
+ECO in three passes and sign-off
+--------------------------------
+
+The ECO then ran in three passes, by hand with the committed scripts and
+six threads. The first stopped once on the pin above and routed 2,082 nets
+with no marker on its second try. The third pass times shift mode::
+
+   eco: 5_route ss setup wns -46.4 tns -135.4 hold wns 21.4      (pass 1 start)
+   eco: 5_3_eco ss setup wns -1.4 tns -2.4 hold wns 19.0         (pass 2 start)
+   eco: 5_3_eco ff setup wns 175.2 tns 0.0 hold wns 3.2
+   eco: 5_4_eco ss setup wns 4252.4 tns 0.0 hold wns 19.7        (pass 3 start, shift mode)
+   eco: 5_4_eco ff setup wns 4395.9 tns 0.0 hold wns 1.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Slew repair
+     - Setup repair
+     - Hold repair
+     - Nets routed
+     - Markers
+   * - 1
+     - 309 violations, 177 buffers, 162 cells resized
+     - 5 endpoints, 7 cells resized
+     - 72 endpoints, 71 buffers
+     - 2,082
+     - 0
+   * - 2
+     - 49 violations, 12 buffers, 2 resized
+     - 2 endpoints, 3 resized
+     - 11 endpoints, 11 buffers
+     - 184
+     - 0
+   * - 3
+     - 37 violations found, none repaired
+     - none needed
+     - 1 endpoint, 1 buffer
+     - 11
+     - 0
+
+On the second pass's database the flow's constraints read +7.9 ps of setup
+at SS (TNS 0) and 19.7 and 1.8 ps of hold at SS and FF. The final layout's
+report reads -36.0 ps at SS, all on paths from ``scan_en``, which the flow's
+file times at the core clock. The third pass added one delay cell to that
+tree for hold in shift mode. Neither sign-off mode times ``scan_en`` at the
+core clock (the functional mode holds it at 0, shift mode runs at 10 ns).
+
+The whole sign-off on the final layout, with ``--record``::
+
+   ss setup wns -36.0 tns -2517.5 hold wns 24.6 tns 0.0 mean latency 264.9   (final report, flow file)
+   ff setup wns 69.7 tns 0.0 hold wns 9.6 tns 0.0 mean latency 178.3
+   SIGNOFF FAIL ring_stop (not signed off): 23 passed; failed: slack, record; open: ir, clocks, electrical
+
+Slack and the record failed only on their pending rows, which nothing
+failed under any more, and both rows are removed: setup is met in both
+modes at every corner (+7.8 ps at SS) and hold as well (+10.0 ps), and the
+record now holds this run's figures (34,878 cells at synthesis, 98.9 mW).
+DRC, LVS, routing, equivalence, the RTL check, gatesim, bench, mutants,
+coverage, crossings, power and the grid pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``route-10`` without the ECO
+     - ``route-10`` after three ECO passes
+   * - slack
+     - setup -46.4 ps at SS, hold -6.4 ps at FF
+     - pass, setup +7.8 ps, hold +10.0 ps
+   * - slew, SS
+     - 509 pins, worst 468.6 ps
+     - 70 pins, worst 382.3 ps at ``scan_en_leaf_4_16_1/A``, all on the
+       scan enable tree
+   * - clock slew at TT
+     - 67.0 ps on 9 pins
+     - 67.0 ps on 9 pins
+   * - static IR drop
+     - VSS 1.259%
+     - VSS 1.259%
+
+Every pass read ``STA-1652`` warnings on its parasitics: the scan enable
+tree names each buffer's output net after the buffer, and SPEF's ``NET:N``
+nodes of such a net were taken for pins of the instance, so 456 nets were
+timed without their wires and their slew went unrepaired. The final script
+renames them before its extraction, so the sign-off saw their real slew.
+The renaming now runs before every extraction and in every ECO pass
+(``flow/net_names.tcl``), and a third pass with it is the next run.
+
+Not run: the stop's views of this layout and the top on this stop.
 
 Next
 ----
 
-* Find what takes the SE pin's access in the ECO's route, with the
-  database that the ECO now leaves when its route stops
-  (``5_3_eco_failed.odb``).
+* The third ECO pass again with the nets renamed, for the scan enable
+  leaves' slew.
 * Denser M5 straps in the macro grid, or more M5 to M6 vias over the banks.
 * A clock-pin slew limit in the tree, rather than a span limit.

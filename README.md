@@ -4,7 +4,7 @@ This repository holds the multicast cell ring of a switch ASIC, from RTL to layo
 
 ![Routed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_final.png)
 
-The design is **not signed off**. This commit's flow gives each constant pin its own tie cell, buffers every stop input that meets logic, splits wide clock leaves, doubles the stop's M5 straps, tightens the stop's `tx*_ready` budget, buffers `ref_clk` from its port and balances the top's tree again on its routed parasitics. The stop built on it (`route-10`) routes with no marker, but its first ECO pass stops in the router (DRT-1231 on a flop's scan enable pin), so `make` does not yet get past `stop-eco` from a clean checkout; its sign-off without the ECO clears the tie net and the port buffers and misses slack, slew, VSS drop and clock slew at TT (`runs/route-10.rst`). The stop with met timing is still `route-09`, built on the previous flow. The top (`top-route-06`) was built on `route-09`'s routed views and balanced again on its own routed parasitics; it meets setup, clock insertion and skew, and misses hold on `tx*_ready` at FF, shift hold and slew on the scan nets (`runs/top-route-06.rst`); its second ECO pass left two router markers, so its final layout was made by hand from that database. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
+The design is **not signed off**. This commit's ECO runs in three passes: two in the functional mode and a third in shift mode, which repairs hold on the scan paths and the slew of the test nets; its route runs in sessions of its own and gets past the router's DRT-1231 stop by routing the named pin's net afresh. The stop built on this flow (`route-10`) now meets setup and hold at every corner in its sign-off after the ECO, with DRC and LVS passing; slew on its scan enable tree, clock slew at TT, VSS drop and the record stay open (`runs/route-10.rst`). The top (`top-eco-02`, the third pass on `top-route-06`, built on `route-09`'s views) routes with no marker and passes the routing, LVS, grid, placement and macro checks; it meets setup, and misses hold on `tx*_ready` at FF in both modes and slew on its scan enable tree (`runs/top-eco-02.rst`). The scan enable trees' nets were timed without their wires in every ECO pass (their names clashed with their buffers' in SPEF); the fix is committed, and the runs above predate it. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
 
 ## Targets and results
 
@@ -23,17 +23,17 @@ The design is **not signed off**. This commit's flow gives each constant pin its
 | Top's own cells | about 13,000 (ceiling 26,000) | 10,943 at synthesis | `top-route-06` |
 | SRAM macros and PLL | 12 per stop, 96 in all, and the PLL | 12 per stop, 96, PLL placed | `route-10`, `top-route-06` |
 | Stop utilization | 56% | 56% placed, 60% routed, in a 205.20 x 102.60 um outline | `route-10` |
-| Stop setup at 888.8 ps, SS, 5% OCV, 30 ps | slack not negative | +2.3 ps after the ECO on the previous flow; -46.4 ps before the ECO on this flow | sign-off on `route-09`, `route-10` |
-| Stop hold, 8 ps | slack not negative | met at SS and FF after the ECO on the previous flow; -6.4 ps at FF before the ECO on this flow | sign-off on `route-09`, `route-10` |
-| Stop routing | no overflow, no DRC marker | 0 overflow, 0 markers before the ECO | `route-10` |
+| Stop setup at 888.8 ps, SS, 5% OCV, 30 ps | slack not negative | met in both modes at every corner after the three ECO passes (+7.9 ps at SS in the flow after the second) | sign-off on `route-10` |
+| Stop hold, 8 ps | slack not negative | met in both modes at every corner | sign-off on `route-10` |
+| Stop routing | no overflow, no DRC marker | 0 overflow, 0 markers after every ECO pass; routing, DRC and LVS checks pass | `route-10` |
 | Stop static IR drop | 1% of the 3% core budget | VDD within 1%, VSS 1.259% | sign-off on `route-10` |
 | Clock insertion, PLL output to any flop | at most 595 ps | 501.1 to 577.7 ps at SS, 340.8 to 416.2 ps at FF | flat check on `route-09` and `top-route-06` |
 | Clock skew across levels | at most 100 ps | 76.6 ps at SS, 75.4 ps at FF | flat check on `route-09` and `top-route-06` |
-| Top setup and hold | slack not negative | setup met in both modes at every corner; hold -7.3 ps at FF on `tx*_ready` into the stops, shift hold -104.8 ps at SS from `scan_in[16]` | sign-off on `top-route-06` (timing checks) |
-| Top routing | no overflow, no DRC marker | 0 overflow, 2 markers after both ECO passes, at a stop's blocked edge | `top-route-06` |
-| SLVT share | at most 28% of cells | 3.0% stop (final report), 3.7% top | `route-10`, `top-route-06` |
-| PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes | `checks` on `top-route-06` |
-| Sign-off | SIGNOFF PASS at both levels | stop SIGNOFF FAIL without its ECO (23 checks passed; slack and record failed; electrical, clocks and IR open); top's timing checks on `top-route-06`: clocks, sdc, constrained, exceptions, parasitics and corners pass, slack fails (hold at FF and in shift mode), electrical open (see `signoff/pending`) | `route-10`, `top-route-06` |
+| Top setup and hold | slack not negative | setup met in both modes at every corner (+15.9 ps at SS in the flow); hold on `tx*_ready` into the stops -7.6 ps at FF, and in shift mode -11.2 ps at TT and -30.9 ps at FF; shift hold from the scan inputs met | sign-off on `top-eco-02` (timing checks) |
+| Top routing | no overflow, no DRC marker | 0 overflow, 0 markers after the third ECO pass; routing and LVS checks pass, DRC not run | `top-eco-02` |
+| SLVT share | at most 28% of cells | 3.0% stop (final report, before the ECO), 3.7% top | `route-10`, `top-route-06` |
+| PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes | `checks` on `top-route-06` (not run on `top-eco-02`) |
+| Sign-off | SIGNOFF PASS at both levels | stop: SIGNOFF FAIL only on two pending rows that nothing fails under any more (removed), so open with slew on the scan enable tree, clock slew at TT and VSS drop; top's timing and layout checks on `top-eco-02`: clocks, sdc, constrained, exceptions, parasitics, corners, placement, grid, macros, routing and LVS pass, slack (hold) and electrical open; DRC, IR and the function checks not run at the top (see `signoff/pending`) | `route-10`, `top-eco-02` |
 
 ## What is done and what is open
 
@@ -45,18 +45,20 @@ Landed and working:
 * The top-level testbench (ten runs, about 22 s of simulation) and its reference model. Every run passes on the RTL and on the final netlists at both levels, and the benches meet the mutant and coverage bars at both levels.
 * Two Rumur models of the slot protocol (`make model`, all eight configurations pass).
 * The stop on the previous flow (`route-09`): RTL to GDS and views in one `make`, setup +2.3 ps and hold met at SS and FF after two ECO passes.
-* The stop on this flow (`route-10`) to a detailed route with no marker. Without its ECO, its sign-off passes 23 checks, DRC and LVS among them, and no longer lists a tie net or a port without a buffer; VDD meets its 1% share of the IR budget.
+* The stop on this flow (`route-10`): a detailed route with no marker and the ECO in three passes, each routed with no marker. Its sign-off passes slack in both modes at every corner, routing, DRC and LVS, and no longer lists a tie net or a port without a buffer; VDD meets its 1% share of the IR budget.
+* The ECO's route in sessions of its own: the router's DRT-1231 stop on a routed net's pin (`route-10`, no cause found) is passed by taking that net's wire off and routing again, so `make` gets past the stop's ECO.
+* A third ECO pass in shift mode (`top-eco-02`): the scan inputs' hold (-104.8 ps at SS on `top-route-06`) and `scan_mode`'s slew (1.50 ns) are repaired, and the nets beside an earlier pass's router markers are routed again, which cleared the two markers at the stop's edge. The top's routing, LVS, grid, placement and macro checks pass on it.
 * The top balanced on the routed stop's latency and again on its own routed parasitics in the first ECO pass (`top-route-06`): the stop columns and register groups, up to 38 ps and 102 ps apart on the routed wires, were brought to the stops' flops with 9 delay buffers added and 10 taken out. Its final layout meets setup in both modes (+13.9 ps at SS in the flow), and the flat check across both levels meets the insertion and skew targets (501.1 to 577.7 ps, 76.6 ps at SS). `ref_clk` has its port buffer, and the PLL keep-out and Vt mix pass.
 * The project's scan shift check passes on the routed stop (`route-09`) and through all 18 chains of the routed top (`top-route-06`) with the routed stop in every position.
-* `make signoff`, which builds both levels to GDS and hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and runs both sign-offs and the project's checks (not yet run from a clean checkout in one go, and it now stops at the stop's first ECO pass).
+* `make signoff`, which builds both levels to GDS and hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and runs both sign-offs and the project's checks (not yet run from a clean checkout in one go; both levels take about 11 hours in sequence).
 * CI (`make ci`): the function and coverage checks of both levels with the stop's mutants, the stop's flow through placement with the floorplan and flow checks (the floorplan check is also seen to fail on a bad database), and the early constraint checks of both levels.
 
 Open, in the order in which they hold the design back:
 
-* The stop's first ECO pass on `route-10` stops in the detailed router with DRT-1231 (no access point) on `u_egress/u_tx1.entry0_data[59]/SE`, although the ECO moved nothing within 10 um of that flop. Until it runs, the stop's slack, slew and record are open on this flow, and `make` stops there.
+* Slew on the scan enable trees of both levels (stop: 70 pins at SS, worst 382 ps; top: 235 pins, worst 611 ps): their nets carry their buffers' names, which SPEF's nodes confuse with the buffers' pins, so every ECO pass timed them without their wires. The renaming now runs before every extraction; the stop's third pass is being run again with it, and the top's is not.
 * The stop's VSS drop, 1.259% at an egress bank's macro pin, fed through the macro grid's M5 straps and single M5 to M6 vias.
 * Clock slew at TT in the stop: 67.0 ps against 60 ps on 9 flops of a receive skid buffer, whose leaf is narrower than the split limit.
-* The top (`top-route-06`): hold at FF on `tx*_ready` into the stops (-7.3 ps), whose window needs the stop's tighter budget of `route-10`; shift hold from `scan_in[16]` (-104.8 ps at SS), which the ECO does not repair because it times the functional mode only; slew on `scan_mode` (1.50 ns) and the scan enable leaves in the wrap stations, for the same reason; two router markers at a stop's blocked edge, so `make` stops at its second ECO pass; flat setup -20.5 ps at SS on 65 endpoints. Its DRC, IR and routing checks were not run on this layout.
+* The top (`top-eco-02`, on `route-09`'s views): hold on `tx*_ready` into the stops at FF (-7.6 ps) and in shift mode (-30.9 ps at FF), whose window needs the stop's tighter budget of `route-10`; the shift mode also loses the common clock path through the shift clock's input buffers (23 to 29 ps), which a port budget from a reference register does not credit back. The top has not been built on `route-10`. Its DRC and IR checks, and the project's flat checks, were not run on this layout; on `top-route-06`, flat setup missed by 20.5 ps at SS on `tx*_ready`.
 * The stop is 34,878 cells against about 22,000 at the depth nearest the plan. Most of the size is the 7,700 flops of the planned registers.
 * The bench cannot reach the PLL control's lock-lost branch, because the PLL model drops its lock only in reset; it is excluded from coverage with that reason. Scan is not simulated by the bench (the project's scan shift check covers it).
 * Not run: `make signoff` from a clean checkout.
@@ -70,7 +72,7 @@ You need the tools installed on the project's machine: Yosys (with its built-in 
 | `make ci` | the test command of the continuous integration: the function and coverage checks of both levels (`signoff run --only lock,design,bench,coverage`, with mutants on the stop), the stop's flow through placement with the floorplan and flow checks, the early constraint checks of both levels; ends with `N passed, N failed` |
 | `make place` | `ring_stop` through synthesis, scan flops, floorplan, placement |
 | `make signoff` | both levels from the RTL to GDS and views, then both sign-off runs and the project's checks (hours; outside CI) |
-| `make stop-cts stop-route stop-final stop-views` | the stop's clock tree, routing, extraction and two ECO passes, GDS and hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) |
+| `make stop-cts stop-route stop-final stop-views` | the stop's clock tree, routing, extraction and three ECO passes, GDS and hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) |
 | `make top-place top-cts top-route top-final top-views` | the same for `ring_top`, on the stop's views |
 | `make stop-signoff top-signoff` | the full sign-off run of each level |
 | `make checks` | the project's own checks (four-state reset, scan shift, flat timing, clock tree, utilization and Vt mix, PLL keep-out), see `checks/README.rst` |
