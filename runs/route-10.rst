@@ -226,14 +226,34 @@ nodes of such a net were taken for pins of the instance, so 456 nets were
 timed without their wires and their slew went unrepaired. The final script
 renames them before its extraction, so the sign-off saw their real slew.
 The renaming now runs before every extraction and in every ECO pass
-(``flow/net_names.tcl``), and a third pass with it is the next run.
+(``flow/net_names.tcl``).
+
+Third pass again, with the nets renamed
+---------------------------------------
+
+The third pass was run again on the second pass's database with the
+committed scripts (456 nets renamed, no STA-1652 warning). It repaired 38
+slew violations (1 buffer) and one hold endpoint, and routed 14 nets with
+no marker. ``signoff run --only slack,electrical,parasitics,corners,routing,lvs``
+on its final layout::
+
+   OPEN  electrical   11 of 13 items passed
+   fail slew/func/SS: 39 pins over; worst u_hop/_6548_/A 0.3577 ns (at most 0.32), u_hop/_8347_/Y 0.3516 ns (at most 0.32)
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   figures: setup_slack_ns=0.007711 hold_slack_ns=0.009201
+
+Slack passes as before (its one failure is the pending row, already
+removed). The scan enable tree is off the slew list, and slew now passes at
+TT and FF. The 39 pins left at SS are in the hop logic, up to 37.7 ps over.
+The DRC, IR, clock and function checks were not run again on this layout.
 
 Not run: the stop's views of this layout and the top on this stop.
 
 Next
 ----
 
-* The third ECO pass again with the nets renamed, for the scan enable
-  leaves' slew.
+* The 39 hop pins over the slew limit at SS, then the whole sign-off on the
+  layout of the renamed third pass, and its views for the top.
 * Denser M5 straps in the macro grid, or more M5 to M6 vias over the banks.
 * A clock-pin slew limit in the tree, rather than a span limit.

@@ -55,7 +55,7 @@ Landed and working:
 
 Open, in the order in which they hold the design back:
 
-* Slew on the scan enable trees of both levels (stop: 70 pins at SS, worst 382 ps; top: 235 pins, worst 611 ps): their nets carry their buffers' names, which SPEF's nodes confuse with the buffers' pins, so every ECO pass timed them without their wires. The renaming now runs before every extraction; the stop's third pass is being run again with it, and the top's is not.
+* Slew: the scan enable trees' nets carried their buffers' names, which SPEF's nodes confuse with the buffers' pins, so every ECO pass timed them without their wires. With the renaming, the stop's third pass run again leaves 39 pins over at SS (worst 357.7 ps, in the hop logic) and passes at TT and FF (`runs/route-10.rst`); the top's third pass has not run again (235 pins, worst 611 ps on its scan enable tree).
 * The stop's VSS drop, 1.259% at an egress bank's macro pin, fed through the macro grid's M5 straps and single M5 to M6 vias.
 * Clock slew at TT in the stop: 67.0 ps against 60 ps on 9 flops of a receive skid buffer, whose leaf is narrower than the split limit.
 * The top (`top-eco-02`, on `route-09`'s views): hold on `tx*_ready` into the stops at FF (-7.6 ps) and in shift mode (-30.9 ps at FF), whose window needs the stop's tighter budget of `route-10`; the shift mode also loses the common clock path through the shift clock's input buffers (23 to 29 ps), which a port budget from a reference register does not credit back. The top has not been built on `route-10`. Its DRC and IR checks, and the project's flat checks, were not run on this layout; on `top-route-06`, flat setup missed by 20.5 ps at SS on `tx*_ready`.
