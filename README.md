@@ -4,7 +4,7 @@ This repository holds the multicast cell ring of a switch ASIC, from RTL to layo
 
 ![Routed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_final.png)
 
-The design is **not signed off**. This commit's ECO runs in three passes: two in the functional mode and a third in shift mode, which repairs hold on the scan paths and the slew of the test nets; its route runs in sessions of its own and gets past the router's DRT-1231 stop by routing the named pin's net afresh. The stop built on this flow (`route-10`) now meets setup and hold at every corner in its sign-off after the ECO, with DRC and LVS passing; slew on its scan enable tree, clock slew at TT, VSS drop and the record stay open (`runs/route-10.rst`). The top (`top-eco-02`, the third pass on `top-route-06`, built on `route-09`'s views) routes with no marker and passes the routing, LVS, grid, placement and macro checks; it meets setup, and misses hold on `tx*_ready` at FF in both modes and slew on its scan enable tree (`runs/top-eco-02.rst`). The scan enable trees' nets were timed without their wires in every ECO pass (their names clashed with their buffers' in SPEF); the fix is committed, and the runs above predate it. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
+The design is **not signed off**. This commit's ECO runs in three passes: two in the functional mode and a third in shift mode, which repairs hold on the scan paths and the slew of the test nets; its route runs in sessions of its own and gets past the router's DRT-1231 stop by routing the named pin's net afresh. The stop built on this flow (`route-10`) now meets setup and hold at every corner in its sign-off after the ECO, with DRC and LVS passing; slew on 39 hop pins at SS, clock slew at TT and VSS drop stay open (`runs/route-10.rst`). The top (`top-eco-02`, the third pass on `top-route-06`, built on `route-09`'s views) routes with no marker and passes the routing, LVS, grid, placement and macro checks; it meets setup, and misses hold on `tx*_ready` at FF in both modes and slew on its scan enable tree (`runs/top-eco-02.rst`). The scan enable trees' nets were timed without their wires in every ECO pass (their names clashed with their buffers' in SPEF); with the fix, the stop's third pass was run again and its scan enable tree meets the slew limit, while the top's third pass predates the fix. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
 
 ## Targets and results
 
