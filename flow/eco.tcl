@@ -81,6 +81,7 @@ foreach port [get_ports -quiet {scan_mode scan_en}] {
   }
 }
 repair_design
+source flow/eco_slew.tcl
 foreach {port value} $held_ports {
   set_case_analysis $value $port
 }
