@@ -1,7 +1,6 @@
 # Timing ECO on a routed level
 source flow/common.tcl
 source flow/$::env(DESIGN)/setup.tcl
-source flow/eco_port_hold.tcl
 
 # Pick the start, result and mode of this pass
 # The first pass starts from the detailed route. Its new wires can run long
@@ -100,56 +99,21 @@ unset_dont_use [get_lib_cells HB*]
 # management port lost 74.5 ps of functional setup to one HB4xp67 (the
 # top's third pass on top-route-06), so paths from and to the other ports
 # are left out.
-lassign [functional_ports] functional_inputs functional_outputs
 if {$pass == 3} {
+  set functional_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend functional_inputs $port
+    }
+  }
+  set functional_outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend functional_outputs $port
+    }
+  }
   set_false_path -hold -from $functional_inputs
   set_false_path -hold -to $functional_outputs
-}
-
-# Raise the functional passes' hold target on the port paths to cover shift
-# The shift clock reaches the registers through the test pin's buffers, so
-# these paths have up to 39 ps less hold slack in shift mode (top-eco-02 with
-# route-10's views), and the third pass leaves them alone. A session of its
-# own times the start in shift mode, and set_min_delay, in this session
-# only, adds the difference to the hold requirement of each path end that
-# shift mode leaves under the margin. Repair here also sees the functional
-# setup that the padding must keep.
-if {$pass < 3 && [file exists constraints/$design/shift.sdc]} {
-  exec env ECO_START=$start openroad -no_init -exit flow/eco_shift_hold.tcl > $build/logs/${result}_shift_hold.log 2>@1
-  set shift_slacks [dict create]
-  set shift_file [open $reports/${start}_shift_port_hold.txt]
-  foreach line [split [read $shift_file] \n] {
-    if {$line ne ""} {
-      lassign $line corner end slack
-      dict set shift_slacks $corner $end $slack
-    }
-  }
-  close $shift_file
-  set raised [dict create]
-  foreach corner {ss ff} {
-    if {![dict exists $shift_slacks $corner]} {
-      error "eco: no shift-mode hold slack at $corner in $reports/${start}_shift_port_hold.txt"
-    }
-    dict for {end slack} [port_hold_slacks $corner] {
-      if {![dict exists $shift_slacks $corner $end]} {
-        continue
-      }
-      set shift_slack [dict get $shift_slacks $corner $end]
-      set extra [expr {$slack - $shift_slack}]
-      if {$shift_slack < $hold_margin && $extra > 0 && (![dict exists $raised $end] || $extra > [dict get $raised $end])} {
-        dict set raised $end $extra
-      }
-    }
-  }
-  dict for {end extra} $raised {
-    set port [get_ports -quiet $end]
-    if {$port ne ""} {
-      set_min_delay $extra -to $port
-    } else {
-      set_min_delay $extra -from $functional_inputs -to [get_pins $end]
-    }
-  }
-  puts "eco: hold target raised for shift mode on [dict size $raised] port path ends"
 }
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells HB*]

@@ -30,7 +30,7 @@ $(STOP)/5_route.odb: $(STOP)/5_1_grt.odb
 
 # Timing ECO on extracted parasitics, new and resized cells only
 $(STOP)/eco.hash: FORCE
-	$(call stamp,$@,$(STOP_COMMON) flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/eco_port_hold.tcl flow/eco_shift_hold.tcl flow/net_names.tcl,$(TOOLS) $(STOP_BACK_THREADS))
+	$(call stamp,$@,$(STOP_COMMON) flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/net_names.tcl,$(TOOLS) $(STOP_BACK_THREADS))
 
 $(STOP)/5_route.spef: $(STOP)/eco.hash $(STOP)/5_route.odb
 	$(STOP_BACK_ENV) openroad -no_init -exit flow/extract.tcl > $(STOP)/logs/5_2_extract.log 2>&1 || (tail -30 $(STOP)/logs/5_2_extract.log; false)
