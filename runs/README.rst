@@ -216,6 +216,16 @@ so every figure that involves a macro's timing rests on them.
      - 0
      - 0
      - 70%
+   * - ``top-eco-03`` (top)
+     - second ECO pass on ``top-eco-02``'s layout with the views of ``route-10``'s last pass; cut off before its third pass
+     - 10,943
+     - 882.14 x 280.80
+     - +0.6 (extracted, at the start)
+     - not read
+     - -30.6 (after the pass's hold repair, flow file)
+     - not read
+     - not read
+     - 70%
    * - ``cts-01``
      - clock tree and repair, on ``place-06``
      - 35,255
@@ -466,6 +476,16 @@ so every figure that involves a macro's timing rests on them.
      - 0
      - 0
      - 60%
+   * - ``route-10`` third pass again
+     - third ECO pass again on renamed nets with driver sizing for slew, final layout and views
+     - 34,878
+     - 205.20 x 102.60
+     - +7.5 (sign-off record)
+     - 0.0
+     - +9.2 (sign-off record)
+     - 0
+     - 0
+     - 60%
 
 Records:
 
@@ -509,6 +529,9 @@ Records:
 * ``top-eco-02.rst``: the third ECO pass in shift mode on ``top-route-06``,
   the functional setup that padding the shared ports cost, and the router
   markers at the stop's edge cleared.
+* ``top-eco-03.rst``: the top's second ECO pass on the views of ``route-10``'s
+  last pass, with hold targets raised for shift mode, which repaired no hold
+  endpoint.
 
 ``ring_stop_place.png`` is the layout of ``place-14``, made by ``make image``
 (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``) from its

@@ -248,12 +248,37 @@ removed). The scan enable tree is off the slew list, and slew now passes at
 TT and FF. The 39 pins left at SS are in the hop logic, up to 37.7 ps over.
 The DRC, IR, clock and function checks were not run again on this layout.
 
-Not run: the stop's views of this layout and the top on this stop.
+Third pass again, with driver sizing for slew
+---------------------------------------------
+
+``repair_design`` times the nets that it changes without their wires
+(``EST-0027``), so a driver whose slew comes from its wire, such as an INVx1
+on a ring output port, was never fixed. ``flow/eco_slew.tcl`` now follows it
+in every pass: it reads the slew violators at SS and sizes each violator's
+driver up one drive step of the same function and Vt, up to four rounds. The
+third pass was run again from the second pass's database (renamed nets), six
+threads, 42 min::
+
+   rsz: 38 slew violations
+   eco_slew: 39 pins over, 37 drivers sized; 0 pins over after one round
+   hold: 1 endpoint, 1 buffer
+   route: 318 nets, 0 markers
+   final (flow file): ss setup -16.4 (scan_en paths at the core clock) hold +24.8
+                      ff setup +109.9 hold +10.0
+
+The stop's views (LEF, netlist, SPEF, Liberty at SS, TT and FF, each corner
+in a session of its own, SDC of both modes) were written from this final
+layout. The whole sign-off then ran with ``--record``; its record in
+``runs/signoff.csv`` (setup +7.5 ps, hold +9.2 ps, 6,095.1 um2 of cells,
+98.9 mW) is kept, but its verdict and reports were lost with the machine that
+ran it, so which checks passed on this layout is not known. The databases
+were lost as well; the stop is being built again from synthesis on the
+committed flow.
 
 Next
 ----
 
-* The 39 hop pins over the slew limit at SS, then the whole sign-off on the
-  layout of the renamed third pass, and its views for the top.
+* The whole sign-off on the stop built again, with the slew step in every
+  pass, and its views for the top.
 * Denser M5 straps in the macro grid, or more M5 to M6 vias over the banks.
 * A clock-pin slew limit in the tree, rather than a span limit.

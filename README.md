@@ -4,7 +4,7 @@ This repository holds the multicast cell ring of a switch ASIC, from RTL to layo
 
 ![Routed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_final.png)
 
-The design is **not signed off**. This commit's ECO runs in three passes: two in the functional mode and a third in shift mode, which repairs hold on the scan paths and the slew of the test nets; its route runs in sessions of its own and gets past the router's DRT-1231 stop by routing the named pin's net afresh. The stop built on this flow (`route-10`) now meets setup and hold at every corner in its sign-off after the ECO, with DRC and LVS passing; slew on 39 hop pins at SS, clock slew at TT and VSS drop stay open (`runs/route-10.rst`). The top (`top-eco-02`, the third pass on `top-route-06`, built on `route-09`'s views) routes with no marker and passes the routing, LVS, grid, placement and macro checks; it meets setup, and misses hold on `tx*_ready` at FF in both modes and slew on its scan enable tree (`runs/top-eco-02.rst`). The scan enable trees' nets were timed without their wires in every ECO pass (their names clashed with their buffers' in SPEF); with the fix, the stop's third pass was run again and its scan enable tree meets the slew limit, while the top's third pass predates the fix. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
+The design is **not signed off**. This commit's ECO runs in three passes: two in the functional mode and a third in shift mode, which repairs hold on the scan paths and the slew of the test nets; its route runs in sessions of its own and gets past the router's DRT-1231 stop by routing the named pin's net afresh. The stop built on this flow (`route-10`) now meets setup and hold at every corner in its sign-off after the ECO, with DRC and LVS passing; slew on 39 hop pins at SS, clock slew at TT and VSS drop stay open (`runs/route-10.rst`). The top (`top-eco-02`, the third pass on `top-route-06`, built on `route-09`'s views) routes with no marker and passes the routing, LVS, grid, placement and macro checks; it meets setup, and misses hold on `tx*_ready` at FF in both modes and slew on its scan enable tree (`runs/top-eco-02.rst`). The scan enable trees' nets were timed without their wires in every ECO pass (their names clashed with their buffers' in SPEF); with the fix, the stop's third pass was run again and its scan enable tree meets the slew limit, while the top's third pass predates the fix. The stop's third pass was run again with a new slew step, which sizes up the drivers of the pins still over the limit on their extracted wires, and the flow's report then read no pin over at SS; the whole sign-off ran on that layout with `--record` (setup +7.5 ps, hold +9.2 ps in `runs/signoff.csv`), but its verdict, its databases and the top's run on its views (`top-eco-03`, `runs/top-eco-03.rst`) were lost with the machine, so both levels are being built again from this flow. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
 
 ## Targets and results
 
@@ -46,6 +46,7 @@ Landed and working:
 * Two Rumur models of the slot protocol (`make model`, all eight configurations pass).
 * The stop on the previous flow (`route-09`): RTL to GDS and views in one `make`, setup +2.3 ps and hold met at SS and FF after two ECO passes.
 * The stop on this flow (`route-10`): a detailed route with no marker and the ECO in three passes, each routed with no marker. Its sign-off passes slack in both modes at every corner, routing, DRC and LVS, and no longer lists a tie net or a port without a buffer; VDD meets its 1% share of the IR budget.
+* A slew step in every ECO pass (`flow/eco_slew.tcl`): `repair_design` times the nets it changes without their wires, so the drivers of pins still over the limit on the extracted wires are sized up one drive step; on `route-10`'s third pass it cleared the 39 hop pins in one round (37 drivers).
 * The ECO's route in sessions of its own: the router's DRT-1231 stop on a routed net's pin (`route-10`, no cause found) is passed by taking that net's wire off and routing again, so `make` gets past the stop's ECO.
 * A third ECO pass in shift mode (`top-eco-02`): the scan inputs' hold (-104.8 ps at SS on `top-route-06`) and `scan_mode`'s slew (1.50 ns) are repaired, and the nets beside an earlier pass's router markers are routed again, which cleared the two markers at the stop's edge. The top's routing, LVS, grid, placement and macro checks pass on it.
 * The top balanced on the routed stop's latency and again on its own routed parasitics in the first ECO pass (`top-route-06`): the stop columns and register groups, up to 38 ps and 102 ps apart on the routed wires, were brought to the stops' flops with 9 delay buffers added and 10 taken out. Its final layout meets setup in both modes (+13.9 ps at SS in the flow), and the flat check across both levels meets the insertion and skew targets (501.1 to 577.7 ps, 76.6 ps at SS). `ref_clk` has its port buffer, and the PLL keep-out and Vt mix pass.
@@ -55,10 +56,11 @@ Landed and working:
 
 Open, in the order in which they hold the design back:
 
-* Slew: the scan enable trees' nets carried their buffers' names, which SPEF's nodes confuse with the buffers' pins, so every ECO pass timed them without their wires. With the renaming, the stop's third pass run again leaves 39 pins over at SS (worst 357.7 ps, in the hop logic) and passes at TT and FF (`runs/route-10.rst`); the top's third pass has not run again (235 pins, worst 611 ps on its scan enable tree).
+* Build results: the machine that held the databases of `route-10` and `top-eco-02` was replaced and they were lost; the stop is being built again from synthesis on this flow, and the top must follow on its views. The figures below name the runs that made them.
+* Slew: with the slew step, the stop's flow report on `route-10`'s last third pass read no pin over at SS, but the sign-off's verdict on it was lost. At the top, 59 pins on the stops' output pins to the wrap stations stay over at SS after the slew step (`top-eco-03`, up to 470 ps): a stop's pin cannot be sized, so these wires need repeaters on the top's side. Before the step: the scan enable trees' nets carried their buffers' names, which SPEF's nodes confuse with the buffers' pins, so every ECO pass timed them without their wires. With the renaming, the stop's third pass run again leaves 39 pins over at SS (worst 357.7 ps, in the hop logic) and passes at TT and FF (`runs/route-10.rst`); the top's third pass has not run again (235 pins, worst 611 ps on its scan enable tree).
 * The stop's VSS drop, 1.259% at an egress bank's macro pin, fed through the macro grid's M5 straps and single M5 to M6 vias.
 * Clock slew at TT in the stop: 67.0 ps against 60 ps on 9 flops of a receive skid buffer, whose leaf is narrower than the split limit.
-* The top (`top-eco-02`, on `route-09`'s views): hold on `tx*_ready` into the stops at FF (-7.6 ps) and in shift mode (-30.9 ps at FF), whose window needs the stop's tighter budget of `route-10`; the shift mode also loses the common clock path through the shift clock's input buffers (23 to 29 ps), which a port budget from a reference register does not credit back. The top has not been built on `route-10`. Its DRC and IR checks, and the project's flat checks, were not run on this layout; on `top-route-06`, flat setup missed by 20.5 ps at SS on `tx*_ready`.
+* The top (`top-eco-02`, on `route-09`'s views): hold on `tx*_ready` into the stops at FF (-7.6 ps) and in shift mode (-30.9 ps at FF), whose window needs the stop's tighter budget of `route-10`; the shift mode also loses the common clock path through the shift clock's input buffers (23 to 29 ps), which a port budget from a reference register does not credit back. The top's second pass on the views of `route-10`'s last pass (`top-eco-03`) started at -21.4 ps of hold at FF (a stop's `rst_n`); hold targets raised for shift mode in that pass stopped the hold repair from inserting any buffer and were taken out again, and the run was lost before its third pass. Its DRC and IR checks, and the project's flat checks, were not run on this layout; on `top-route-06`, flat setup missed by 20.5 ps at SS on `tx*_ready`.
 * The stop is 34,878 cells against about 22,000 at the depth nearest the plan. Most of the size is the 7,700 flops of the planned registers.
 * The bench cannot reach the PLL control's lock-lost branch, because the PLL model drops its lock only in reset; it is excluded from coverage with that reason. Scan is not simulated by the bench (the project's scan shift check covers it).
 * Not run: `make signoff` from a clean checkout.
