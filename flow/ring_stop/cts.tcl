@@ -114,11 +114,14 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 # Split wide leaves
 # One leaf of u_rx1's skid clock gate, a BUFx24 over 18 flops spread across
-# 36 x 32 um, gave 70.3 ps of clock slew at TT against 60 (route-09). A leaf
-# whose flops span more than 50 um, half-perimeter, gets a second driver for
-# the half of its flops farther along its longer side.
-set leaf_span_limit 50000
-set split_leaves 0
+# 36 x 32 um, gave 70.3 ps of clock slew at TT against 60 (route-09). Split
+# in two at a 50 um limit, one half of 9 flops still gave 67.0 ps over about
+# 65 um of routed wire (route-10). A leaf whose flops span more than 30 um,
+# half-perimeter, is now cut into one group per 30 um along its longer side,
+# each with its own driver.
+set leaf_span_limit 30000
+set leaf_groups_max 4
+set wide_leaves {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
@@ -138,31 +141,44 @@ foreach net [$block getNets] {
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $leaf_span_limit} {
-    continue
+  if {$width + $height > $leaf_span_limit} {
+    lappend wide_leaves [list $net $driver $sinks $width $height]
   }
+}
+
+set split_leaves 0
+foreach leaf $wide_leaves {
+  lassign $leaf net driver sinks width height
   set sinks [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set half [expr {[llength $sinks] / 2}]
-  set near [lmap sink [lrange $sinks 0 [expr {$half - 1}]] {lindex $sink 0}]
-  set far [lmap sink [lrange $sinks $half end] {lindex $sink 0}]
+  set groups [expr {min($leaf_groups_max, [llength $sinks] / 2,
+    int(ceil(double($width + $height) / $leaf_span_limit)))}]
+  set size [expr {int(ceil(double([llength $sinks]) / $groups))}]
   set leaf_buffer [$driver getInst]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] [$leaf_buffer getName]_split]
-  set split_net [odb::dbNet_create $block [$net getName]_split]
-  $split_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-  [$buffer findITerm Y] connect $split_net
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $split_net
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lmap sink [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $sink 0}]
+    if {[llength $members] == 0} {
+      continue
+    }
+    if {$group == 0} {
+      set buffer $leaf_buffer
+    } else {
+      set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] [$leaf_buffer getName]_split$group]
+      set split_net [odb::dbNet_create $block [$net getName]_split$group]
+      $split_net setSigType CLOCK
+      [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+      [$buffer findITerm Y] connect $split_net
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $split_net
+      }
+    }
+    lassign [centre_of $members] x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
   }
-  lassign [centre_of $near] x y
-  $leaf_buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  lassign [centre_of $far] x y
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
   incr split_leaves
-  puts [format "cts: split leaf %s over %.1f x %.1f um, %d flops" [$net getName] \
-    [expr {$width / 1000.0}] [expr {$height / 1000.0}] [llength $sinks]]
+  puts [format "cts: split leaf %s over %.1f x %.1f um, %d flops, in %d" [$net getName] \
+    [expr {$width / 1000.0}] [expr {$height / 1000.0}] [llength $sinks] $groups]
 }
 puts "cts: split $split_leaves wide leaves"
 

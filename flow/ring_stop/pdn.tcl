@@ -23,8 +23,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Macro grid
 # The macros carry their supply on M4 rails, which the M5 straps reach by vias.
+# The straps stand at half the M6 pitch, as in the core grid, because at the
+# full pitch VSS dropped 1.259% at a macro's pin, fed through single M5 to M6
+# vias of about 0.95 mA each (route-10).
 define_pdn_grid -name macros -macro -cells $macro_masters -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y] -voltage_domains CORE
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.2
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$strap_pitch / 2}] -offset 1.2
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
