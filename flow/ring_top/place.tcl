@@ -7,6 +7,53 @@ prepare_design
 read_sdc $flow_sdc
 estimate_parasitics -placement
 
+# Buffer the ring outputs that reach a wrap station
+# A stop's ring outputs are sized for the next stop's inputs across a 10 um
+# channel, while those of u_stop3 and u_stop7 run on to a wrap station's
+# registers over up to 100 um. On the stop's routed views 59 of them broke
+# the slew limit at SS by up to 150 ps, and a stop's pin has no cell to size
+# (top-eco-03). Each net from a ring output to the top's cells therefore
+# gets a buffer beside the stop's pin.
+set ring_buffer BUFx4f_ASAP7_75t_R
+set ring_master [[ord::get_db] findMaster $ring_buffer]
+set block [ord::get_db_block]
+set ring_nets {}
+foreach net [$block getNets] {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      if {[$iterm isOutputSignal] && [string match ring_out_* [[$iterm getMTerm] getName]]} {
+        set driver $iterm
+      }
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver ne "" && [llength $loads] > 0} {
+    lappend ring_nets [list $driver $loads]
+  }
+}
+set ring_buffers 0
+foreach entry $ring_nets {
+  lassign $entry driver loads
+  set buffer [odb::dbInst_create $block $ring_master ring_buffer_$ring_buffers]
+  set buffered_net [odb::dbNet_create $block ring_buffer_net_$ring_buffers]
+  [$buffer findITerm A] connect [$driver getNet]
+  [$buffer findITerm Y] connect $buffered_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  lassign [$driver getAvgXY] found x y
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  incr ring_buffers
+}
+puts "place: buffered $ring_buffers ring outputs at the wrap stations"
+estimate_parasitics -placement
+
 # Buffer ports and repair slew, load and fanout
 buffer_ports -inputs -outputs
 repair_design
