@@ -98,7 +98,7 @@ unset_dont_use [get_lib_cells HB*]
 # window, and this session sees the shift side alone. Padded here, the
 # management port lost 74.5 ps of functional setup to one HB4xp67 (the
 # top's third pass on top-route-06), so paths from and to the other ports
-# are left out.
+# are left out, unless the level has a step that bounds their padding.
 if {$pass == 3} {
   set functional_inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -112,8 +112,12 @@ if {$pass == 3} {
       lappend functional_outputs $port
     }
   }
-  set_false_path -hold -from $functional_inputs
-  set_false_path -hold -to $functional_outputs
+  if {[file exists flow/$design/eco_ports.tcl]} {
+    source flow/$design/eco_ports.tcl
+  } else {
+    set_false_path -hold -from $functional_inputs
+    set_false_path -hold -to $functional_outputs
+  }
 }
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells HB*]

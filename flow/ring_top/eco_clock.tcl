@@ -91,8 +91,8 @@ proc group_clock_pins {tap} {
 # Measure every branch before any change
 set columns {0 1 2 3}
 foreach column $columns {
-  set pins [get_pins [list u_stop$column/clk u_stop[expr {7 - $column}]/clk]]
-  set column_arrival($column) [routed_arrival $pins]
+  set column_pins [get_pins [list u_stop$column/clk u_stop[expr {7 - $column}]/clk]]
+  set column_arrival($column) [routed_arrival $column_pins]
 }
 set latest_column [tcl::mathfunc::max {*}[lmap column $columns {set column_arrival($column)}]]
 set taps {}
