@@ -120,6 +120,56 @@ if {$pass == 3} {
   }
 }
 repair_timing -hold -hold_margin $hold_margin
+
+# Move the new hold buffers beside their loads
+# The pass times a new net without its wire, so a hold buffer left at its
+# driver looked free while it drove the whole wire. On route-11 one at a
+# ring input drove 13.2 fF across half the stop in 231 ps, and that port's
+# path missed setup by 14.7 ps in sign-off. Beside its loads a buffer drives
+# a short wire, and the long one stays with the stronger driver before it.
+# A chain of buffers settles from its loads back, one buffer a round. A
+# buffer within 10 um of its loads stays, so that the pads at the SRAMs'
+# pins keep their spread.
+set hold_reach [expr {10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]] && [string match hold* [$inst getName]]} {
+    lappend hold_buffers $inst
+  }
+}
+set moved_buffers 0
+for {set round 0} {$round < 8} {incr round} {
+  foreach inst $hold_buffers {
+    set loads {}
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        foreach iterm [[$output getNet] getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+          }
+        }
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set x [expr {int($x / [llength $loads])}]
+    set y [expr {int($y / [llength $loads])}]
+    lassign [$inst getLocation] buffer_x buffer_y
+    if {abs($x - $buffer_x) + abs($y - $buffer_y) > $hold_reach} {
+      $inst setLocation $x $y
+      incr moved_buffers
+    }
+  }
+}
+puts "eco: [llength $hold_buffers] hold buffers, $moved_buffers moves beside their loads"
 set_dont_use [get_lib_cells HB*]
 foreach inst [$block getInsts] {
   set name [$inst getName]
