@@ -182,6 +182,44 @@ foreach leaf $wide_leaves {
 }
 puts "cts: split $split_leaves wide leaves"
 
+# Bring each leaf buffer to its flops
+# The tree builder leaves some leaf buffers at their place in the H-tree.
+# One of u_rx1's skid leaves was driven from 65 um away, and its 9 flops,
+# within 15 um of each other, saw 65.0 ps of clock slew at TT against 60
+# (route-11). A leaf buffer over 20 um from the centre of its flops is moved
+# to that centre with its dummy loads, so that the long wire is driven by
+# the stronger buffer above it.
+set leaf_reach 20000
+set moved_leaves 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      lappend flops $iterm
+    }
+  }
+  if {[llength $flops] == 0} {
+    continue
+  }
+  lassign [centre_of $flops] x y
+  set leaf_buffer [$driver getInst]
+  lassign [$leaf_buffer getLocation] buffer_x buffer_y
+  if {abs($x - $buffer_x) + abs($y - $buffer_y) > $leaf_reach} {
+    $leaf_buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    foreach iterm [$net getITerms] {
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        [$iterm getInst] setLocation [expr {int($x)}] [expr {int($y)}]
+      }
+    }
+    incr moved_leaves
+  }
+}
+puts "cts: moved $moved_leaves leaf buffers to their flops"
+
 # Find the leaf nets of the ungated tree
 # The walk goes down from the clock port through buffers and inverters only,
 # so that no SRAM lands behind a clock gate.
