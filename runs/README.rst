@@ -486,6 +486,16 @@ so every figure that involves a macro's timing rests on them.
      - 0
      - 0
      - 60%
+   * - ``route-11``
+     - rebuilt from synthesis, leaves cut per 30 um, macro grid at half pitch; three ECO passes, final layout and views
+     - 34,878
+     - 205.20 x 102.60
+     - -14.7 (sign-off)
+     - -39.6 (sign-off, 4 endpoints)
+     - +10.2 (sign-off)
+     - 0
+     - 0
+     - 60%
 
 Records:
 
@@ -532,6 +542,9 @@ Records:
 * ``top-eco-03.rst``: the top's second ECO pass on the views of ``route-10``'s
   last pass, with hold targets raised for shift mode, which repaired no hold
   endpoint.
+* ``route-11.rst``: the stop rebuilt with leaves cut per 30 um and the macro
+  grid at half pitch; its drop and slew pass, and a leaf buffer far from its
+  flops and a hold buffer at a ring input leave clock slew and setup open.
 
 ``ring_stop_place.png`` is the layout of ``place-14``, made by ``make image``
 (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``) from its
