@@ -129,11 +129,12 @@ repair_timing -hold -hold_margin $hold_margin
 # a short wire, and the long one stays with the stronger driver before it.
 # A chain of buffers settles from its loads back, one buffer a round. A
 # buffer within 10 um of its loads stays, so that the pads at the SRAMs'
-# pins keep their spread.
+# pins keep their spread. Buffers inside a module carry its path in their
+# names (route-12: 158 of 189, u_hop/hold*).
 set hold_reach [expr {10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set hold_buffers {}
 foreach inst [$block getInsts] {
-  if {![dict exists $masters [$inst getName]] && [string match hold* [$inst getName]]} {
+  if {![dict exists $masters [$inst getName]] && [string match hold* [lindex [split [$inst getName] /] end]]} {
     lappend hold_buffers $inst
   }
 }
