@@ -496,6 +496,26 @@ so every figure that involves a macro's timing rests on them.
      - 0
      - 0
      - 60%
+   * - ``route-12``
+     - leaf buffers at their flops, hold buffers beside their loads; three ECO passes, final layout and views
+     - 34,878
+     - 205.20 x 102.60
+     - -5.1 (sign-off)
+     - -21.7 (sign-off, 14 endpoints)
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 60%
+   * - ``top-route-07`` (top)
+     - on ``route-11``'s views with ring output buffers; three ECO passes and final layout
+     - 10,943
+     - 882.14 x 280.80
+     - +6.2 (flow file, after the third pass)
+     - 0.0
+     - -0.8 (flow file, FF)
+     - 0
+     - 0
+     - 70%
 
 Records:
 
@@ -545,6 +565,11 @@ Records:
 * ``route-11.rst``: the stop rebuilt with leaves cut per 30 um and the macro
   grid at half pitch; its drop and slew pass, and a leaf buffer far from its
   flops and a hold buffer at a ring input leave clock slew and setup open.
+* ``route-12.rst``: leaf buffers moved to their flops (clock slew passes)
+  and hold buffers moved beside their loads; setup and three slew pins open.
+* ``top-route-07.rst``: the top on ``route-11``'s views, with a buffer at
+  each ring output to a wrap station, the clock balance step's clash of
+  names and the shift-mode hold repair of the functional ports.
 
 ``ring_stop_place.png`` is the layout of ``place-14``, made by ``make image``
 (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``) from its
@@ -553,10 +578,9 @@ placed database.
 ``ring_stop_cts.png`` is the layout of ``cts-01`` after timing repair, made
 with the same two scripts from ``4_cts.odb``.
 
-``ring_stop_final.png`` is the final layout of ``route-09`` and
-``ring_top_final.png`` the final layout of ``top-eco-02``, made from the
-database of its third ECO pass (fillers grey), both made with the same
-scripts from each level's ``6_final.odb``.
+``ring_stop_final.png`` is the final layout of ``route-12`` and
+``ring_top_final.png`` the final layout of ``top-route-07``, both made with
+the same scripts from each level's ``6_final.odb``.
 
 ``ring_top_place.png`` is the layout of ``top-place-02``, made by
 ``make top-image`` (``flow/ring_top/layout_boxes.tcl`` and

@@ -4,7 +4,7 @@ This repository holds the multicast cell ring of a switch ASIC, from RTL to layo
 
 ![Routed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_final.png)
 
-The design is **not signed off**. The machine that held the earlier build results was replaced, so both levels were built again on this session's flow. The stop (`route-11`, built from synthesis at commit 8e8646c) passes DRC, LVS, routing, the power grid, static IR drop (0.71%), slew and hold in its sign-off; it misses setup by 14.7 ps on a ring input, padded by a hold buffer that the ECO left at the port, and clock slew at TT by 5 ps on a leaf whose buffer the tree left 65 um from its flops (`runs/route-11.rst`). The flow now moves such hold buffers and leaf buffers beside their loads; the stop built with both fixes (`route-12`) is recorded in `runs/` once it has run. The top is being built on `route-11`'s views with a buffer beside each stop ring output that reaches a wrap station, the clock balance step no longer rerouting every net, and the shift-mode pass padding the functional ports up to the functional setup bound (`top-route-07`). The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
+The design is **not signed off**. The machine that held the earlier build results was replaced, so both levels were built again. The stop's latest run (`route-12`, at commit 649c834) passes DRC, LVS, routing, the power grid, static IR drop (0.70%), clock slew and hold in its sign-off; it misses setup by 5.1 ps at SS on `tx1_ready` and slew on 3 ring input pins (`runs/route-12.rst`). The flow at this commit also finds the hold buffers inside modules (1f91a3d), which `route-12` missed, and has not been run. The top (`top-route-07`, at commit 0670c8f) was built on the views of the run before (`route-11`), with a buffer beside each stop ring output that reaches a wrap station; in its sign-off, setup and slew pass, and hold misses by 0.7 ps at FF in the functional mode and by 22.2 ps at FF in shift mode (`runs/top-route-07.rst`). The top's clock, routing, LVS, IR and DRC checks on that layout did not end in this session. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
 
 ## Targets and results
 
@@ -19,21 +19,21 @@ The design is **not signed off**. The machine that held the earlier build result
 | Mutants caught (stop) | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff run signoff/ring_stop.toml --only mutants` |
 | Mutants caught (top, outside CI) | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run signoff/ring_top.toml --only mutants` |
 | Coverage | 90% of lines and branches | stop 100% / 100%, top 100% / 99.8% | `signoff run --only coverage` (in CI) |
-| Stop cells | about 22,000 (ceiling 44,000) | 34,878 at synthesis (714 tie cells), 31,546 in the size check (buffers and ties aside), 44,047 routed with taps, `EGRESS_DEPTH` 64 | `route-11` |
+| Stop cells | about 22,000 (ceiling 44,000) | 34,878 at synthesis (714 tie cells), 31,546 in the size check (buffers and ties aside), 43,771 routed with taps, `EGRESS_DEPTH` 64 | `route-12` |
 | Top's own cells | about 13,000 (ceiling 26,000) | 10,943 at synthesis | `top-route-06` |
 | SRAM macros and PLL | 12 per stop, 96 in all, and the PLL | 12 per stop, 96, PLL placed | `route-10`, `top-route-06` |
-| Stop utilization | 56% | 56% placed, 60% routed, in a 205.20 x 102.60 um outline | `route-11` |
-| Stop setup at 888.8 ps, SS, 5% OCV, 30 ps | slack not negative | -14.7 ps at SS in the functional mode on 4 ring inputs, met elsewhere | sign-off on `route-11` |
-| Stop hold, 8 ps | slack not negative | met in both modes at every corner (+10.2 ps) | sign-off on `route-11` |
-| Stop routing | no overflow, no DRC marker | 0 overflow, 0 markers after every ECO pass; routing, DRC and LVS checks pass | `route-11` |
-| Stop static IR drop | 1% of the 3% core budget | VDD 0.703%, VSS 0.710% | sign-off on `route-11` |
+| Stop utilization | 56% | 56% placed, 60% routed, in a 205.20 x 102.60 um outline | `route-12` |
+| Stop setup at 888.8 ps, SS, 5% OCV, 30 ps | slack not negative | -5.1 ps at SS in the functional mode on 14 endpoints (`tx1_ready`), met elsewhere | sign-off on `route-12` |
+| Stop hold, 8 ps | slack not negative | met in both modes at every corner (+10.1 ps) | sign-off on `route-12` |
+| Stop routing | no overflow, no DRC marker | 0 overflow, 0 markers after every ECO pass; routing, DRC and LVS checks pass | `route-12` |
+| Stop static IR drop | 1% of the 3% core budget | VDD 0.690%, VSS 0.696% | sign-off on `route-12` |
 | Clock insertion, PLL output to any flop | at most 595 ps | 501.1 to 577.7 ps at SS, 340.8 to 416.2 ps at FF | flat check on `route-09` and `top-route-06` |
 | Clock skew across levels | at most 100 ps | 76.6 ps at SS, 75.4 ps at FF | flat check on `route-09` and `top-route-06` |
-| Top setup and hold | slack not negative | setup met in both modes at every corner (+15.9 ps at SS in the flow); hold on `tx*_ready` into the stops -7.6 ps at FF, and in shift mode -11.2 ps at TT and -30.9 ps at FF; shift hold from the scan inputs met | sign-off on `top-eco-02` (timing checks) |
-| Top routing | no overflow, no DRC marker | 0 overflow, 0 markers after the third ECO pass; routing and LVS checks pass, DRC not run | `top-eco-02` |
-| SLVT share | at most 28% of cells | 3.1% stop (final report), 3.7% top | `route-11`, `top-route-06` |
+| Top setup and hold | slack not negative | setup met in both modes at every corner; hold -0.7 ps at FF in the functional mode (3 endpoints) and -22.2 ps at FF in shift mode (42), `tx*_ready` into the stops | sign-off on `top-route-07` (timing checks, on `route-11`'s views) |
+| Top routing | no overflow, no DRC marker | 0 overflow, 0 markers after the third ECO pass; the routing, LVS and DRC checks did not end in this session (routing and LVS passed on `top-eco-02`) | `top-route-07` |
+| SLVT share | at most 28% of cells | 3.2% stop (final report), 3.7% top | `route-12`, `top-route-06` |
 | PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes | `checks` on `top-route-06` (not run on `top-eco-02`) |
-| Sign-off | SIGNOFF PASS at both levels | stop: SIGNOFF FAIL on slack (setup) and open on clock slew at TT, every other check passing; top's timing and layout checks on `top-eco-02`: clocks, sdc, constrained, exceptions, parasitics, corners, placement, grid, macros, routing and LVS pass, slack (hold) and electrical open; DRC, IR and the function checks not run at the top (see `signoff/pending`) | `route-11`, `top-eco-02` |
+| Sign-off | SIGNOFF PASS at both levels | stop: SIGNOFF FAIL on slack (setup) and open on slew, every other check passing; top on `top-route-07`: placement, grid, parasitics, corners and electrical pass, slack (hold) open, the other checks not ended (see `signoff/pending`) | `route-12`, `top-route-07` |
 
 ## What is done and what is open
 
@@ -46,7 +46,8 @@ Landed and working:
 * Two Rumur models of the slot protocol (`make model`, all eight configurations pass).
 * The stop on the previous flow (`route-09`): RTL to GDS and views in one `make`, setup +2.3 ps and hold met at SS and FF after two ECO passes.
 * The stop on this flow (`route-10`): a detailed route with no marker and the ECO in three passes, each routed with no marker. Its sign-off passes slack in both modes at every corner, routing, DRC and LVS, and no longer lists a tie net or a port without a buffer; VDD meets its 1% share of the IR budget.
-* The stop rebuilt from synthesis on this flow (`route-11`): no router marker in any pass, and its sign-off passes DRC, LVS, routing, the grid, static IR drop (0.71%, with the macro grid's M5 straps at half pitch), slew, capacitance and hold.
+* The stop rebuilt from synthesis (`route-11`, `route-12`): no router marker in any pass; `route-12`'s sign-off passes DRC, LVS, routing, the grid, static IR drop (0.70%, with the macro grid's M5 straps at half pitch), clock slew (25.4 ps at TT, with leaf buffers moved to their flops) and hold.
+* A buffer beside each stop ring output that reaches a wrap station (`top-route-07`): slew passes at the top.
 * A slew step in every ECO pass (`flow/eco_slew.tcl`): `repair_design` times the nets it changes without their wires, so the drivers of pins still over the limit on the extracted wires are sized up one drive step; on `route-10`'s third pass it cleared the 39 hop pins in one round (37 drivers).
 * The ECO's route in sessions of its own: the router's DRT-1231 stop on a routed net's pin (`route-10`, no cause found) is passed by taking that net's wire off and routing again, so `make` gets past the stop's ECO.
 * A third ECO pass in shift mode (`top-eco-02`): the scan inputs' hold (-104.8 ps at SS on `top-route-06`) and `scan_mode`'s slew (1.50 ns) are repaired, and the nets beside an earlier pass's router markers are routed again, which cleared the two markers at the stop's edge. The top's routing, LVS, grid, placement and macro checks pass on it.
@@ -57,9 +58,9 @@ Landed and working:
 
 Open, in the order in which they hold the design back:
 
-* The stop (`route-11`): setup misses by 14.7 ps at SS on four ring inputs, padded by a hold buffer that the ECO placed at the port, and clock slew at TT reads 65.0 ps against 60 on 15 pins of a leaf whose buffer stands 65 um from its flops. The flow now moves both kinds of buffer beside their loads (commits 9ed4f8b and 649c834); their stop (`route-12`) has not yet been signed off.
-* Slew at the top: 59 stop output pins to the wrap stations stayed over the limit at SS on `top-eco-03` (up to 470 ps). Each stop ring output that reaches a wrap station now gets a buffer beside the stop's pin at placement (1,114 buffers, commit 8e8646c); the top built with them (`top-route-07`) has not yet been signed off. The top's scan enable tree (235 pins on `top-eco-02`) has not been judged since its nets were renamed for extraction.
-* The top (`top-eco-02`, on `route-09`'s views): hold on `tx*_ready` into the stops at FF (-7.6 ps) and in shift mode (-30.9 ps at FF), whose window needs the stop's tighter budget of `route-10`; the shift mode also loses the common clock path through the shift clock's input buffers (23 to 29 ps), which a port budget from a reference register does not credit back. The top's second pass on the views of `route-10`'s last pass (`top-eco-03`) started at -21.4 ps of hold at FF (a stop's `rst_n`); hold targets raised for shift mode in that pass stopped the hold repair from inserting any buffer and were taken out again, and the run was lost before its third pass. Its DRC and IR checks, and the project's flat checks, were not run on this layout; on `top-route-06`, flat setup missed by 20.5 ps at SS on `tx*_ready`.
+* The stop (`route-12`): setup misses by 5.1 ps at SS on 14 endpoints from `tx1_ready`, and 3 ring input pins miss the slew limit at SS (up to 364.8 ps), one of them fed over 95 um of wire with no cell between. The flow at this commit also moves the hold buffers inside modules, which `route-12` missed (158 of 189).
+* The top (`top-route-07`, on `route-11`'s views): hold at FF, -0.7 ps in the functional mode and -22.2 ps in shift mode on `tx*_ready` into the stops, after the third pass padded the functional ports up to the core clock period and stopped with RSZ-0064; its clock, routing, LVS, IR and DRC checks did not end in this session, and it has not been built on `route-12`'s views.
+* The project's flat timing, clock and keep-out checks were not run on `top-route-07`; on `top-route-06`, flat setup missed by 20.5 ps at SS on `tx*_ready`.
 * The stop is 34,878 cells against about 22,000 at the depth nearest the plan. Most of the size is the 7,700 flops of the planned registers.
 * The bench cannot reach the PLL control's lock-lost branch, because the PLL model drops its lock only in reset; it is excluded from coverage with that reason. Scan is not simulated by the bench (the project's scan shift check covers it).
 * Not run: `make signoff` from a clean checkout.
