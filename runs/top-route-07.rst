@@ -50,9 +50,11 @@ The timing and layout checks were started with ``--only`` and eight
 threads in all, DRC in a run of its own. When this record was written,
 these had ended::
 
-   PASS  placement, parasitics, corners, grid
+   PASS  placement, parasitics, corners, grid, lvs, constrained, exceptions, sdc
    FAIL  electrical   13 of 14 items passed (the pending row now has nothing under it, removed)
    OPEN  slack        33 of 36 items passed
+   FAIL  clocks       8 of 10 items passed
+           slew/func/TT: 79.671 ps (at most 60), u_wrap_east/ring_out_payload[302]$_DFF_P_/CLK; 2 of 3240 pins over
 
 Setup is met in both modes at every corner. Hold misses:
 
@@ -72,7 +74,8 @@ Setup is met in both modes at every corner. Hold misses:
      - -30.9 ps on 226
      - -22.2 ps on 42 (``tx4_ready`` to ``u_stop2/tx0_ready``)
 
-Slew now passes at the top. The clocks, routing, LVS, macros, constraint,
+Slew now passes at the top. Clock slew at TT misses on 2 wrap station
+flops (79.7 ps), whose cause has not been looked into. The routing, macros,
 IR and DRC checks had not ended, and their results are not recorded.
 
 Not run: the function checks (bench, gatesim, equivalence, coverage) at

@@ -4,7 +4,7 @@ This repository holds the multicast cell ring of a switch ASIC, from RTL to layo
 
 ![Routed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_final.png)
 
-The design is **not signed off**. The machine that held the earlier build results was replaced, so both levels were built again. The stop's latest run (`route-12`, at commit 649c834) passes DRC, LVS, routing, the power grid, static IR drop (0.70%), clock slew and hold in its sign-off; it misses setup by 5.1 ps at SS on `tx1_ready` and slew on 3 ring input pins (`runs/route-12.rst`). The flow at this commit also finds the hold buffers inside modules (1f91a3d), which `route-12` missed, and has not been run. The top (`top-route-07`, at commit 0670c8f) was built on the views of the run before (`route-11`), with a buffer beside each stop ring output that reaches a wrap station; in its sign-off, setup and slew pass, and hold misses by 0.7 ps at FF in the functional mode and by 22.2 ps at FF in shift mode (`runs/top-route-07.rst`). The top's clock, routing, LVS, IR and DRC checks on that layout did not end in this session. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
+The design is **not signed off**. The machine that held the earlier build results was replaced, so both levels were built again. The stop's latest run (`route-12`, at commit 649c834) passes DRC, LVS, routing, the power grid, static IR drop (0.70%), clock slew and hold in its sign-off; it misses setup by 5.1 ps at SS on `tx1_ready` and slew on 3 ring input pins (`runs/route-12.rst`). The flow at this commit also finds the hold buffers inside modules (1f91a3d), which `route-12` missed, and has not been run. The top (`top-route-07`, at commit 0670c8f) was built on the views of the run before (`route-11`), with a buffer beside each stop ring output that reaches a wrap station; in its sign-off, setup and slew pass, and hold misses by 0.7 ps at FF in the functional mode and by 22.2 ps at FF in shift mode (`runs/top-route-07.rst`). Clock slew at TT misses on 2 wrap station flops (79.7 ps), and the top's routing, IR and DRC checks on that layout did not end in this session. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
 
 ## Targets and results
 
@@ -33,7 +33,7 @@ The design is **not signed off**. The machine that held the earlier build result
 | Top routing | no overflow, no DRC marker | 0 overflow, 0 markers after the third ECO pass; the routing, LVS and DRC checks did not end in this session (routing and LVS passed on `top-eco-02`) | `top-route-07` |
 | SLVT share | at most 28% of cells | 3.2% stop (final report), 3.7% top | `route-12`, `top-route-06` |
 | PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes | `checks` on `top-route-06` (not run on `top-eco-02`) |
-| Sign-off | SIGNOFF PASS at both levels | stop: SIGNOFF FAIL on slack (setup) and open on slew, every other check passing; top on `top-route-07`: placement, grid, parasitics, corners and electrical pass, slack (hold) open, the other checks not ended (see `signoff/pending`) | `route-12`, `top-route-07` |
+| Sign-off | SIGNOFF PASS at both levels | stop: SIGNOFF FAIL on slack (setup) and open on slew, every other check passing; top on `top-route-07`: placement, grid, parasitics, corners, electrical, LVS, sdc, constrained and exceptions pass, slack (hold) and clocks (TT clock slew on 2 pins) open, routing, macros, IR and DRC not ended (see `signoff/pending`) | `route-12`, `top-route-07` |
 
 ## What is done and what is open
 
@@ -59,7 +59,7 @@ Landed and working:
 Open, in the order in which they hold the design back:
 
 * The stop (`route-12`): setup misses by 5.1 ps at SS on 14 endpoints from `tx1_ready`, and 3 ring input pins miss the slew limit at SS (up to 364.8 ps), one of them fed over 95 um of wire with no cell between. The flow at this commit also moves the hold buffers inside modules, which `route-12` missed (158 of 189).
-* The top (`top-route-07`, on `route-11`'s views): hold at FF, -0.7 ps in the functional mode and -22.2 ps in shift mode on `tx*_ready` into the stops, after the third pass padded the functional ports up to the core clock period and stopped with RSZ-0064; its clock, routing, LVS, IR and DRC checks did not end in this session, and it has not been built on `route-12`'s views.
+* The top (`top-route-07`, on `route-11`'s views): hold at FF, -0.7 ps in the functional mode and -22.2 ps in shift mode on `tx*_ready` into the stops, after the third pass padded the functional ports up to the core clock period and stopped with RSZ-0064; clock slew at TT misses on 2 wrap station flops (79.7 ps); its routing, IR and DRC checks did not end in this session, and it has not been built on `route-12`'s views.
 * The project's flat timing, clock and keep-out checks were not run on `top-route-07`; on `top-route-06`, flat setup missed by 20.5 ps at SS on `tx*_ready`.
 * The stop is 34,878 cells against about 22,000 at the depth nearest the plan. Most of the size is the 7,700 flops of the planned registers.
 * The bench cannot reach the PLL control's lock-lost branch, because the PLL model drops its lock only in reset; it is excluded from coverage with that reason. Scan is not simulated by the bench (the project's scan shift check covers it).
