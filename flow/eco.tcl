@@ -87,6 +87,51 @@ foreach {port value} $held_ports {
 }
 repair_timing -setup -setup_margin 0
 
+# Speed up hold buffers on paths that miss setup
+# The tree's hold repair padded paths against clock arrivals that the later
+# balancing moved, and repair_timing never resizes a delay cell. On route-12
+# two HB4xp67 cells put 210 ps at SS on tx1_ready's path into u_tx1's
+# occupancy, which missed setup by 5.1 ps with 53 ps of hold slack left at
+# FF. Each such buffer takes the fastest of these cells that keeps the hold
+# margin on every path through it.
+proc hold_slack_through {pin} {
+  set ends [find_timing_paths -path_delay min -through $pin -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return 1.0
+  }
+  return [[lindex $ends 0] slack]
+}
+set trimmed 0
+set trim_buffers {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    set cell [$pin instance]
+    if {[regexp {^HB[1-4]xp67_} [get_property $cell ref_name]]} {
+      lappend trim_buffers [get_full_name $cell]
+    }
+  }
+}
+foreach name [lsort -unique $trim_buffers] {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  regexp {^HB([1-4])xp67_ASAP7_75t_(\w+)$} $master -> size flavor
+  set faster_cells [list BUFx2_ASAP7_75t_$flavor]
+  for {set step 1} {$step < $size} {incr step} {
+    lappend faster_cells HB${step}xp67_ASAP7_75t_$flavor
+  }
+  set output [get_pins $name/Y]
+  foreach faster $faster_cells {
+    replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+    if {[hold_slack_through $output] >= $hold_margin * 1e-12} {
+      puts "eco: $name $master to $faster"
+      incr trimmed
+      break
+    }
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  }
+}
+puts "eco: [llength [lsort -unique $trim_buffers]] delay cells on paths that miss setup, $trimmed made faster"
+
 # Free the delay cells for hold repair alone
 # With them free from the start, slew repair used an HB1xp67 as a repeater
 # on a long wire of the egress, and the stop's setup fell from -21.3 to

@@ -52,6 +52,9 @@ proc stronger_cell {master} {
 set slew_report $reports/${result}_slew.rpt
 set resized {}
 set unsized {}
+set port_nets {}
+set port_repeater BUFx6f_ASAP7_75t_R
+set repeaters 0
 for {set round 1} {$round <= 4} {incr round} {
   set violators [slew_violators $slew_report]
   puts "eco_slew: round $round, [llength $violators] pins over the slew limit at SS"
@@ -75,9 +78,43 @@ for {set round 1} {$round <= 4} {incr round} {
       set found 1
     }
     if {!$found} {
-      lappend unsized $name
+      set ports [get_ports -quiet -of_objects [get_nets -of_objects $pin]]
+      if {[llength $ports] == 1 && [get_property $ports direction] eq "input"} {
+        lappend port_nets [get_full_name [get_nets -of_objects $pin]]
+      } else {
+        lappend unsized $name
+      }
     }
   }
+
+  # Put a repeater beside each input port whose own wire is too slow
+  # The port's driver lies outside the level, so the wire is cut at the pin.
+  # A ring input runs half the stop to its register, and the router took
+  # ring_in_payload[23] over 220 um of wire around the ingress macros, which
+  # read 364.8 ps at SS (route-12).
+  foreach name [lsort -unique $port_nets] {
+    set net [$block findNet $name]
+    set port [lindex [$net getBTerms] 0]
+    set loads [$net getITerms]
+    incr repeaters
+    set repeater_name port_repeater_${pass}_$repeaters
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $port_repeater] $repeater_name]
+    set repeated_net [odb::dbNet_create $block ${repeater_name}_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $repeated_net
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeated_net
+    set pin_box [$port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$repeater getMaster] getWidth])}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$repeater getMaster] getHeight])}]
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    puts "eco_slew: $repeater_name repeats $name beside its pin"
+  }
+  set port_nets {}
   foreach name [lsort -unique $drivers] {
     set inst [get_cells $name]
     set master [get_property $inst ref_name]
@@ -91,7 +128,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 set left [slew_violators $slew_report]
-puts "eco_slew: [llength [lsort -unique $resized]] drivers sized up, [llength $left] pins left over the limit"
+puts "eco_slew: [llength [lsort -unique $resized]] drivers sized up, $repeaters port repeaters, [llength $left] pins left over the limit"
 foreach name [lsort -unique $unsized] {
   puts "eco_slew: no stronger driver for $name"
 }
