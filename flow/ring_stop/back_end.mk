@@ -9,7 +9,7 @@ STOP_BACK_ENV = $(STOP_ENV) THREADS=$(STOP_BACK_THREADS)
 
 # Clock tree, timing repair and detailed placement
 $(STOP)/cts.hash: FORCE
-	$(call stamp,$@,$(STOP_COMMON) flow/scan_reorder.tcl flow/ring_stop/cts.tcl,$(TOOLS) $(STOP_BACK_THREADS))
+	$(call stamp,$@,$(STOP_COMMON) flow/scan_reorder.tcl flow/clock_leaves.tcl flow/ring_stop/cts.tcl,$(TOOLS) $(STOP_BACK_THREADS))
 
 $(STOP)/4_cts.odb: $(STOP)/cts.hash $(STOP)/3_place.odb
 	$(STOP_BACK_ENV) openroad -no_init -exit flow/ring_stop/cts.tcl > $(STOP)/logs/4_cts.log 2>&1 || (tail -30 $(STOP)/logs/4_cts.log; false)

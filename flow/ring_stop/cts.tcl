@@ -1,5 +1,6 @@
 # ring_stop clock tree
 source flow/common.tcl
+source flow/clock_leaves.tcl
 source flow/ring_stop/setup.tcl
 
 read_db $build/3_place.odb
@@ -51,16 +52,6 @@ puts "cts: upsized $gates clock gates to $clock_gate"
 # over the limit is cloned into groups of neighbouring flops, sorted by x.
 set gate_limit 80
 set gate_group 64
-proc centre_of {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set x [expr {$x + $pin_x}]
-    set y [expr {$y + $pin_y}]
-  }
-  list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -112,113 +103,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers 40 -repair_clock_nets
 
-# Split wide leaves
-# One leaf of u_rx1's skid clock gate, a BUFx24 over 18 flops spread across
-# 36 x 32 um, gave 70.3 ps of clock slew at TT against 60 (route-09). Split
-# in two at a 50 um limit, one half of 9 flops still gave 67.0 ps over about
-# 65 um of routed wire (route-10). A leaf whose flops span more than 30 um,
-# half-perimeter, is now cut into one group per 30 um along its longer side,
-# each with its own driver.
-set leaf_span_limit 30000
-set leaf_groups_max 4
-set wide_leaves {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
-    continue
-  }
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $iterm $x $y]
-    }
-  }
-  if {[llength $sinks] < 4} {
-    continue
-  }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height > $leaf_span_limit} {
-    lappend wide_leaves [list $net $driver $sinks $width $height]
-  }
-}
-
-set split_leaves 0
-foreach leaf $wide_leaves {
-  lassign $leaf net driver sinks width height
-  set sinks [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set groups [expr {min($leaf_groups_max, [llength $sinks] / 2,
-    int(ceil(double($width + $height) / $leaf_span_limit)))}]
-  set size [expr {int(ceil(double([llength $sinks]) / $groups))}]
-  set leaf_buffer [$driver getInst]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lmap sink [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $sink 0}]
-    if {[llength $members] == 0} {
-      continue
-    }
-    if {$group == 0} {
-      set buffer $leaf_buffer
-    } else {
-      set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] [$leaf_buffer getName]_split$group]
-      set split_net [odb::dbNet_create $block [$net getName]_split$group]
-      $split_net setSigType CLOCK
-      [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-      [$buffer findITerm Y] connect $split_net
-      foreach iterm $members {
-        $iterm disconnect
-        $iterm connect $split_net
-      }
-    }
-    lassign [centre_of $members] x y
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-  }
-  incr split_leaves
-  puts [format "cts: split leaf %s over %.1f x %.1f um, %d flops, in %d" [$net getName] \
-    [expr {$width / 1000.0}] [expr {$height / 1000.0}] [llength $sinks] $groups]
-}
-puts "cts: split $split_leaves wide leaves"
-
-# Bring each leaf buffer to its flops
-# The tree builder leaves some leaf buffers at their place in the H-tree.
-# One of u_rx1's skid leaves was driven from 65 um away, and its 9 flops,
-# within 15 um of each other, saw 65.0 ps of clock slew at TT against 60
-# (route-11). A leaf buffer over 20 um from the centre of its flops is moved
-# to that centre with its dummy loads, so that the long wire is driven by
-# the stronger buffer above it.
-set leaf_reach 20000
-set moved_leaves 0
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
-    continue
-  }
-  set flops {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-      lappend flops $iterm
-    }
-  }
-  if {[llength $flops] == 0} {
-    continue
-  }
-  lassign [centre_of $flops] x y
-  set leaf_buffer [$driver getInst]
-  lassign [$leaf_buffer getLocation] buffer_x buffer_y
-  if {abs($x - $buffer_x) + abs($y - $buffer_y) > $leaf_reach} {
-    $leaf_buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    foreach iterm [$net getITerms] {
-      if {[string match clkload* [[$iterm getInst] getName]]} {
-        [$iterm getInst] setLocation [expr {int($x)}] [expr {int($y)}]
-      }
-    }
-    incr moved_leaves
-  }
-}
-puts "cts: moved $moved_leaves leaf buffers to their flops"
+# Split wide leaves and bring their buffers to the flops
+# A leaf over 30 um, half-perimeter, is cut in up to four groups, and a leaf
+# buffer over 20 um from its flops' centre is moved there.
+split_wide_leaves $block 30000 4
+move_leaf_buffers $block 20000
 
 # Find the leaf nets of the ungated tree
 # The walk goes down from the clock port through buffers and inverters only,

@@ -1,5 +1,6 @@
 # ring_top clock tree
 source flow/common.tcl
+source flow/clock_leaves.tcl
 source flow/ring_top/setup.tcl
 
 read_db $build/3_place.odb
@@ -199,6 +200,63 @@ foreach iterm $reference_loads {
 }
 puts [format "cts: ref_clk buffered at its port and %d times to the PLL" $reference_stages]
 
+# Buffer the shift clock from its port to the clock root
+# Placement repair left scan_clk on a chain of BUFx2 and BUFx3 cells, 136 ps
+# at FF from the west edge to the clock root's mux. Both the shift clock's
+# budget register and every stop's clk pin lie behind that chain, but a
+# budget from a register gets no reconvergence credit, so the chain's early
+# and late delays counted against hold in full (top-route-07: tx4_ready into
+# u_stop2 missed hold by 22.2 ps in shift mode at FF and by 0.7 ps in the
+# functional mode). The repair buffers are taken out, and a strong SLVT
+# chain with one buffer at least every 100 um takes their place.
+set shift_port_net [[$block findBTerm scan_clk] getNet]
+set shift_loads {}
+set shift_net $shift_port_net
+set removed_buffers 0
+while {1} {
+  set next_net ""
+  foreach iterm [$shift_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && $next_net eq ""} {
+      set next_net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      incr removed_buffers
+    } else {
+      lappend shift_loads $iterm
+    }
+  }
+  if {$shift_net ne $shift_port_net} {
+    foreach iterm $shift_loads {
+      if {[$iterm getNet] eq $shift_net} {
+        $iterm disconnect
+      }
+    }
+    odb::dbNet_destroy $shift_net
+  }
+  if {$next_net eq ""} {
+    break
+  }
+  set shift_net $next_net
+}
+set port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+lassign [centre_of $shift_loads] load_x load_y
+set shift_buffer BUFx16f_ASAP7_75t_SL
+set shift_stages [expr {int(ceil((abs($load_x - $port_x) + abs($load_y - $port_y)) / double($stage_length)))}]
+set shift_chain_net [add_clock_buffer clkbuf_scan_port $shift_buffer $shift_port_net $port_x $port_y]
+set shift_chain_net [add_clock_chain clkbuf_scan $shift_buffer $shift_chain_net $port_x $port_y $load_x $load_y $shift_stages]
+foreach iterm $shift_loads {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $shift_chain_net
+}
+puts [format "cts: scan_clk's %d repair buffers replaced by one at its port and %d to the clock root" $removed_buffers $shift_stages]
+
 # Build the register trees of both clocks from BUFx12f and larger
 # The tree builder gets the tap nets and the reference clock's net only, so
 # the chains and the stop tree are left as they are.
@@ -213,6 +271,11 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffers \
   -clk_nets [concat $tap_nets [list [$reference_net getName]]] \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
   -distance_between_buffers 40
+
+# Buffer flops on branch nets, split wide leaves, bring buffers to the flops
+buffer_branch_flops $block
+split_wide_leaves $block 30000 4
+move_leaf_buffers $block 20000
 
 # Legalize the tree buffers
 # The clocks are propagated here and the constraints read again only after

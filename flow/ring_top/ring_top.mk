@@ -133,7 +133,7 @@ TOP_BACK_COMMON := $(TOP_COMMON) $(TOP_STOP_VIEWS)/ring_stop_ss.lib $(TOP_STOP_V
 
 # Clock tree, balance to the stops' flops, timing repair and legalization
 $(TOP)/cts.hash: $(ABSTRACT)/ring_stop.lef $(TOP_STOP_VIEWS)/ring_stop.lef FORCE
-	$(call stamp,$@,$(TOP_BACK_COMMON) flow/ring_top/cts.tcl,$(TOOLS) $(TOP_BACK_THREADS) $(TOP_STOP_VIEWS))
+	$(call stamp,$@,$(TOP_BACK_COMMON) flow/clock_leaves.tcl flow/ring_top/cts.tcl,$(TOOLS) $(TOP_BACK_THREADS) $(TOP_STOP_VIEWS))
 
 $(TOP)/4_cts.odb: $(TOP)/cts.hash $(TOP)/3_place.odb
 	$(TOP_BACK_ENV) openroad -no_init -exit flow/ring_top/cts.tcl > $(TOP)/logs/4_cts.log 2>&1 || (tail -30 $(TOP)/logs/4_cts.log; false)
