@@ -87,13 +87,16 @@ foreach {port value} $held_ports {
 }
 repair_timing -setup -setup_margin 0
 
-# Speed up hold buffers on paths that miss setup
+# Speed up hold buffers on paths near a setup miss
 # The tree's hold repair padded paths against clock arrivals that the later
 # balancing moved, and repair_timing never resizes a delay cell. On route-12
 # two HB4xp67 cells put 210 ps at SS on tx1_ready's path into u_tx1's
-# occupancy, which missed setup by 5.1 ps with 53 ps of hold slack left at
-# FF. Each such buffer takes the fastest of these cells that keeps the hold
-# margin on every path through it.
+# occupancy, which missed setup by 5.1 ps in sign-off with 53 ps of hold
+# slack left at FF. Each delay cell on a path within the guard band takes
+# the fastest of these cells that keeps the hold margin on every path
+# through it. The band covers what the shift-mode pass and sign-off's own
+# extraction take later (route-12 met setup after its second pass, then read
+# -4.1 ps in the final report and -5.1 ps in sign-off).
 proc hold_slack_through {pin} {
   set ends [find_timing_paths -path_delay min -through $pin -group_path_count 1 -endpoint_path_count 1]
   if {[llength $ends] == 0} {
@@ -101,9 +104,10 @@ proc hold_slack_through {pin} {
   }
   return [[lindex $ends 0] slack]
 }
+set setup_guard 15
 set trimmed 0
 set trim_buffers {}
-foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -path_delay max -slack_max $setup_guard -group_path_count 10000 -endpoint_path_count 1] {
   foreach pin [[$path_end path] pins] {
     set cell [$pin instance]
     if {[regexp {^HB[1-4]xp67_} [get_property $cell ref_name]]} {
@@ -130,7 +134,7 @@ foreach name [lsort -unique $trim_buffers] {
     replace_cell $cell [lindex [get_lib_cells */$master] 0]
   }
 }
-puts "eco: [llength [lsort -unique $trim_buffers]] delay cells on paths that miss setup, $trimmed made faster"
+puts "eco: [llength [lsort -unique $trim_buffers]] delay cells on paths within $setup_guard ps of a setup miss, $trimmed made faster"
 
 # Free the delay cells for hold repair alone
 # With them free from the start, slew repair used an HB1xp67 as a repeater
@@ -165,6 +169,71 @@ if {$pass == 3} {
   }
 }
 repair_timing -hold -hold_margin $hold_margin
+
+# Pad the hold misses that repair left
+# repair_timing -hold gives up on some endpoints with RSZ-0064 although
+# setup leaves room (top-route-07's second pass left tx4_ready into u_stop2
+# at +0.5 ps at FF, and -0.7 ps in sign-off, with 90 ps of setup slack at
+# SS). Each endpoint still below the margin gets a delay cell at its pin,
+# grown until hold meets the margin or setup would fail, and taken out
+# again if even the smallest breaks setup.
+proc worst_slack_at {pin min_max} {
+  set ends [find_timing_paths -path_delay $min_max -through $pin -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return 1.0
+  }
+  return [[lindex $ends 0] slack]
+}
+set pad_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set pad_loads {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 -endpoint_path_count 1] {
+  if {![[$path_end pin] is_top_level_port]} {
+    lappend pad_loads [get_full_name [$path_end pin]]
+  }
+}
+set pads 0
+set dropped_pads 0
+foreach load_name $pad_loads {
+  set load [get_pins $load_name]
+  if {[worst_slack_at $load min] >= $hold_margin * 1e-12} {
+    continue
+  }
+  insert_buffer -buffer_cell [lindex [get_lib_cells */[lindex $pad_cells 0]] 0] -load_pins [get_pins [get_full_name $load]] \
+    -buffer_name hold_pad_${pass}_[incr pads] -net_name hold_pad_${pass}_${pads}_net
+  set load_iterm [[sta::sta_to_db_inst [$load instance]] findITerm [lindex [split [get_full_name $load] /] end]]
+  set pad_inst [[[$load_iterm getNet] getFirstOutput] getInst]
+  set name [$pad_inst getName]
+  set cell [get_cells $name]
+  set kept ""
+  foreach pad $pad_cells {
+    replace_cell $cell [lindex [get_lib_cells */$pad] 0]
+    if {[worst_slack_at [get_pins $name/Y] max] < 0} {
+      break
+    }
+    set kept $pad
+    if {[worst_slack_at $load min] >= $hold_margin * 1e-12} {
+      break
+    }
+  }
+  if {$kept ne ""} {
+    replace_cell $cell [lindex [get_lib_cells */$kept] 0]
+    puts [format "eco: %s (%s) before %s, hold %.1f ps" $name $kept [get_full_name $load] [expr {[worst_slack_at $load min] * 1e12}]]
+    continue
+  }
+  set input_net [[$pad_inst findITerm A] getNet]
+  set output_net [[$pad_inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $pad_inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $pad_inst
+  odb::dbNet_destroy $output_net
+  incr dropped_pads
+  puts "eco: no delay cell fits before [get_full_name $load] without a setup miss"
+}
+puts "eco: [expr {$pads - $dropped_pads}] delay cells added at hold misses that repair left, $dropped_pads left without"
 
 # Move the new hold buffers beside their loads
 # The pass times a new net without its wire, so a hold buffer left at its
