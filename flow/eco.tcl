@@ -85,7 +85,14 @@ source flow/eco_slew.tcl
 foreach {port value} $held_ports {
   set_case_analysis $value $port
 }
-repair_timing -setup -setup_margin 0
+
+# Repair setup with a margin
+# Each pass is timed again on its new wires, and the layout once more on
+# sign-off's extraction. route-13 met setup after its second pass and read
+# -12.4 ps at SS in the final report (rst_n through an INVx1 into a clock
+# gate's enable).
+set setup_margin 10
+repair_timing -setup -setup_margin $setup_margin
 
 # Speed up hold buffers on paths near a setup miss
 # The tree's hold repair padded paths against clock arrivals that the later
