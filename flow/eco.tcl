@@ -251,11 +251,15 @@ puts "eco: [expr {$pads - $dropped_pads}] delay cells added at hold misses that 
 # A chain of buffers settles from its loads back, one buffer a round. A
 # buffer within 10 um of its loads stays, so that the pads at the SRAMs'
 # pins keep their spread. Buffers inside a module carry its path in their
-# names (route-12: 158 of 189, u_hop/hold*).
+# names (route-12: 158 of 189, u_hop/hold*). The tree step's hold buffers
+# move too, because one of them at ring_in_header[40] drove 12.5 fF across
+# half the stop and left that path 2.0 ps short of setup (route-14). A moved
+# buffer leaves the record of existing cells, so that it is legalized and its
+# nets are routed again.
 set hold_reach [expr {10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set hold_buffers {}
 foreach inst [$block getInsts] {
-  if {![dict exists $masters [$inst getName]] && [string match hold* [lindex [split [$inst getName] /] end]]} {
+  if {[string match hold* [lindex [split [$inst getName] /] end]]} {
     lappend hold_buffers $inst
   }
 }
@@ -287,6 +291,7 @@ for {set round 0} {$round < 8} {incr round} {
     lassign [$inst getLocation] buffer_x buffer_y
     if {abs($x - $buffer_x) + abs($y - $buffer_y) > $hold_reach} {
       $inst setLocation $x $y
+      dict unset masters [$inst getName]
       incr moved_buffers
     }
   }
