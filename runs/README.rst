@@ -506,6 +506,26 @@ so every figure that involves a macro's timing rests on them.
      - 0
      - 0
      - 60%
+   * - ``route-13``
+     - ECO passes again on ``route-12``'s route, port repeater; final layout and views
+     - 34,878
+     - 205.20 x 102.60
+     - -12.4 (flow file, final)
+     - -28.1 (flow file, final)
+     - +8.5 (flow file, FF)
+     - 0
+     - 0
+     - 60%
+   * - ``route-14``
+     - ECO passes again with a setup margin and faster delay cells; final layout and views
+     - 34,878
+     - 205.20 x 102.60
+     - -1.7 (sign-off)
+     - -1.7 (sign-off, 1 endpoint)
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 60%
    * - ``top-route-07`` (top)
      - on ``route-11``'s views with ring output buffers; three ECO passes and final layout
      - 10,943
@@ -513,6 +533,16 @@ so every figure that involves a macro's timing rests on them.
      - +6.2 (flow file, after the third pass)
      - 0.0
      - -0.8 (flow file, FF)
+     - 0
+     - 0
+     - 70%
+   * - ``top-route-08`` (top)
+     - on ``route-12``'s views, clock leaves and a shift clock chain; three ECO passes and final layout
+     - 10,943
+     - 882.14 x 280.80
+     - +11.6 (sign-off)
+     - 0.0
+     - -19.8 (sign-off, shift mode, FF)
      - 0
      - 0
      - 70%
@@ -570,6 +600,14 @@ Records:
 * ``top-route-07.rst``: the top on ``route-11``'s views, with a buffer at
   each ring output to a wrap station, the clock balance step's clash of
   names and the shift-mode hold repair of the functional ports.
+* ``route-13.rst``: a repeater beside a slow ring input, and the final
+  setup miss on ``rst_n`` that led to the ECO's setup margin.
+* ``route-14.rst``: the ECO with a setup margin and faster delay cells;
+  slew passes and setup misses by 1.7 ps behind a hold buffer of the tree
+  step.
+* ``top-route-08.rst``: the top's clock leaves and shift clock chain; clock
+  slew and DRC pass, and the shift-mode hold of ``tx*_ready`` is bound by
+  the shift clock's early and late path.
 
 ``ring_stop_place.png`` is the layout of ``place-14``, made by ``make image``
 (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``) from its
@@ -578,8 +616,8 @@ placed database.
 ``ring_stop_cts.png`` is the layout of ``cts-01`` after timing repair, made
 with the same two scripts from ``4_cts.odb``.
 
-``ring_stop_final.png`` is the final layout of ``route-12`` and
-``ring_top_final.png`` the final layout of ``top-route-07``, both made with
+``ring_stop_final.png`` is the final layout of ``route-14`` and
+``ring_top_final.png`` the final layout of ``top-route-08``, both made with
 the same scripts from each level's ``6_final.odb``.
 
 ``ring_top_place.png`` is the layout of ``top-place-02``, made by

@@ -4,7 +4,7 @@ This repository holds the multicast cell ring of a switch ASIC, from RTL to layo
 
 ![Routed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_final.png)
 
-The design is **not signed off**. The machine that held the earlier build results was replaced, so both levels were built again. The stop's latest run (`route-12`, at commit 649c834) passes DRC, LVS, routing, the power grid, static IR drop (0.70%), clock slew and hold in its sign-off; it misses setup by 5.1 ps at SS on `tx1_ready` and slew on 3 ring input pins (`runs/route-12.rst`). The flow at this commit also finds the hold buffers inside modules (1f91a3d), which `route-12` missed, and has not been run. The top (`top-route-07`, at commit 0670c8f) was built on the views of the run before (`route-11`), with a buffer beside each stop ring output that reaches a wrap station; in its sign-off, setup and slew pass, and hold misses by 0.7 ps at FF in the functional mode and by 22.2 ps at FF in shift mode (`runs/top-route-07.rst`). Clock slew at TT misses on 2 wrap station flops (79.7 ps), and the top's routing, IR and DRC checks on that layout did not end in this session. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
+The design is **not signed off**. The stop's latest signed-off run (`route-14`, at commit f57262c) passes every sign-off check but one: setup misses by 1.7 ps at SS on one ring input, behind a hold buffer that the clock tree step left at the port (`runs/route-14.rst`). The flow at this commit also moves those buffers beside their loads (093294c); that run (`route-15`) has not been signed off. The top (`top-route-08`, at commit b65f225) was built on `route-12`'s views. In its sign-off, setup, slew, clock slew, DRC, routing, the grid and the macros pass; hold misses by 0.1 ps at FF in the functional mode and by 19.8 ps at FF in shift mode on `tx*_ready`, and static IR drop misses on the PLL rail (7.0%), on VSS beside the PLL (4.2%) and on VDD (2.06% against 2%) (`runs/top-route-08.rst`). The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
 
 ## Targets and results
 
@@ -22,18 +22,20 @@ The design is **not signed off**. The machine that held the earlier build result
 | Stop cells | about 22,000 (ceiling 44,000) | 34,878 at synthesis (714 tie cells), 31,546 in the size check (buffers and ties aside), 43,771 routed with taps, `EGRESS_DEPTH` 64 | `route-12` |
 | Top's own cells | about 13,000 (ceiling 26,000) | 10,943 at synthesis | `top-route-06` |
 | SRAM macros and PLL | 12 per stop, 96 in all, and the PLL | 12 per stop, 96, PLL placed | `route-10`, `top-route-06` |
-| Stop utilization | 56% | 56% placed, 60% routed, in a 205.20 x 102.60 um outline | `route-12` |
-| Stop setup at 888.8 ps, SS, 5% OCV, 30 ps | slack not negative | -5.1 ps at SS in the functional mode on 14 endpoints (`tx1_ready`), met elsewhere | sign-off on `route-12` |
-| Stop hold, 8 ps | slack not negative | met in both modes at every corner (+10.1 ps) | sign-off on `route-12` |
-| Stop routing | no overflow, no DRC marker | 0 overflow, 0 markers after every ECO pass; routing, DRC and LVS checks pass | `route-12` |
-| Stop static IR drop | 1% of the 3% core budget | VDD 0.690%, VSS 0.696% | sign-off on `route-12` |
+| Stop utilization | 56% | 56% placed, 60% routed, in a 205.20 x 102.60 um outline | `route-14` |
+| Stop setup at 888.8 ps, SS, 5% OCV, 30 ps | slack not negative | -1.7 ps at SS in the functional mode on 1 endpoint (`ring_in_header[40]`), met elsewhere | sign-off on `route-14` |
+| Stop hold, 8 ps | slack not negative | met in both modes at every corner (+10.0 ps) | sign-off on `route-14` |
+| Stop routing | no overflow, no DRC marker | 0 overflow, 0 markers after every ECO pass; routing, DRC and LVS checks pass | `route-14` |
+| Stop static IR drop | 1% of the 3% core budget | 0.692% (worst rail) | sign-off on `route-14` |
 | Clock insertion, PLL output to any flop | at most 595 ps | 501.1 to 577.7 ps at SS, 340.8 to 416.2 ps at FF | flat check on `route-09` and `top-route-06` |
 | Clock skew across levels | at most 100 ps | 76.6 ps at SS, 75.4 ps at FF | flat check on `route-09` and `top-route-06` |
-| Top setup and hold | slack not negative | setup met in both modes at every corner; hold -0.7 ps at FF in the functional mode (3 endpoints) and -22.2 ps at FF in shift mode (42), `tx*_ready` into the stops | sign-off on `top-route-07` (timing checks, on `route-11`'s views) |
-| Top routing | no overflow, no DRC marker | 0 overflow, 0 markers after the third ECO pass; the routing, LVS and DRC checks did not end in this session (routing and LVS passed on `top-eco-02`) | `top-route-07` |
+| Top setup and hold | slack not negative | setup met in both modes at every corner (+11.6 ps); hold -0.1 ps at FF in the functional mode (2 endpoints) and -19.8 ps at FF in shift mode (32), `tx*_ready` into the stops | sign-off on `top-route-08` (timing checks, on `route-12`'s views) |
+| Top routing | no overflow, no DRC marker | 0 markers after the third ECO pass; the routing check and DRC (517 of 2,581 windows) pass; LVS passed on `top-route-07` | `top-route-08` |
+| Top static IR drop | 2% of the core budget, 2% on the PLL rail | VDD 2.06%, VSS 4.23%, VDD_PLL 7.01% | sign-off on `top-route-08` |
+| Top clock slew at TT | at most 60 ps | pass (79.7 ps on `top-route-07`) | sign-off on `top-route-08` |
 | SLVT share | at most 28% of cells | 3.2% stop (final report), 3.7% top | `route-12`, `top-route-06` |
 | PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes | `checks` on `top-route-06` (not run on `top-eco-02`) |
-| Sign-off | SIGNOFF PASS at both levels | stop: SIGNOFF FAIL on slack (setup) and open on slew, every other check passing; top on `top-route-07`: placement, grid, parasitics, corners, electrical, LVS, sdc, constrained and exceptions pass, slack (hold) and clocks (TT clock slew on 2 pins) open, routing, macros, IR and DRC not ended (see `signoff/pending`) | `route-12`, `top-route-07` |
+| Sign-off | SIGNOFF PASS at both levels | stop: every check passes but slack (setup -1.7 ps, pending); top on `top-route-08` (checks run one group at a time): electrical, clocks, DRC, routing, grid and macros pass, slack (hold) and IR open; placement, LVS and the constraint checks passed on `top-route-07` (see `signoff/pending`) | `route-14`, `top-route-08` |
 
 ## What is done and what is open
 
@@ -48,6 +50,8 @@ Landed and working:
 * The stop on this flow (`route-10`): a detailed route with no marker and the ECO in three passes, each routed with no marker. Its sign-off passes slack in both modes at every corner, routing, DRC and LVS, and no longer lists a tie net or a port without a buffer; VDD meets its 1% share of the IR budget.
 * The stop rebuilt from synthesis (`route-11`, `route-12`): no router marker in any pass; `route-12`'s sign-off passes DRC, LVS, routing, the grid, static IR drop (0.70%, with the macro grid's M5 straps at half pitch), clock slew (25.4 ps at TT, with leaf buffers moved to their flops) and hold.
 * A buffer beside each stop ring output that reaches a wrap station (`top-route-07`): slew passes at the top.
+* The stop's ECO with a 10 ps setup margin, faster delay cells on paths within 15 ps of a setup miss, a repeater beside any input port whose wire breaks the slew limit, and a delay cell at each hold endpoint that repair leaves below its margin (`route-13`, `route-14`): slew passes in the stop's sign-off, and setup misses on one endpoint by 1.7 ps.
+* The clock leaf steps shared by both levels (`flow/clock_leaves.tcl`), and at the top a leaf buffer for flops on branch nets and an SLVT chain for `scan_clk` (`top-route-08`): clock slew at TT passes at the top, and the top's DRC passes on the 517 windows that sign-off draws.
 * A slew step in every ECO pass (`flow/eco_slew.tcl`): `repair_design` times the nets it changes without their wires, so the drivers of pins still over the limit on the extracted wires are sized up one drive step; on `route-10`'s third pass it cleared the 39 hop pins in one round (37 drivers).
 * The ECO's route in sessions of its own: the router's DRT-1231 stop on a routed net's pin (`route-10`, no cause found) is passed by taking that net's wire off and routing again, so `make` gets past the stop's ECO.
 * A third ECO pass in shift mode (`top-eco-02`): the scan inputs' hold (-104.8 ps at SS on `top-route-06`) and `scan_mode`'s slew (1.50 ns) are repaired, and the nets beside an earlier pass's router markers are routed again, which cleared the two markers at the stop's edge. The top's routing, LVS, grid, placement and macro checks pass on it.
@@ -58,9 +62,11 @@ Landed and working:
 
 Open, in the order in which they hold the design back:
 
-* The stop (`route-12`): setup misses by 5.1 ps at SS on 14 endpoints from `tx1_ready`, and 3 ring input pins miss the slew limit at SS (up to 364.8 ps), one of them fed over 95 um of wire with no cell between. The flow at this commit also moves the hold buffers inside modules, which `route-12` missed (158 of 189).
-* The top (`top-route-07`, on `route-11`'s views): hold at FF, -0.7 ps in the functional mode and -22.2 ps in shift mode on `tx*_ready` into the stops, after the third pass padded the functional ports up to the core clock period and stopped with RSZ-0064; clock slew at TT misses on 2 wrap station flops (79.7 ps); its routing, IR and DRC checks did not end in this session, and it has not been built on `route-12`'s views.
-* The project's flat timing, clock and keep-out checks were not run on `top-route-07`; on `top-route-06`, flat setup missed by 20.5 ps at SS on `tx*_ready`.
+* The stop (`route-14`): setup misses by 1.7 ps at SS on `ring_in_header[40]`, behind a hold buffer of the tree step at the port. The flow at this commit moves such buffers beside their loads (`route-15`); that run has not been signed off.
+* The top's static IR drop (`top-route-08`): the PLL rail drops 7.0% and VSS 4.2% at the PLL, against 2%, and VDD 2.06% beside the clock root. The PLL rail is fed by one 1.6 um bump on a single 1.6 um M9 strap, and the core straps stop at the keep-out. The power plan around the PLL has not been changed.
+* The top's hold in shift mode (`top-route-08`): -19.8 ps at FF on `tx*_ready` into the stops. The shift clock's path from its port to the clock root counts early at the budget register and late at the stops' `clk` pins, with no reconvergence credit for a budget, and padding the ports costs about three times as much setup at SS as it gains hold at FF. Functional hold misses by 0.1 ps at FF on two of the same ports. The flow at this commit pads hold misses that repair leaves (a top built with it on `route-14`'s views has not ended).
+* The top has not been built on `route-14`'s views to sign-off, and its placement, LVS and constraint checks were last run on `top-route-07`.
+* The project's flat timing, clock and keep-out checks were not run on `top-route-07` or `top-route-08`; on `top-route-06`, flat setup missed by 20.5 ps at SS on `tx*_ready`.
 * The stop is 34,878 cells against about 22,000 at the depth nearest the plan. Most of the size is the 7,700 flops of the planned registers.
 * The bench cannot reach the PLL control's lock-lost branch, because the PLL model drops its lock only in reset; it is excluded from coverage with that reason. Scan is not simulated by the bench (the project's scan shift check covers it).
 * Not run: `make signoff` from a clean checkout.
