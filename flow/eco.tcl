@@ -252,11 +252,14 @@ puts "eco: [expr {$pads - $dropped_pads}] delay cells added at hold misses that 
 # buffer within 10 um of its loads stays, so that the pads at the SRAMs'
 # pins keep their spread. Buffers inside a module carry its path in their
 # names (route-12: 158 of 189, u_hop/hold*). The tree step's hold buffers
-# move too, because one of them at ring_in_header[40] drove 12.5 fF across
-# half the stop and left that path 2.0 ps short of setup (route-14). A moved
-# buffer leaves the record of existing cells, so that it is legalized and its
-# nets are routed again.
-set hold_reach [expr {10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+# move too when they stand over 40 um from their loads, because one of them
+# at ring_in_header[40] drove 12.5 fF across half the stop and left that
+# path 2.0 ps short of setup (route-14). Moving every one of them over 10 um
+# took 649 moves, and the incremental global route of the 5,600 nets that
+# followed had not ended after 90 minutes (route-15). A moved buffer leaves
+# the record of existing cells, so that it is legalized and its nets are
+# routed again.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set hold_buffers {}
 foreach inst [$block getInsts] {
   if {[string match hold* [lindex [split [$inst getName] /] end]]} {
@@ -289,6 +292,7 @@ for {set round 0} {$round < 8} {incr round} {
     set x [expr {int($x / [llength $loads])}]
     set y [expr {int($y / [llength $loads])}]
     lassign [$inst getLocation] buffer_x buffer_y
+    set hold_reach [expr {([dict exists $masters [$inst getName]] ? 40 : 10) * $dbu}]
     if {abs($x - $buffer_x) + abs($y - $buffer_y) > $hold_reach} {
       $inst setLocation $x $y
       dict unset masters [$inst getName]
