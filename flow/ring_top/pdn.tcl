@@ -81,9 +81,13 @@ puts "pdn: cut $cut_shapes core shapes at the keep-out"
 
 # Add the PLL's own straps
 # A VDD_PLL strap on M9 runs over the PLL in the place of each core VDD strap
-# that was cut there, and vias join the M9 straps to the PLL's M8 pins.
+# that was cut there, and the VSS straps that cross the PLL are widened over
+# it. Both are 8 um wide over the PLL, because M9 has 0.4 ohm a square: on
+# single 1.6 um straps fed by one 1.6 um bump the PLL rail dropped 7.0% and
+# VSS 4.2% at the PLL, against 2% (top-route-08).
 set m9 [$tech findLayer M9]
 set via89 [$tech findVia VIA89]
+set pll_strap_width 8000
 set pll_wire [odb::dbSWire_create $pll_supply ROUTED]
 set vss_wire [lindex [[$block findNet VSS] getSWires] 0]
 set pll_straps {}
@@ -92,18 +96,28 @@ foreach wire [[$block findNet VDD] getSWires] {
   foreach box [$wire getWires] {
     if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box yMax] == $keep_y0 \
         && [$box xMin] >= [$pll_box xMin] && [$box xMax] <= [$pll_box xMax]} {
-      odb::dbSBox_create $pll_wire $m9 [$box xMin] [$pll_box yMin] [$box xMax] [$pll_box yMax] STRIPE
-      lappend pll_straps [list [$box xMin] [$box xMax]]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend pll_straps [list [expr {$centre - $pll_strap_width / 2}] [expr {$centre + $pll_strap_width / 2}]]
     }
   }
 }
 foreach box [$vss_wire getWires] {
-  if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [overlaps $box {*}$keepout]} {
-    lappend vss_straps [list [$box xMin] [$box xMax]]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [overlaps $box {*}$keepout] \
+      && $centre > [$pll_box xMin] && $centre < [$pll_box xMax]} {
+    lappend vss_straps [list [expr {$centre - $pll_strap_width / 2}] [expr {$centre + $pll_strap_width / 2}]]
   }
 }
 if {[llength $pll_straps] == 0 || [llength $vss_straps] == 0} {
   error "pdn: [llength $pll_straps] VDD_PLL and [llength $vss_straps] VSS straps over the PLL"
+}
+foreach strap $pll_straps {
+  lassign $strap x0 x1
+  odb::dbSBox_create $pll_wire $m9 $x0 [$pll_box yMin] $x1 [$pll_box yMax] STRIPE
+}
+foreach strap $vss_straps {
+  lassign $strap x0 x1
+  odb::dbSBox_create $vss_wire $m9 $x0 [$pll_box yMin] $x1 [$pll_box yMax] STRIPE
 }
 
 # Join the straps to the PLL's pins
@@ -119,6 +133,8 @@ foreach pin_name {VDD_PLL VSS} wire [list $pll_wire $vss_wire] straps [list $pll
       set y1 [expr {$pll_y0 + [$shape yMax]}]
       foreach strap $straps {
         lassign $strap x0 x1
+        set x0 [expr {max($x0, $pll_x0 + [$shape xMin])}]
+        set x1 [expr {min($x1, $pll_x0 + [$shape xMax])}]
         for {set x [expr {$x0 + $via_pitch / 2}]} {$x < $x1} {incr x $via_pitch} {
           for {set y [expr {$y0 + $via_pitch / 2}]} {$y < $y1} {incr y $via_pitch} {
             odb::dbSBox_create $wire $via89 $x $y STRIPE
@@ -133,8 +149,8 @@ puts "pdn: [llength $pll_straps] VDD_PLL and [llength $vss_straps] VSS straps ov
 
 # Place the bumps
 # Each rail has a bump on every other M9 strap of its net, every 43.2 um along
-# it, and the VSS bumps sit halfway between the VDD rows. VDD_PLL has one bump
-# of its own on its strap over the PLL. Each bump is a block pin of 1.6 um on M9.
+# it, and the VSS bumps sit halfway between the VDD rows. Each bump is a block
+# pin of 1.6 um on M9.
 set bump_pitch 43200
 set bump_size 1600
 proc add_bump {net x y} {
@@ -185,11 +201,26 @@ foreach net_name {VDD VSS} shift {0 0.5} {
   }
   puts "pdn: $count $net_name bumps"
 }
-lassign [lindex $pll_straps 0] x0 x1
-set pll_bump_x [expr {($x0 + $x1) / 2}]
-set pll_bump_y [expr {([$pll_box yMin] + [$pll_box yMax]) / 2}]
-add_bump $pll_supply $pll_bump_x $pll_bump_y
-puts $bumps [format "VDD_PLL M9 %.3f %.3f" [expr {$pll_bump_x / 1000.0}] [expr {$pll_bump_y / 1000.0}]]
+
+# Feed the PLL from bumps over it
+# VDD_PLL's own bump, and a VSS bump, stand on the wide straps over the PLL,
+# each midway between the PLL's two pin bars of its net, and are 6.4 um wide
+# to use the strap under them.
+set bump_size 6400
+foreach net [list $pll_supply [$block findNet VSS]] pin_name {VDD_PLL VSS} straps [list $pll_straps $vss_straps] {
+  set bars {}
+  foreach mpin [[$pll_master findMTerm $pin_name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend bars [expr {$pll_y0 + ([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set bars [lsort -integer $bars]
+  lassign [lindex $straps [expr {[llength $straps] / 2}]] x0 x1
+  set bump_x [expr {($x0 + $x1) / 2}]
+  set bump_y [expr {([lindex $bars 0] + [lindex $bars end]) / 2}]
+  add_bump $net $bump_x $bump_y
+  puts $bumps [format "%s M9 %.3f %.3f" [$net getName] [expr {$bump_x / 1000.0}] [expr {$bump_y / 1000.0}]]
+}
 close $bumps
 
 # Check every supply net
