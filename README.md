@@ -31,7 +31,7 @@ The design is **not signed off**. The stop's latest signed-off run (`route-14`, 
 | Clock skew across levels | at most 100 ps | 76.6 ps at SS, 75.4 ps at FF | flat check on `route-09` and `top-route-06` |
 | Top setup and hold | slack not negative | setup met in both modes at every corner (+11.6 ps); hold -0.1 ps at FF in the functional mode (2 endpoints) and -19.8 ps at FF in shift mode (32), `tx*_ready` into the stops | sign-off on `top-route-08` (timing checks, on `route-12`'s views) |
 | Top routing | no overflow, no DRC marker | 0 markers after the third ECO pass; the routing check and DRC (517 of 2,581 windows) pass; LVS passed on `top-route-07` | `top-route-08` |
-| Top static IR drop | 2% of the core budget, 2% on the PLL rail | VDD 2.06%, VSS 4.23%, VDD_PLL 7.01% | sign-off on `top-route-08` |
+| Top static IR drop | 2% of the core budget, 2% on the PLL rail | VDD 2.06%, VSS 4.23%, VDD_PLL 7.01%; with this commit's PLL straps applied to that database, VDD_PLL 1.67%, VSS 2.09%, VDD 2.06% | sign-off on `top-route-08`, `top-ir-01` |
 | Top clock slew at TT | at most 60 ps | pass (79.7 ps on `top-route-07`) | sign-off on `top-route-08` |
 | SLVT share | at most 28% of cells | 3.2% stop (final report), 3.7% top | `route-12`, `top-route-06` |
 | PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes | `checks` on `top-route-06` (not run on `top-eco-02`) |
@@ -63,7 +63,7 @@ Landed and working:
 Open, in the order in which they hold the design back:
 
 * The stop (`route-14`): setup misses by 1.7 ps at SS on `ring_in_header[40]`, behind a hold buffer of the tree step at the port. The flow at this commit moves such buffers beside their loads (`route-15`); that run has not been signed off.
-* The top's static IR drop (`top-route-08`): the PLL rail drops 7.0% and VSS 4.2% at the PLL, against 2%, and VDD 2.06% beside the clock root. The PLL rail is fed by one 1.6 um bump on a single 1.6 um M9 strap, and the core straps stop at the keep-out. The power plan around the PLL has not been changed.
+* The top's static IR drop (`top-route-08`): the PLL rail dropped 7.0% and VSS 4.2% at the PLL, against 2%, and VDD 2.06% beside the clock root. The grid at this commit has 8 um straps and a bump for each rail over the PLL; applied to that database it gives 1.67% on the PLL rail, VSS 2.09% near the west edge and VDD 2.06% (`runs/top-ir-01.rst`). The core rails' remaining drop lies in the lower layers, and no full top has been built with the new grid.
 * The top's hold in shift mode (`top-route-08`): -19.8 ps at FF on `tx*_ready` into the stops. The shift clock's path from its port to the clock root counts early at the budget register and late at the stops' `clk` pins, with no reconvergence credit for a budget, and padding the ports costs about three times as much setup at SS as it gains hold at FF. Functional hold misses by 0.1 ps at FF on two of the same ports. The flow at this commit pads hold misses that repair leaves (a top built with it on `route-14`'s views has not ended).
 * The top has not been built on `route-14`'s views to sign-off, and its placement, LVS and constraint checks were last run on `top-route-07`.
 * The project's flat timing, clock and keep-out checks were not run on `top-route-07` or `top-route-08`; on `top-route-06`, flat setup missed by 20.5 ps at SS on `tx*_ready`.
