@@ -4,7 +4,7 @@ This repository holds the multicast cell ring of a switch ASIC, from RTL to layo
 
 ![Routed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_final.png)
 
-The design is **not signed off**. The stop's latest signed-off run (`route-14`, at commit f57262c) passes every sign-off check but one: setup misses by 1.7 ps at SS on one ring input, behind a hold buffer that the clock tree step left at the port (`runs/route-14.rst`). The flow at this commit also moves those buffers beside their loads (093294c); that run (`route-15`) has not been signed off. The top (`top-route-08`, at commit b65f225) was built on `route-12`'s views. In its sign-off, setup, slew, clock slew, DRC, routing, the grid and the macros pass; hold misses by 0.1 ps at FF in the functional mode and by 19.8 ps at FF in shift mode on `tx*_ready`, and static IR drop misses on the PLL rail (7.0%), on VSS beside the PLL (4.2%) and on VDD (2.06% against 2%) (`runs/top-route-08.rst`). The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
+The design is **not signed off**. The stop's latest signed-off run (`route-14`, at commit f57262c) passes every sign-off check but one: setup misses by 1.7 ps at SS on one ring input, behind a hold buffer that the clock tree step left at the port (`runs/route-14.rst`). The flow at this commit also moves such buffers beside their loads when they stand over 40 um away (48c2845); that run (`route-15`) has not ended. The top (`top-route-08`, at commit b65f225) was built on `route-12`'s views. In its sign-off, setup, slew, clock slew, DRC, routing, the grid and the macros pass; hold misses by 0.1 ps at FF in the functional mode and by 19.8 ps at FF in shift mode on `tx*_ready`, and static IR drop misses on the PLL rail (7.0%), on VSS beside the PLL (4.2%) and on VDD (2.06% against 2%) (`runs/top-route-08.rst`). The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
 
 ## Targets and results
 
@@ -62,7 +62,7 @@ Landed and working:
 
 Open, in the order in which they hold the design back:
 
-* The stop (`route-14`): setup misses by 1.7 ps at SS on `ring_in_header[40]`, behind a hold buffer of the tree step at the port. The flow at this commit moves such buffers beside their loads (`route-15`); that run has not been signed off.
+* The stop (`route-14`): setup misses by 1.7 ps at SS on `ring_in_header[40]`, behind a hold buffer of the tree step at the port. The flow at this commit moves such buffers beside their loads when they stand over 40 um away (`route-15`). A first attempt that moved every one over 10 um made 649 moves and was stopped after its incremental global route had run 90 minutes; the run with the 40 um rule has not ended.
 * The top's static IR drop (`top-route-08`): the PLL rail dropped 7.0% and VSS 4.2% at the PLL, against 2%, and VDD 2.06% beside the clock root. The grid at this commit has 8 um straps and a bump for each rail over the PLL; applied to that database it gives 1.67% on the PLL rail, VSS 2.09% near the west edge and VDD 2.06% (`runs/top-ir-01.rst`). The core rails' remaining drop lies in the lower layers, and no full top has been built with the new grid.
 * The top's hold in shift mode (`top-route-08`): -19.8 ps at FF on `tx*_ready` into the stops. The shift clock's path from its port to the clock root counts early at the budget register and late at the stops' `clk` pins, with no reconvergence credit for a budget, and padding the ports costs about three times as much setup at SS as it gains hold at FF. Functional hold misses by 0.1 ps at FF on two of the same ports. The flow at this commit pads hold misses that repair leaves (a top built with it on `route-14`'s views has not ended).
 * The top has not been built on `route-14`'s views to sign-off, and its placement, LVS and constraint checks were last run on `top-route-07`.
