@@ -403,27 +403,15 @@ foreach line [split [read $drc_file] \n] {
 close $drc_file
 foreach name [lsort -unique $marker_nets] {
   set net [$block findNet $name]
-  if {$net eq "NULL" && ![dict exists $pins $name]} {
-    error "eco: marker net $name is not in the design"
-  }
 
-  # Follow a marker net that repair took out to the nets now on its pins
-  # Buffer removal merges two nets (top-route-09: scan_en_leaf_38_13_0).
+  # Take the name that net_names.tcl gave the net
+  # The router's report precedes the rename (top-route-09:
+  # scan_en_leaf_38_13_0, which shares its buffer's name).
   if {$net eq "NULL"} {
-    puts "eco: marker net $name was taken out by repair, and the nets on its pins are routed again"
-    foreach pin [dict get $pins $name] {
-      lassign $pin inst_name pin_name
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      set pin_net [[$inst findITerm $pin_name] getNet]
-      if {$pin_net ne "NULL" && [$pin_net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$pin_net getWire]
-        incr touched
-      }
-    }
-    continue
+    set net [$block findNet ${name}_net]
+  }
+  if {$net eq "NULL"} {
+    error "eco: marker net $name is not in the design"
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
