@@ -64,7 +64,7 @@ Open, in the order in which they hold the design back:
 
 * The stop (`route-14`): setup misses by 1.7 ps at SS on `ring_in_header[40]`, behind a hold buffer of the tree step at the port. The flow at this commit moves such buffers beside their loads when they stand over 40 um away (`route-15`). A first attempt that moved every one over 10 um made 649 moves and was stopped after its incremental global route had run 90 minutes; the run with the 40 um rule has not ended.
 * The top's static IR drop (`top-route-08`): the PLL rail dropped 7.0% and VSS 4.2% at the PLL, against 2%, and VDD 2.06% beside the clock root. The grid at this commit has 8 um straps and a bump for each rail over the PLL; applied to that database it gives 1.67% on the PLL rail, VSS 2.09% near the west edge and VDD 2.06% (`runs/top-ir-01.rst`). The core rails' remaining drop lies in the lower layers, and no full top has been built with the new grid.
-* The top's hold in shift mode (`top-route-08`): -19.8 ps at FF on `tx*_ready` into the stops. The shift clock's path from its port to the clock root counts early at the budget register and late at the stops' `clk` pins, with no reconvergence credit for a budget, and padding the ports costs about three times as much setup at SS as it gains hold at FF. Functional hold misses by 0.1 ps at FF on two of the same ports. The flow at this commit pads hold misses that repair leaves (a top built with it on `route-14`'s views has not ended).
+* The top's hold in shift mode (`top-route-08`): -19.8 ps at FF on `tx*_ready` into the stops. The shift clock's path from its port to the clock root counts early at the budget register and late at the stops' `clk` pins, with no reconvergence credit for a budget, and padding the ports costs about three times as much setup at SS as it gains hold at FF. Functional hold misses by 0.1 ps at FF on two of the same ports. The flow at this commit pads hold misses that repair leaves. A top built with it on `route-14`'s views (`top-route-09`) stopped twice in its first ECO pass on a router marker net that the pass had renamed; the marker step now finds the new name, and that top has not been run again.
 * The top has not been built on `route-14`'s views to sign-off, and its placement, LVS and constraint checks were last run on `top-route-07`.
 * The project's flat timing, clock and keep-out checks were not run on `top-route-07` or `top-route-08`; on `top-route-06`, flat setup missed by 20.5 ps at SS on `tx*_ready`.
 * The stop is 34,878 cells against about 22,000 at the depth nearest the plan. Most of the size is the 7,700 flops of the planned registers.
