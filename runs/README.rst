@@ -605,6 +605,8 @@ Records:
 * ``route-14.rst``: the ECO with a setup margin and faster delay cells;
   slew passes and setup misses by 1.7 ps behind a hold buffer of the tree
   step.
+* ``top-route-09.rst``: the top on ``route-14``'s views, which stopped in
+  its first ECO pass on a router marker net that the pass had renamed.
 * ``top-ir-01.rst``: wide straps and bumps over the PLL, judged on
   ``top-route-08``'s database.
 * ``top-route-08.rst``: the top's clock leaves and shift clock chain; clock
