@@ -254,12 +254,23 @@ puts "eco: [expr {$pads - $dropped_pads}] delay cells added at hold misses that 
 # names (route-12: 158 of 189, u_hop/hold*). The tree step's hold buffers
 # move too when they stand over 40 um from their loads, because one of them
 # at ring_in_header[40] drove 12.5 fF across half the stop and left that
-# path 2.0 ps short of setup (route-14). Moving every one of them over 10 um
-# took 649 moves, and the incremental global route of the 5,600 nets that
-# followed had not ended after 90 minutes (route-15). A moved buffer leaves
-# the record of existing cells, so that it is legalized and its nets are
-# routed again.
+# path 2.0 ps short of setup (route-14). Those move only when they stand on
+# a path within 40 ps of a setup miss: moving all of them over 40 um took
+# 342 moves, and the incremental global route of the 4,500 nets that
+# followed had not ended after 90 minutes (route-15). The band is wide
+# because a port's budget follows the register nearest the mean clock
+# arrival, and that choice can move by some 20 ps between passes
+# (route-14's second pass read +15.6 ps on that path, with 17.6 ps less
+# launch latency than the final report). A moved buffer leaves the record
+# of existing cells, so that it is legalized and its nets are routed again.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set move_guard 40
+set near_miss_cells {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $move_guard -group_path_count 10000 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    dict set near_miss_cells [get_full_name [$pin instance]] 1
+  }
+}
 set hold_buffers {}
 foreach inst [$block getInsts] {
   if {[string match hold* [lindex [split [$inst getName] /] end]]} {
@@ -291,8 +302,12 @@ for {set round 0} {$round < 8} {incr round} {
     }
     set x [expr {int($x / [llength $loads])}]
     set y [expr {int($y / [llength $loads])}]
+    set existing [dict exists $masters [$inst getName]]
+    if {$existing && ![dict exists $near_miss_cells [$inst getName]]} {
+      continue
+    }
     lassign [$inst getLocation] buffer_x buffer_y
-    set hold_reach [expr {([dict exists $masters [$inst getName]] ? 40 : 10) * $dbu}]
+    set hold_reach [expr {($existing ? 40 : 10) * $dbu}]
     if {abs($x - $buffer_x) + abs($y - $buffer_y) > $hold_reach} {
       $inst setLocation $x $y
       dict unset masters [$inst getName]
