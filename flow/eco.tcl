@@ -154,7 +154,9 @@ unset_dont_use [get_lib_cells HB*]
 # window, and this session sees the shift side alone. Padded here, the
 # management port lost 74.5 ps of functional setup to one HB4xp67 (the
 # top's third pass on top-route-06), so paths from and to the other ports
-# are left out, unless the level has a step that bounds their padding.
+# are left out. A level with a step that bounds their padding pads them
+# after repair instead.
+set port_setup_budget {}
 if {$pass == 3} {
   set functional_inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -170,12 +172,15 @@ if {$pass == 3} {
   }
   if {[file exists flow/$design/eco_ports.tcl]} {
     source flow/$design/eco_ports.tcl
-  } else {
-    set_false_path -hold -from $functional_inputs
-    set_false_path -hold -to $functional_outputs
   }
+  set_false_path -hold -from $functional_inputs
+  set_false_path -hold -to $functional_outputs
 }
 repair_timing -hold -hold_margin $hold_margin
+if {[dict size $port_setup_budget] > 0} {
+  unset_path_exceptions -hold -from $functional_inputs
+  unset_path_exceptions -hold -to $functional_outputs
+}
 
 # Pad the hold misses that repair left
 # repair_timing -hold gives up on some endpoints with RSZ-0064 although
@@ -183,7 +188,9 @@ repair_timing -hold -hold_margin $hold_margin
 # at +0.5 ps at FF, and -0.7 ps in sign-off, with 90 ps of setup slack at
 # SS). Each endpoint still below the margin gets a delay cell at its pin,
 # grown until hold meets the margin or setup would fail, and taken out
-# again if even the smallest breaks setup.
+# again if even the smallest breaks setup. A port's pin with a functional
+# setup budget takes only the delay cells that add no more than that budget
+# to its arrival at SS.
 proc worst_slack_at {pin min_max} {
   set ends [find_timing_paths -path_delay $min_max -through $pin -group_path_count 1 -endpoint_path_count 1]
   if {[llength $ends] == 0} {
@@ -198,12 +205,21 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -gro
     lappend pad_loads [get_full_name [$path_end pin]]
   }
 }
+proc arrival_at {pin} {
+  set ends [find_timing_paths -path_delay max -to $pin -scenes ss -group_path_count 1 -endpoint_path_count 1]
+  return [[lindex $ends 0] data_arrival_time]
+}
 set pads 0
 set dropped_pads 0
 foreach load_name $pad_loads {
   set load [get_pins $load_name]
   if {[worst_slack_at $load min] >= $hold_margin * 1e-12} {
     continue
+  }
+  set budget ""
+  if {[dict exists $port_setup_budget $load_name]} {
+    set budget [dict get $port_setup_budget $load_name]
+    set arrival [arrival_at $load]
   }
   insert_buffer -buffer_cell [lindex [get_lib_cells */[lindex $pad_cells 0]] 0] -load_pins [get_pins [get_full_name $load]] \
     -buffer_name hold_pad_${pass}_[incr pads] -net_name hold_pad_${pass}_${pads}_net
@@ -215,6 +231,9 @@ foreach load_name $pad_loads {
   foreach pad $pad_cells {
     replace_cell $cell [lindex [get_lib_cells */$pad] 0]
     if {[worst_slack_at [get_pins $name/Y] max] < 0} {
+      break
+    }
+    if {$budget ne "" && [arrival_at $load] - $arrival > $budget} {
       break
     }
     set kept $pad

@@ -155,7 +155,7 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
 
 # Timing ECO on extracted parasitics, new and resized cells only
 $(TOP)/eco.hash: $(ABSTRACT)/ring_stop.lef $(TOP_STOP_VIEWS)/ring_stop.lef FORCE
-	$(call stamp,$@,$(TOP_BACK_COMMON) flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/net_names.tcl flow/ring_top/eco_clock.tcl flow/ring_top/eco_ports.tcl,$(TOOLS) $(TOP_BACK_THREADS) $(TOP_STOP_VIEWS))
+	$(call stamp,$@,$(TOP_BACK_COMMON) flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/net_names.tcl flow/ring_top/eco_clock.tcl flow/ring_top/eco_ports.tcl flow/ring_top/port_slack.tcl,$(TOOLS) $(TOP_BACK_THREADS) $(TOP_STOP_VIEWS))
 
 $(TOP)/5_route.spef: $(TOP)/eco.hash $(TOP)/5_route.odb
 	$(TOP_BACK_ENV) openroad -no_init -exit flow/extract.tcl > $(TOP)/logs/5_2_extract.log 2>&1 || (tail -30 $(TOP)/logs/5_2_extract.log; false)
