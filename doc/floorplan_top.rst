@@ -138,11 +138,11 @@ Power
 -----
 
 The grid uses M1 and M2 rails along the rows, M7 straps (0.544 um, a VDD and
-VSS pair every 5.4 um) over the stops and the top's rows, and a mesh of M8
+VSS pair every 10.8 um) over the stops and the top's rows, and a mesh of M8
 and M9 straps (1.6 um, a pair every 21.6 um). The rails are taken up to M7
-at every strap. With a pair every 10.8 um the core rails dropped 2.06% (VDD)
-and 2.09% (VSS) at the top's densest cells, and twice the bumps gained less
-than 0.1 point, so the pitch was halved (``top-ir-01``). The M7 straps cross every
+at every strap. A pair every 5.4 um would lower the core rails' drop, but
+its via stacks in the wrap stations' register columns left 61 shorts on M3
+after detailed routing (``top-route-10``). The M7 straps cross every
 stop's M6 supply straps and join them by vias 78 nm apart. The core grid is
 cut back to the keep-out's edge on every layer. Inside the keep-out the M9
 straps that cross the PLL carry ``VDD_PLL`` (over the PLL only) and ``VSS``.
