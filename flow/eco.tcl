@@ -58,6 +58,28 @@ foreach net [$block getNets] {
   }
 }
 
+# Lengthen the port budgets for repair
+# A port's budget starts at the register nearest the mean clock arrival, and
+# that choice moves as the layout changes. On route-14 the second pass timed
+# ring_in_header[40] from a launch 17.6 ps earlier than the final report
+# did, and route-16 then missed setup in the final report on rst_n, which
+# its passes had timed from an earlier register too. Repair therefore sees
+# every port's maximum delay 20 ps longer. The session's own budgets are
+# written out and set again with the margin.
+set port_margin 20
+set budget_file $build/${result}_budgets.sdc
+write_sdc -no_timestamp $budget_file
+set sdc_file [open $budget_file]
+set longer_budgets 0
+foreach line [split [read $sdc_file] \n] {
+  if {[regexp {^(set_(?:input|output)_delay) ([-0-9.e]+) (.* -max .*)$} $line -> command value options]} {
+    eval "$command [expr {$value + [sta::time_sta_ui [expr {$port_margin * 1e-12}]]}] $options"
+    incr longer_budgets
+  }
+}
+close $sdc_file
+puts "eco: $longer_budgets port budgets $port_margin ps longer for repair"
+
 # Repair with the existing cells held in place
 # Only new and resized cells move in legalization.
 set hold_margin 10
