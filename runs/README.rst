@@ -526,6 +526,26 @@ so every figure that involves a macro's timing rests on them.
      - 0
      - 0
      - 60%
+   * - ``route-15``
+     - first ECO pass with the tree step's far hold buffers moved; stopped in incremental global route
+     - 34,878
+     - 205.20 x 102.60
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 60%
+   * - ``route-16``
+     - ECO passes again, far hold buffers moved only near a setup miss; final layout and views
+     - 34,878
+     - 205.20 x 102.60
+     - -3.2 (sign-off)
+     - -3.2 (sign-off, 1 endpoint)
+     - +9.7 (sign-off)
+     - 0
+     - 0
+     - 60%
    * - ``top-route-07`` (top)
      - on ``route-11``'s views with ring output buffers; three ECO passes and final layout
      - 10,943
@@ -545,6 +565,26 @@ so every figure that involves a macro's timing rests on them.
      - -19.8 (sign-off, shift mode, FF)
      - 0
      - 0
+     - 70%
+   * - ``top-route-09`` (top)
+     - on ``route-14``'s views; first ECO pass stopped on a renamed marker net
+     - 10,943
+     - 882.14 x 280.80
+     - -25.2 (extracted route)
+     - -765.6 (extracted route)
+     - -4.2 (extracted route, FF)
+     - 0
+     - 3
+     - 70%
+   * - ``top-route-10`` (top)
+     - M7 straps at half pitch; detailed route stuck at 61 violations, stopped out of memory
+     - 10,943
+     - 882.14 x 280.80
+     - -184.6 (global route)
+     - -1817.7 (global route)
+     - -6.7 (global route, FF)
+     - 0
+     - 61
      - 70%
 
 Records:
@@ -612,6 +652,13 @@ Records:
 * ``top-route-08.rst``: the top's clock leaves and shift clock chain; clock
   slew and DRC pass, and the shift-mode hold of ``tx*_ready`` is bound by
   the shift clock's early and late path.
+* ``route-15.rst``: the tree step's far hold buffers moved beside their
+  loads, whose incremental global route did not end.
+* ``route-16.rst``: those buffers moved only near a setup miss; setup misses
+  by 3.2 ps on ``rst_n``, whose budget's register had moved, which led to
+  longer port budgets for repair.
+* ``top-route-10.rst``: M7 straps at half pitch, whose via stacks in the
+  wrap stations left 61 shorts on M3.
 
 ``ring_stop_place.png`` is the layout of ``place-14``, made by ``make image``
 (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``) from its
