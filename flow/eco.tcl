@@ -112,8 +112,10 @@ foreach {port value} $held_ports {
 # Each pass is timed again on its new wires, and the layout once more on
 # sign-off's extraction. route-13 met setup after its second pass and read
 # -12.4 ps at SS in the final report (rst_n through an INVx1 into a clock
-# gate's enable).
-set setup_margin 10
+# gate's enable). With a 10 ps margin, route-17's second pass left every
+# path at +11.1 ps or more, and the final report read -2.3 ps on an ingress
+# descriptor path whose nets had been routed again.
+set setup_margin 25
 repair_timing -setup -setup_margin $setup_margin
 
 # Speed up hold buffers on paths near a setup miss

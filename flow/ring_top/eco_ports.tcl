@@ -4,8 +4,8 @@
 # path from scan_clk to the clock root with the stops' clk pins, and a
 # budget gets no reconvergence credit for it (23.9 ps at FF). Each such
 # miss is padded at its pin after repair, and the padding may add at SS no
-# more than the pin's functional setup slack less the setup margin. Sourced
-# by the third ECO pass with the port lists set.
+# more than the pin's functional setup slack less 10 ps. Sourced by the
+# third ECO pass with the port lists set.
 
 # List the port hold misses
 set port_loads {}
@@ -29,7 +29,7 @@ if {[llength $port_loads] > 0} {
     if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack]} {
       error "eco: port slack line not understood: $line"
     }
-    dict set port_setup_budget $name [expr {($slack - $setup_margin) * 1e-12}]
+    dict set port_setup_budget $name [expr {($slack - 10) * 1e-12}]
   }
   close $slack_file
 }
