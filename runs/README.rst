@@ -546,6 +546,26 @@ so every figure that involves a macro's timing rests on them.
      - 0
      - 0
      - 60%
+   * - ``route-17``
+     - ECO passes again with port budgets 20 ps longer for repair; final layout, views and full sign-off
+     - 34,878
+     - 205.20 x 102.60
+     - -2.3 (sign-off)
+     - -2.3 (sign-off, 1 endpoint)
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 60%
+   * - ``route-18``
+     - ECO with a 25 ps setup margin; third pass stopped
+     - 34,878
+     - 205.20 x 102.60
+     - +14.7 (flow, start of the second pass)
+     - 0.0
+     - +8.4 (flow, FF)
+     - 0
+     - 0
+     - 60%
    * - ``top-route-07`` (top)
      - on ``route-11``'s views with ring output buffers; three ECO passes and final layout
      - 10,943
@@ -585,6 +605,16 @@ so every figure that involves a macro's timing rests on them.
      - -6.7 (global route, FF)
      - 0
      - 61
+     - 70%
+   * - ``top-route-11`` (top)
+     - on ``route-14``'s views with the PLL's straps and bounded port pads; three ECO passes, final layout and sign-off
+     - 10,943
+     - 882.14 x 280.80
+     - +7.8 (flow file, final)
+     - 0.0
+     - -5.6 (sign-off, shift mode, FF)
+     - 0
+     - 1 (M9.W.5) and 1 router marker
      - 70%
 
 Records:
@@ -659,6 +689,12 @@ Records:
   longer port budgets for repair.
 * ``top-route-10.rst``: M7 straps at half pitch, whose via stacks in the
   wrap stations left 61 shorts on M3.
+* ``route-17.rst``: longer port budgets for repair; every sign-off check
+  passes but setup, 2.3 ps short on an ingress descriptor path.
+* ``route-18.rst``: a 25 ps setup margin, whose third pass was stopped.
+* ``top-route-11.rst``: the top with the PLL's straps and the bounded
+  shift-mode port pads; functional hold and the PLL rail pass, shift hold
+  misses by 5.6 ps, and the wide PLL straps break M9's maximum width.
 
 ``ring_stop_place.png`` is the layout of ``place-14``, made by ``make image``
 (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``) from its
@@ -667,8 +703,8 @@ placed database.
 ``ring_stop_cts.png`` is the layout of ``cts-01`` after timing repair, made
 with the same two scripts from ``4_cts.odb``.
 
-``ring_stop_final.png`` is the final layout of ``route-14`` and
-``ring_top_final.png`` the final layout of ``top-route-08``, both made with
+``ring_stop_final.png`` is the final layout of ``route-17`` and
+``ring_top_final.png`` the final layout of ``top-route-11``, both made with
 the same scripts from each level's ``6_final.odb``.
 
 ``ring_top_place.png`` is the layout of ``top-place-02``, made by

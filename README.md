@@ -4,7 +4,7 @@ This repository holds the multicast cell ring of a switch ASIC, from RTL to layo
 
 ![Routed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_final.png)
 
-The design is **not signed off**. The stop's latest signed-off run (`route-14`, at commit f57262c) passes every sign-off check but one: setup misses by 1.7 ps at SS on one ring input, behind a hold buffer that the clock tree step left at the port (`runs/route-14.rst`). The flow at this commit also moves such buffers beside their loads when they stand over 40 um away (48c2845); that run (`route-15`) has not ended. The top (`top-route-08`, at commit b65f225) was built on `route-12`'s views. In its sign-off, setup, slew, clock slew, DRC, routing, the grid and the macros pass; hold misses by 0.1 ps at FF in the functional mode and by 19.8 ps at FF in shift mode on `tx*_ready`, and static IR drop misses on the PLL rail (7.0%), on VSS beside the PLL (4.2%) and on VDD (2.06% against 2%) (`runs/top-route-08.rst`). The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
+The design is **not signed off**. The stop's latest signed-off run (`route-17`, at commit bb788bf) passes every sign-off check but one: setup misses by 2.3 ps at SS on one ingress descriptor path, which lost 13.4 ps when the second ECO pass's repaired nets were routed again (`runs/route-17.rst`). The flow at this commit repairs with a 25 ps setup margin; that run (`route-18`) was stopped in its third pass. The top (`top-route-11`, at commit ccf86e2, on `route-14`'s views) passes setup, functional hold, clocks, electrical, LVS, placement, grid, macros and the constraint checks, and the PLL rail's IR drop; shift-mode hold misses by 5.6 ps at FF on six `tx*_ready` pins, the core rails drop 2.10% (VDD) and 2.09% (VSS) against 2%, DRC finds one M9 wider than 2 um (the PLL's 8 um straps), and one router marker is left at `u_stop3`'s edge (`runs/top-route-11.rst`). The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
 
 ## Targets and results
 
@@ -22,20 +22,20 @@ The design is **not signed off**. The stop's latest signed-off run (`route-14`, 
 | Stop cells | about 22,000 (ceiling 44,000) | 34,878 at synthesis (714 tie cells), 31,546 in the size check (buffers and ties aside), 43,771 routed with taps, `EGRESS_DEPTH` 64 | `route-12` |
 | Top's own cells | about 13,000 (ceiling 26,000) | 10,943 at synthesis | `top-route-06` |
 | SRAM macros and PLL | 12 per stop, 96 in all, and the PLL | 12 per stop, 96, PLL placed | `route-10`, `top-route-06` |
-| Stop utilization | 56% | 56% placed, 60% routed, in a 205.20 x 102.60 um outline | `route-14` |
-| Stop setup at 888.8 ps, SS, 5% OCV, 30 ps | slack not negative | -1.7 ps at SS in the functional mode on 1 endpoint (`ring_in_header[40]`), met elsewhere | sign-off on `route-14` |
-| Stop hold, 8 ps | slack not negative | met in both modes at every corner (+10.0 ps) | sign-off on `route-14` |
-| Stop routing | no overflow, no DRC marker | 0 overflow, 0 markers after every ECO pass; routing, DRC and LVS checks pass | `route-14` |
-| Stop static IR drop | 1% of the 3% core budget | 0.692% (worst rail) | sign-off on `route-14` |
+| Stop utilization | 56% | 56% placed, 60% routed, in a 205.20 x 102.60 um outline | `route-17` |
+| Stop setup at 888.8 ps, SS, 5% OCV, 30 ps | slack not negative | -2.3 ps at SS in the functional mode on 1 endpoint (`u_ingress/u_queue.descriptors[701]`), met elsewhere | sign-off on `route-17` |
+| Stop hold, 8 ps | slack not negative | met in both modes at every corner (+10.1 ps) | sign-off on `route-17` |
+| Stop routing | no overflow, no DRC marker | 0 overflow, 0 markers after every ECO pass; routing, DRC and LVS checks pass | `route-17` |
+| Stop static IR drop | 1% of the 3% core budget | pass | sign-off on `route-17` |
 | Clock insertion, PLL output to any flop | at most 595 ps | 501.1 to 577.7 ps at SS, 340.8 to 416.2 ps at FF | flat check on `route-09` and `top-route-06` |
 | Clock skew across levels | at most 100 ps | 76.6 ps at SS, 75.4 ps at FF | flat check on `route-09` and `top-route-06` |
-| Top setup and hold | slack not negative | setup met in both modes at every corner (+11.6 ps); hold -0.1 ps at FF in the functional mode (2 endpoints) and -19.8 ps at FF in shift mode (32), `tx*_ready` into the stops | sign-off on `top-route-08` (timing checks, on `route-12`'s views) |
-| Top routing | no overflow, no DRC marker | 0 markers after the third ECO pass; the routing check and DRC (517 of 2,581 windows) pass; LVS passed on `top-route-07` | `top-route-08` |
-| Top static IR drop | 2% of the core budget, 2% on the PLL rail | VDD 2.06%, VSS 4.23%, VDD_PLL 7.01%; with this commit's PLL straps applied to that database, VDD_PLL 1.67%, VSS 2.09%, VDD 2.06% | sign-off on `top-route-08`, `top-ir-01` |
-| Top clock slew at TT | at most 60 ps | pass (79.7 ps on `top-route-07`) | sign-off on `top-route-08` |
+| Top setup and hold | slack not negative | setup and functional hold met in both modes at every corner; shift-mode hold -5.6 ps at FF on 6 endpoints (`tx*_ready` into the stops) | sign-off on `top-route-11` (timing checks, on `route-14`'s views) |
+| Top routing | no overflow, no DRC marker | 0 overflow; one M6 spacing marker left by the ECO at `u_stop3`'s edge; DRC: one M9.W.5 (M9 wider than 2 um) on the PLL's 8 um straps; LVS passes | `top-route-11` |
+| Top static IR drop | 2% of the core budget, 2% on the PLL rail | VDD_PLL pass, VDD 2.10%, VSS 2.09% | sign-off on `top-route-11` |
+| Top clock slew at TT | at most 60 ps | pass | sign-off on `top-route-11` |
 | SLVT share | at most 28% of cells | 3.2% stop (final report), 3.7% top | `route-12`, `top-route-06` |
 | PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes | `checks` on `top-route-06` (not run on `top-eco-02`) |
-| Sign-off | SIGNOFF PASS at both levels | stop: every check passes but slack (setup -1.7 ps, pending); top on `top-route-08` (checks run one group at a time): electrical, clocks, DRC, routing, grid and macros pass, slack (hold) and IR open; placement, LVS and the constraint checks passed on `top-route-07` (see `signoff/pending`) | `route-14`, `top-route-08` |
+| Sign-off | SIGNOFF PASS at both levels | stop: every check passes but slack (setup -2.3 ps, pending); top on `top-route-11` (checks run in four groups): setup, functional hold, clocks, electrical, LVS, placement, grid, macros and the constraint checks pass; shift hold, IR, DRC and routing open (see `signoff/pending`) | `route-17`, `top-route-11` |
 
 ## What is done and what is open
 
@@ -62,11 +62,12 @@ Landed and working:
 
 Open, in the order in which they hold the design back:
 
-* The stop (`route-14`): setup misses by 1.7 ps at SS on `ring_in_header[40]`, behind a hold buffer of the tree step at the port. The flow at this commit moves such buffers beside their loads when they stand over 40 um away (`route-15`). A first attempt that moved every one over 10 um made 649 moves and was stopped after its incremental global route had run 90 minutes; the run with the 40 um rule has not ended.
-* The top's static IR drop (`top-route-08`): the PLL rail dropped 7.0% and VSS 4.2% at the PLL, against 2%, and VDD 2.06% beside the clock root. The grid at this commit has 8 um straps and a bump for each rail over the PLL; applied to that database it gives 1.67% on the PLL rail, VSS 2.09% near the west edge and VDD 2.06% (`runs/top-ir-01.rst`). The core rails' remaining drop lies in the lower layers, and no full top has been built with the new grid.
-* The top's hold in shift mode (`top-route-08`): -19.8 ps at FF on `tx*_ready` into the stops. The shift clock's path from its port to the clock root counts early at the budget register and late at the stops' `clk` pins, with no reconvergence credit for a budget, and padding the ports costs about three times as much setup at SS as it gains hold at FF. Functional hold misses by 0.1 ps at FF on two of the same ports. The flow at this commit pads hold misses that repair leaves. A top built with it on `route-14`'s views (`top-route-09`) stopped twice in its first ECO pass on a router marker net that the pass had renamed; the marker step now finds the new name, and that top has not been run again.
-* The top has not been built on `route-14`'s views to sign-off, and its placement, LVS and constraint checks were last run on `top-route-07`.
-* The project's flat timing, clock and keep-out checks were not run on `top-route-07` or `top-route-08`; on `top-route-06`, flat setup missed by 20.5 ps at SS on `tx*_ready`.
+* The stop (`route-17`): setup misses by 2.3 ps at SS on one ingress descriptor path, whose launch clock arrives 92 ps after its capture clock and whose write enable runs through a chain of five buffers. The second ECO pass met its 10 ps margin and the final layout lost 13.4 ps after the repaired nets were routed again. The flow at this commit repairs with a 25 ps margin (`route-18`: the second pass started at +14.7 ps); its third pass was stopped and it has not been signed off. Earlier attempts missed by 1.7 ps (`route-14`, a hold buffer at a port) and 3.2 ps (`route-16`, a port budget whose reference register moved).
+* The top's PLL straps (`top-route-11`): the 8 um `VDD_PLL` and `VSS` straps over the PLL break the kit's 2 um maximum width on M9 (one DRC item). They must be split into straps of 2 um at most.
+* The top's shift-mode hold (`top-route-11`): -5.6 ps at FF on six `tx*_ready` pins (-19.8 ps on 32 before). The shift clock's path from its port to the clock root counts early at the budget register and late at the stops' `clk` pins, with no reconvergence credit for a budget. The third ECO pass pads each miss within its functional setup slack, and the pins that the earlier passes padded for functional hold had no room left.
+* The top's core IR drop: VDD 2.10% beside the clock root and VSS 2.09% at the west wrap station, against 2%. Doubling the bumps gained under 0.1 point (`top-ir-01`), and M7 straps at half pitch left 61 shorts on M3 in the wrap stations (`top-route-10`).
+* One router marker at the top (M6, `u_wrap_east/_0831_` at `u_stop3`'s edge), which the second and third ECO passes left in place.
+* The top has been signed off only on `route-14`'s views. The project's flat timing, clock and keep-out checks were not run on `top-route-07` to `top-route-11`; on `top-route-06`, flat setup missed by 20.5 ps at SS on `tx*_ready`.
 * The stop is 34,878 cells against about 22,000 at the depth nearest the plan. Most of the size is the 7,700 flops of the planned registers.
 * The bench cannot reach the PLL control's lock-lost branch, because the PLL model drops its lock only in reset; it is excluded from coverage with that reason. Scan is not simulated by the bench (the project's scan shift check covers it).
 * Not run: `make signoff` from a clean checkout.
