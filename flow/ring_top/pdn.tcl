@@ -84,24 +84,38 @@ foreach net_name {VDD VSS} {
 puts "pdn: cut $cut_shapes core shapes at the keep-out"
 
 # Add the PLL's own straps
-# A VDD_PLL strap on M9 runs over the PLL in the place of each core VDD strap
-# that was cut there, and the VSS straps that cross the PLL are widened over
-# it. Both are 8 um wide over the PLL, because M9 has 0.4 ohm a square: on
-# single 1.6 um straps fed by one 1.6 um bump the PLL rail dropped 7.0% and
-# VSS 4.2% at the PLL, against 2% (top-route-08).
+# A band of VDD_PLL straps on M9 runs over the PLL in the place of each core
+# VDD strap that was cut there, and a band of VSS straps joins each VSS strap
+# that crosses it. M9 has 0.4 ohm a square, so on single 1.6 um straps fed by
+# one 1.6 um bump the PLL rail dropped 7.0% and VSS 4.2% at the PLL, against
+# 2% (top-route-08). Each band is three straps of 2 um at 1 um spacing,
+# because M9 is at most 2 um wide and 8 um straps broke that rule
+# (top-route-11). The middle VSS strap covers the core strap under it.
 set m9 [$tech findLayer M9]
 set via89 [$tech findVia VIA89]
-set pll_strap_width 8000
+set band_straps 3
+set band_strap_width 2000
+set band_space 1000
+set band_pitch [expr {$band_strap_width + $band_space}]
+set band_width [expr {$band_straps * $band_pitch - $band_space}]
+proc band {centre} {
+  global band_straps band_strap_width band_pitch band_width
+  set straps {}
+  for {set index 0} {$index < $band_straps} {incr index} {
+    set x0 [expr {$centre - $band_width / 2 + $index * $band_pitch}]
+    lappend straps [list $x0 [expr {$x0 + $band_strap_width}]]
+  }
+  return $straps
+}
 set pll_wire [odb::dbSWire_create $pll_supply ROUTED]
 set vss_wire [lindex [[$block findNet VSS] getSWires] 0]
-set pll_straps {}
-set vss_straps {}
+set pll_centres {}
+set vss_centres {}
 foreach wire [[$block findNet VDD] getSWires] {
   foreach box [$wire getWires] {
     if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box yMax] == $keep_y0 \
         && [$box xMin] >= [$pll_box xMin] && [$box xMax] <= [$pll_box xMax]} {
-      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend pll_straps [list [expr {$centre - $pll_strap_width / 2}] [expr {$centre + $pll_strap_width / 2}]]
+      lappend pll_centres [expr {([$box xMin] + [$box xMax]) / 2}]
     }
   }
 }
@@ -109,12 +123,34 @@ foreach box [$vss_wire getWires] {
   set centre [expr {([$box xMin] + [$box xMax]) / 2}]
   if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [overlaps $box {*}$keepout] \
       && $centre > [$pll_box xMin] && $centre < [$pll_box xMax]} {
-    lappend vss_straps [list [expr {$centre - $pll_strap_width / 2}] [expr {$centre + $pll_strap_width / 2}]]
+    lappend vss_centres $centre
   }
 }
-if {[llength $pll_straps] == 0 || [llength $vss_straps] == 0} {
-  error "pdn: [llength $pll_straps] VDD_PLL and [llength $vss_straps] VSS straps over the PLL"
+if {[llength $pll_centres] == 0 || [llength $vss_centres] == 0} {
+  error "pdn: [llength $pll_centres] VDD_PLL and [llength $vss_centres] VSS bands over the PLL"
 }
+
+# Move the VDD_PLL bands toward the PLL's middle
+# Sign-off draws the PLL's current at the middle of its pin bars. With the
+# nearest VDD_PLL strap 2.8 um from there, the M8 bar between them took half
+# of a 2.14% drop, so each VDD_PLL band moves toward the middle until it
+# stands one space from the VSS band beside it.
+set pll_middle [expr {([$pll_box xMin] + [$pll_box xMax]) / 2}]
+set band_clearance [expr {$band_width + $band_space}]
+set pll_centres [lmap centre $pll_centres {
+  set moved $pll_middle
+  foreach vss_centre $vss_centres {
+    if {abs($moved - $vss_centre) < $band_clearance} {
+      set side [expr {$centre < $vss_centre ? -1 : 1}]
+      set moved [expr {$vss_centre + $side * $band_clearance}]
+    }
+  }
+  set moved
+}]
+set pll_bands [lmap centre $pll_centres {band $centre}]
+set vss_bands [lmap centre $vss_centres {band $centre}]
+set pll_straps [concat {*}$pll_bands]
+set vss_straps [concat {*}$vss_bands]
 foreach strap $pll_straps {
   lassign $strap x0 x1
   odb::dbSBox_create $pll_wire $m9 $x0 [$pll_box yMin] $x1 [$pll_box yMax] STRIPE
@@ -157,8 +193,7 @@ puts "pdn: [llength $pll_straps] VDD_PLL and [llength $vss_straps] VSS straps ov
 # pin of 1.6 um on M9.
 set bump_pitch 43200
 set bump_size 1600
-proc add_bump {net x y} {
-  global bump_size m9
+proc bump_pin {net} {
   set terms [$net getBTerms]
   if {[llength $terms] == 0} {
     set term [odb::dbBTerm_create $net [$net getName]]
@@ -167,7 +202,11 @@ proc add_bump {net x y} {
   } else {
     set term [lindex $terms 0]
   }
-  set pin [odb::dbBPin_create $term]
+  return [odb::dbBPin_create $term]
+}
+proc add_bump {net x y} {
+  global bump_size m9
+  set pin [bump_pin $net]
   set half [expr {$bump_size / 2}]
   odb::dbBox_create $pin $m9 [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
   $pin setPlacementStatus FIRM
@@ -207,11 +246,12 @@ foreach net_name {VDD VSS} shift {0 0.5} {
 }
 
 # Feed the PLL from bumps over it
-# VDD_PLL's own bump, and a VSS bump, stand on the wide straps over the PLL,
-# each midway between the PLL's two pin bars of its net, and are 6.4 um wide
-# to use the strap under them.
-set bump_size 6400
-foreach net [list $pll_supply [$block findNet VSS]] pin_name {VDD_PLL VSS} straps [list $pll_straps $vss_straps] {
+# VDD_PLL's own bump, and a VSS bump, stand on the band of their net nearest
+# the PLL's middle, midway between the PLL's two pin bars of that net. A bump is
+# 6.4 um tall and lands on every strap of the band, as one pin with a shape
+# per strap, since M9 cannot be wider than 2 um under it.
+set bump_height 6400
+foreach net [list $pll_supply [$block findNet VSS]] pin_name {VDD_PLL VSS} bands [list $pll_bands $vss_bands] {
   set bars {}
   foreach mpin [[$pll_master findMTerm $pin_name] getMPins] {
     foreach box [$mpin getGeometry] {
@@ -219,10 +259,15 @@ foreach net [list $pll_supply [$block findNet VSS]] pin_name {VDD_PLL VSS} strap
     }
   }
   set bars [lsort -integer $bars]
-  lassign [lindex $straps [expr {[llength $straps] / 2}]] x0 x1
-  set bump_x [expr {($x0 + $x1) / 2}]
   set bump_y [expr {([lindex $bars 0] + [lindex $bars end]) / 2}]
-  add_bump $net $bump_x $bump_y
+  set pin [bump_pin $net]
+  set band [lindex [lsort -real -index 0 [lmap band $bands {list [expr {abs([lindex $band 0 0] + [lindex $band end 1] - 2 * $pll_middle)}] $band}]] 0 1]
+  foreach strap $band {
+    lassign $strap x0 x1
+    odb::dbBox_create $pin $m9 $x0 [expr {$bump_y - $bump_height / 2}] $x1 [expr {$bump_y + $bump_height / 2}]
+  }
+  $pin setPlacementStatus FIRM
+  set bump_x [expr {([lindex $band 0 0] + [lindex $band end 1]) / 2}]
   puts $bumps [format "%s M9 %.3f %.3f" [$net getName] [expr {$bump_x / 1000.0}] [expr {$bump_y / 1000.0}]]
 }
 close $bumps

@@ -31,6 +31,19 @@ foreach port [$block getBTerms] {
 }
 puts "pins: $line_pins line port pins over their stops"
 
+# Shift clock on M5 over the channel between the middle stops
+# The clock root sits beside the PLL at the middle of the spine. From the west
+# edge, scan_clk's chain to it took 130 ps at FF, and a budget from a register
+# gets no reconvergence credit for that common path, so its early and late
+# delays counted against shift hold in full (top-route-11: tx11_ready into
+# u_stop5 missed by 5.6 ps). The north edge over the channel is about a third
+# of that distance from the root.
+set west_stop_box [[$block findInst u_stop1] getBBox]
+set east_stop_box [[$block findInst u_stop2] getBBox]
+set shift_clock_x [align_up [expr {([$west_stop_box xMax] + [$east_stop_box xMin]) / 2}] 1 $m5_pitch $m5_offset]
+place_edge_pin scan_clk north M5 $shift_clock_x
+puts "pins: scan_clk at [expr {$shift_clock_x / 1000.0}] um on the north edge"
+
 # Management, clocks, resets and test on M6 along the west edge, in the spine
 # core_clk_out sits between the two management streams, whose timing refers to it.
 set west_pins {}
@@ -39,7 +52,7 @@ foreach pattern {scan_in scan_out} {
     lappend west_pins ${pattern}\[$i\]
   }
 }
-lappend west_pins scan_en scan_mode scan_clk ref_clk ref_rst_n core_rst_n
+lappend west_pins scan_en scan_mode ref_clk ref_rst_n core_rst_n
 lappend west_pins mgmt_rx_valid mgmt_rx_last mgmt_rx_ready
 for {set i 63} {$i >= 0} {incr i -1} {
   lappend west_pins mgmt_rx_data\[$i\]
@@ -49,8 +62,8 @@ lappend west_pins mgmt_tx_valid mgmt_tx_last mgmt_tx_ready
 for {set i 63} {$i >= 0} {incr i -1} {
   lappend west_pins mgmt_tx_data\[$i\]
 }
-if {[llength $west_pins] + $line_pins != [llength [$block getBTerms]]} {
-  error "pins: [llength [$block getBTerms]] ports, [expr {[llength $west_pins] + $line_pins}] placed"
+if {[llength $west_pins] + $line_pins + 1 != [llength [$block getBTerms]]} {
+  error "pins: [llength [$block getBTerms]] ports, [expr {[llength $west_pins] + $line_pins + 1}] placed"
 }
 
 # Spread them four tracks apart, centred on the spine, north to south
