@@ -557,12 +557,12 @@ so every figure that involves a macro's timing rests on them.
      - 0
      - 60%
    * - ``route-18``
-     - ECO with a 25 ps setup margin; third pass stopped
+     - ECO with a 25 ps setup margin; final layout, views and full sign-off (SIGNOFF PASS)
      - 34,878
      - 205.20 x 102.60
-     - +14.7 (flow, start of the second pass)
+     - +9.3 (sign-off)
      - 0.0
-     - +8.4 (flow, FF)
+     - +10.0 (sign-off)
      - 0
      - 0
      - 60%
@@ -691,10 +691,12 @@ Records:
   wrap stations left 61 shorts on M3.
 * ``route-17.rst``: longer port budgets for repair; every sign-off check
   passes but setup, 2.3 ps short on an ingress descriptor path.
-* ``route-18.rst``: a 25 ps setup margin, whose third pass was stopped.
+* ``route-18.rst``: a 25 ps setup margin; the stop's first SIGNOFF PASS.
 * ``top-route-11.rst``: the top with the PLL's straps and the bounded
   shift-mode port pads; functional hold and the PLL rail pass, shift hold
   misses by 5.6 ps, and the wide PLL straps break M9's maximum width.
+* ``top-ir-02.rst``: the PLL's straps split into bands of 2 um straps and
+  moved next to the PLL's middle, judged on ``top-route-11``'s database.
 
 ``ring_stop_place.png`` is the layout of ``place-14``, made by ``make image``
 (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``) from its
@@ -703,7 +705,7 @@ placed database.
 ``ring_stop_cts.png`` is the layout of ``cts-01`` after timing repair, made
 with the same two scripts from ``4_cts.odb``.
 
-``ring_stop_final.png`` is the final layout of ``route-17`` and
+``ring_stop_final.png`` is the final layout of ``route-18`` and
 ``ring_top_final.png`` the final layout of ``top-route-11``, both made with
 the same scripts from each level's ``6_final.odb``.
 

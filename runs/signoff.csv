@@ -5,18 +5,18 @@ ring_stop,bench_idle_latency_cycles,24
 ring_stop,bench_max_hop_load,0.5556
 ring_stop,bench_ring_loop_cycles,20
 ring_stop,bench_stop_cells_per_cycle,0.087
-ring_stop,cell_area_um2,6188.03
+ring_stop,cell_area_um2,6189.21
 ring_stop,core_area_um2,20393.3
 ring_stop,die_area_um2,21053.5
 ring_stop,excepted_endpoints,2
 ring_stop,exceptions,2
-ring_stop,hold_slack_ns,0.010068
+ring_stop,hold_slack_ns,0.010025
 ring_stop,period_ns,0.8888
-ring_stop,power_mw,99.6903
-ring_stop,setup_slack_ns,-0.002273
+ring_stop,power_mw,99.7186
+ring_stop,setup_slack_ns,0.009344
 ring_stop,synth_cells,34878
 ring_stop,timed_endpoints,42796
-ring_stop,wire_length_um,547825
+ring_stop,wire_length_um,547851
 ring_top,excepted_endpoints,144
 ring_top,exceptions,10
 ring_top,hold_slack_ns,-0.030889

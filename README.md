@@ -4,7 +4,7 @@ This repository holds the multicast cell ring of a switch ASIC, from RTL to layo
 
 ![Routed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_final.png)
 
-The design is **not signed off**. The stop's latest signed-off run (`route-17`, at commit bb788bf) passes every sign-off check but one: setup misses by 2.3 ps at SS on one ingress descriptor path, which lost 13.4 ps when the second ECO pass's repaired nets were routed again (`runs/route-17.rst`). The flow at this commit repairs with a 25 ps setup margin; that run (`route-18`) was stopped in its third pass. The top (`top-route-11`, at commit ccf86e2, on `route-14`'s views) passes setup, functional hold, clocks, electrical, LVS, placement, grid, macros and the constraint checks, and the PLL rail's IR drop; shift-mode hold misses by 5.6 ps at FF on six `tx*_ready` pins, the core rails drop 2.10% (VDD) and 2.09% (VSS) against 2%, DRC finds one M9 wider than 2 um (the PLL's 8 um straps), and one router marker is left at `u_stop3`'s edge (`runs/top-route-11.rst`). The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
+The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 ps setup margin) gives `SIGNOFF PASS ring_stop` with 27 checks passed, setup +9.3 ps at SS and hold +10.0 ps at FF (`runs/route-18.rst`). The top level is **not signed off**. The top (`top-route-11`, at commit ccf86e2, on `route-14`'s views) passes setup, functional hold, clocks, electrical, LVS, placement, grid, macros and the constraint checks, and the PLL rail's IR drop; shift-mode hold misses by 5.6 ps at FF on six `tx*_ready` pins, the core rails drop 2.10% (VDD) and 2.09% (VSS) against 2%, DRC finds one M9 wider than 2 um (the PLL's 8 um straps), and one router marker is left at `u_stop3`'s edge (`runs/top-route-11.rst`). The flow at this commit splits the PLL's straps into 2 um straps and moves the shift clock's port next to the clock root (`runs/top-ir-02.rst`); the top built with it on `route-18`'s views (`top-route-12`) has not finished. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
 
 ## Targets and results
 
@@ -22,11 +22,11 @@ The design is **not signed off**. The stop's latest signed-off run (`route-17`, 
 | Stop cells | about 22,000 (ceiling 44,000) | 34,878 at synthesis (714 tie cells), 31,546 in the size check (buffers and ties aside), 43,771 routed with taps, `EGRESS_DEPTH` 64 | `route-12` |
 | Top's own cells | about 13,000 (ceiling 26,000) | 10,943 at synthesis | `top-route-06` |
 | SRAM macros and PLL | 12 per stop, 96 in all, and the PLL | 12 per stop, 96, PLL placed | `route-10`, `top-route-06` |
-| Stop utilization | 56% | 56% placed, 60% routed, in a 205.20 x 102.60 um outline | `route-17` |
-| Stop setup at 888.8 ps, SS, 5% OCV, 30 ps | slack not negative | -2.3 ps at SS in the functional mode on 1 endpoint (`u_ingress/u_queue.descriptors[701]`), met elsewhere | sign-off on `route-17` |
-| Stop hold, 8 ps | slack not negative | met in both modes at every corner (+10.1 ps) | sign-off on `route-17` |
-| Stop routing | no overflow, no DRC marker | 0 overflow, 0 markers after every ECO pass; routing, DRC and LVS checks pass | `route-17` |
-| Stop static IR drop | 1% of the 3% core budget | pass | sign-off on `route-17` |
+| Stop utilization | 56% | 56% placed, 60% routed, in a 205.20 x 102.60 um outline | `route-18` |
+| Stop setup at 888.8 ps, SS, 5% OCV, 30 ps | slack not negative | +9.3 ps at SS (functional mode, `u_ingress/u_queue.descriptors[701]`), met in both modes at every corner | sign-off on `route-18` |
+| Stop hold, 8 ps | slack not negative | met in both modes at every corner (+10.0 ps) | sign-off on `route-18` |
+| Stop routing | no overflow, no DRC marker | 0 overflow, 0 markers after every ECO pass; routing, DRC and LVS checks pass | `route-18` |
+| Stop static IR drop | 1% of the 3% core budget | pass | sign-off on `route-18` |
 | Clock insertion, PLL output to any flop | at most 595 ps | 501.1 to 577.7 ps at SS, 340.8 to 416.2 ps at FF | flat check on `route-09` and `top-route-06` |
 | Clock skew across levels | at most 100 ps | 76.6 ps at SS, 75.4 ps at FF | flat check on `route-09` and `top-route-06` |
 | Top setup and hold | slack not negative | setup and functional hold met in both modes at every corner; shift-mode hold -5.6 ps at FF on 6 endpoints (`tx*_ready` into the stops) | sign-off on `top-route-11` (timing checks, on `route-14`'s views) |
@@ -35,7 +35,7 @@ The design is **not signed off**. The stop's latest signed-off run (`route-17`, 
 | Top clock slew at TT | at most 60 ps | pass | sign-off on `top-route-11` |
 | SLVT share | at most 28% of cells | 3.2% stop (final report), 3.7% top | `route-12`, `top-route-06` |
 | PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes | `checks` on `top-route-06` (not run on `top-eco-02`) |
-| Sign-off | SIGNOFF PASS at both levels | stop: every check passes but slack (setup -2.3 ps, pending); top on `top-route-11` (checks run in four groups): setup, functional hold, clocks, electrical, LVS, placement, grid, macros and the constraint checks pass; shift hold, IR, DRC and routing open (see `signoff/pending`) | `route-17`, `top-route-11` |
+| Sign-off | SIGNOFF PASS at both levels | stop: SIGNOFF PASS (27 checks); top on `top-route-11` (checks run in four groups): setup, functional hold, clocks, electrical, LVS, placement, grid, macros and the constraint checks pass; shift hold, IR, DRC and routing open (see `signoff/pending`) | `route-18`, `top-route-11` |
 
 ## What is done and what is open
 
@@ -50,6 +50,7 @@ Landed and working:
 * The stop on this flow (`route-10`): a detailed route with no marker and the ECO in three passes, each routed with no marker. Its sign-off passes slack in both modes at every corner, routing, DRC and LVS, and no longer lists a tie net or a port without a buffer; VDD meets its 1% share of the IR budget.
 * The stop rebuilt from synthesis (`route-11`, `route-12`): no router marker in any pass; `route-12`'s sign-off passes DRC, LVS, routing, the grid, static IR drop (0.70%, with the macro grid's M5 straps at half pitch), clock slew (25.4 ps at TT, with leaf buffers moved to their flops) and hold.
 * A buffer beside each stop ring output that reaches a wrap station (`top-route-07`): slew passes at the top.
+* The stop signed off (`route-18`): the ECO's three passes with a 25 ps setup margin, whose final layout kept 9.3 ps of it after the repaired nets were routed again; every one of the 27 sign-off checks passes.
 * The stop's ECO with a 10 ps setup margin, faster delay cells on paths within 15 ps of a setup miss, a repeater beside any input port whose wire breaks the slew limit, and a delay cell at each hold endpoint that repair leaves below its margin (`route-13`, `route-14`): slew passes in the stop's sign-off, and setup misses on one endpoint by 1.7 ps.
 * The clock leaf steps shared by both levels (`flow/clock_leaves.tcl`), and at the top a leaf buffer for flops on branch nets and an SLVT chain for `scan_clk` (`top-route-08`): clock slew at TT passes at the top, and the top's DRC passes on the 517 windows that sign-off draws.
 * A slew step in every ECO pass (`flow/eco_slew.tcl`): `repair_design` times the nets it changes without their wires, so the drivers of pins still over the limit on the extracted wires are sized up one drive step; on `route-10`'s third pass it cleared the 39 hop pins in one round (37 drivers).
@@ -62,9 +63,8 @@ Landed and working:
 
 Open, in the order in which they hold the design back:
 
-* The stop (`route-17`): setup misses by 2.3 ps at SS on one ingress descriptor path, whose launch clock arrives 92 ps after its capture clock and whose write enable runs through a chain of five buffers. The second ECO pass met its 10 ps margin and the final layout lost 13.4 ps after the repaired nets were routed again. The flow at this commit repairs with a 25 ps margin (`route-18`: the second pass started at +14.7 ps); its third pass was stopped and it has not been signed off. Earlier attempts missed by 1.7 ps (`route-14`, a hold buffer at a port) and 3.2 ps (`route-16`, a port budget whose reference register moved).
-* The top's PLL straps (`top-route-11`): the 8 um `VDD_PLL` and `VSS` straps over the PLL break the kit's 2 um maximum width on M9 (one DRC item). They must be split into straps of 2 um at most.
-* The top's shift-mode hold (`top-route-11`): -5.6 ps at FF on six `tx*_ready` pins (-19.8 ps on 32 before). The shift clock's path from its port to the clock root counts early at the budget register and late at the stops' `clk` pins, with no reconvergence credit for a budget. The third ECO pass pads each miss within its functional setup slack, and the pins that the earlier passes padded for functional hold had no room left.
+* The top's PLL straps (`top-route-11`): the 8 um `VDD_PLL` and `VSS` straps over the PLL break the kit's 2 um maximum width on M9 (one DRC item). The flow at this commit builds bands of three 2 um straps, and on `top-route-11`'s database the PLL rail then drops 1.54% (`top-ir-02`); no full top with them has been signed off.
+* The top's shift-mode hold (`top-route-11`): -5.6 ps at FF on six `tx*_ready` pins (-19.8 ps on 32 before). The shift clock's path from its port to the clock root counts early at the budget register and late at the stops' `clk` pins, with no reconvergence credit for a budget. The third ECO pass pads each miss within its functional setup slack, and the pins that the earlier passes padded for functional hold had no room left. The flow at this commit places `scan_clk` on the north edge over the middle channel, about a third of the old distance from the clock root, to shorten that path (`top-route-12`, not finished).
 * The top's core IR drop: VDD 2.10% beside the clock root and VSS 2.09% at the west wrap station, against 2%. Doubling the bumps gained under 0.1 point (`top-ir-01`), and M7 straps at half pitch left 61 shorts on M3 in the wrap stations (`top-route-10`).
 * One router marker at the top (M6, `u_wrap_east/_0831_` at `u_stop3`'s edge), which the second and third ECO passes left in place.
 * The top has been signed off only on `route-14`'s views. The project's flat timing, clock and keep-out checks were not run on `top-route-07` to `top-route-11`; on `top-route-06`, flat setup missed by 20.5 ps at SS on `tx*_ready`.
