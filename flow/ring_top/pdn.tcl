@@ -14,12 +14,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # Rails on M1 and M2 follow the rows, M7 straps cross the stops and the
 # top's rows, and M8 and M9 form the mesh under the bumps. The rails go up to
-# M7 at every strap. Straps every 5.4 um for each net put via stacks into the
-# wrap stations' register columns, where the router left 61 shorts on M3
-# (top-route-10), and M5 straps between the rails and M7, as in the stops,
-# left channels that pdngen could not repair (PDN-0179). The V6 and V7 cuts
-# stand 78 nm apart, because pdngen's default array breaks their 45 nm
-# spacing.
+# M7 at every strap. M8 carries no signal, so it has a second strap of each
+# net between the mesh's own, which brought VDD from 2.10% to 1.96% and VSS
+# from 2.09% to 1.98% on top-route-11's layout (top-ir-03). M7 straps every
+# 5.4 um for each net put via stacks into the wrap stations' register
+# columns, where the router left 61 shorts on M3 (top-route-10), and M5
+# straps between the rails and M7, as in the stops, left channels that
+# pdngen could not repair (PDN-0179). The V6 and V7 cuts stand 78 nm apart,
+# because pdngen's default array breaks their 45 nm spacing.
 set m7_pitch 10.8
 set mesh_pitch 21.6
 define_pdn_grid -name core -voltage_domains CORE
@@ -27,6 +29,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch $m7_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch $mesh_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch $mesh_pitch -offset 9.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch $mesh_pitch -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
