@@ -697,6 +697,8 @@ Records:
   misses by 5.6 ps, and the wide PLL straps break M9's maximum width.
 * ``top-ir-02.rst``: the PLL's straps split into bands of 2 um straps and
   moved next to the PLL's middle, judged on ``top-route-11``'s database.
+* ``top-ir-03.rst``: a second M8 strap of each net, judged on the same
+  database; both core rails pass by a thin margin.
 
 ``ring_stop_place.png`` is the layout of ``place-14``, made by ``make image``
 (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``) from its

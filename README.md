@@ -65,7 +65,7 @@ Open, in the order in which they hold the design back:
 
 * The top's PLL straps (`top-route-11`): the 8 um `VDD_PLL` and `VSS` straps over the PLL break the kit's 2 um maximum width on M9 (one DRC item). The flow at this commit builds bands of three 2 um straps, and on `top-route-11`'s database the PLL rail then drops 1.54% (`top-ir-02`); no full top with them has been signed off.
 * The top's shift-mode hold (`top-route-11`): -5.6 ps at FF on six `tx*_ready` pins (-19.8 ps on 32 before). The shift clock's path from its port to the clock root counts early at the budget register and late at the stops' `clk` pins, with no reconvergence credit for a budget. The third ECO pass pads each miss within its functional setup slack, and the pins that the earlier passes padded for functional hold had no room left. The flow at this commit places `scan_clk` on the north edge over the middle channel, about a third of the old distance from the clock root, to shorten that path (`top-route-12`, not finished).
-* The top's core IR drop: VDD 2.10% beside the clock root and VSS 2.09% at the west wrap station, against 2%. Doubling the bumps gained under 0.1 point (`top-ir-01`), and M7 straps at half pitch left 61 shorts on M3 in the wrap stations (`top-route-10`).
+* The top's core IR drop: VDD 2.10% beside the clock root and VSS 2.09% at the west wrap station, against 2% (`top-route-11`). Doubling the bumps gained under 0.1 point (`top-ir-01`), and M7 straps at half pitch left 61 shorts on M3 in the wrap stations (`top-route-10`). A second M8 strap of each net, which costs no signal track, gave 1.96% and 1.98% on `top-route-11`'s database (`top-ir-03`); the flow at this commit builds it, and no full top with it has been signed off.
 * One router marker at the top (M6, `u_wrap_east/_0831_` at `u_stop3`'s edge), which the second and third ECO passes left in place.
 * The top has been signed off only on `route-14`'s views. The project's flat timing, clock and keep-out checks were not run on `top-route-07` to `top-route-11`; on `top-route-06`, flat setup missed by 20.5 ps at SS on `tx*_ready`.
 * The stop is 34,878 cells against about 22,000 at the depth nearest the plan. Most of the size is the 7,700 flops of the planned registers.
