@@ -616,6 +616,16 @@ so every figure that involves a macro's timing rests on them.
      - 0
      - 1 (M9.W.5) and 1 router marker
      - 70%
+   * - ``top-route-12`` (top)
+     - on ``route-18``'s views with the PLL bands and ``scan_clk`` from the north; three ECO passes, final layout, sign-off and flat checks
+     - 10,943
+     - 882.14 x 280.80
+     - +15.3 (sign-off)
+     - 0.0
+     - +10.0 (sign-off, both modes, FF)
+     - 0
+     - 0
+     - 70%
 
 Records:
 
@@ -699,6 +709,10 @@ Records:
   moved next to the PLL's middle, judged on ``top-route-11``'s database.
 * ``top-ir-03.rst``: a second M8 strap of each net, judged on the same
   database; both core rails pass by a thin margin.
+* ``top-route-12.rst``: the top on ``route-18``'s views with the PLL bands
+  and the shift clock's port above the clock root; timing, DRC, routing,
+  LVS and the constraint checks pass, and the core rails' IR drop, the flat
+  setup and the flat clock tree miss.
 
 ``ring_stop_place.png`` is the layout of ``place-14``, made by ``make image``
 (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``) from its
@@ -708,7 +722,7 @@ placed database.
 with the same two scripts from ``4_cts.odb``.
 
 ``ring_stop_final.png`` is the final layout of ``route-18`` and
-``ring_top_final.png`` the final layout of ``top-route-11``, both made with
+``ring_top_final.png`` the final layout of ``top-route-12``, both made with
 the same scripts from each level's ``6_final.odb``.
 
 ``ring_top_place.png`` is the layout of ``top-place-02``, made by

@@ -4,7 +4,7 @@ This repository holds the multicast cell ring of a switch ASIC, from RTL to layo
 
 ![Routed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_final.png)
 
-The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 ps setup margin) gives `SIGNOFF PASS ring_stop` with 27 checks passed, setup +9.3 ps at SS and hold +10.0 ps at FF (`runs/route-18.rst`). The top level is **not signed off**. The top (`top-route-11`, at commit ccf86e2, on `route-14`'s views) passes setup, functional hold, clocks, electrical, LVS, placement, grid, macros and the constraint checks, and the PLL rail's IR drop; shift-mode hold misses by 5.6 ps at FF on six `tx*_ready` pins, the core rails drop 2.10% (VDD) and 2.09% (VSS) against 2%, DRC finds one M9 wider than 2 um (the PLL's 8 um straps), and one router marker is left at `u_stop3`'s edge (`runs/top-route-11.rst`). The flow at this commit splits the PLL's straps into 2 um straps and moves the shift clock's port next to the clock root (`runs/top-ir-02.rst`); the top built with it on `route-18`'s views (`top-route-12`) has not finished. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
+The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 ps setup margin) gives `SIGNOFF PASS ring_stop` with 27 checks passed, setup +9.3 ps at SS and hold +10.0 ps at FF (`runs/route-18.rst`). The top level is **not signed off**. The top on `route-18`'s views (`top-route-12`, at commit c56b8c4) passes setup and hold in both modes at every corner, clocks, electrical, DRC, routing, LVS, placement, grid, macros, the constraint checks and the PLL rail's IR drop (1.54%). Its core rails drop 2.16% (VDD) and 2.27% (VSS) against the top's 2% share, and the project's flat checks across both levels miss functional setup by 24.3 ps at SS and the clock targets by 2.5 ps (insertion) and 6.6 ps (skew) (`runs/top-route-12.rst`). The flow at this commit adds a second M8 strap of each net for the core rails (`runs/top-ir-03.rst`); the top built with it (`top-route-13`) has not finished. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
 
 ## Targets and results
 
@@ -27,15 +27,15 @@ The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 
 | Stop hold, 8 ps | slack not negative | met in both modes at every corner (+10.0 ps) | sign-off on `route-18` |
 | Stop routing | no overflow, no DRC marker | 0 overflow, 0 markers after every ECO pass; routing, DRC and LVS checks pass | `route-18` |
 | Stop static IR drop | 1% of the 3% core budget | pass | sign-off on `route-18` |
-| Clock insertion, PLL output to any flop | at most 595 ps | 501.1 to 577.7 ps at SS, 340.8 to 416.2 ps at FF | flat check on `route-09` and `top-route-06` |
-| Clock skew across levels | at most 100 ps | 76.6 ps at SS, 75.4 ps at FF | flat check on `route-09` and `top-route-06` |
-| Top setup and hold | slack not negative | setup and functional hold met in both modes at every corner; shift-mode hold -5.6 ps at FF on 6 endpoints (`tx*_ready` into the stops) | sign-off on `top-route-11` (timing checks, on `route-14`'s views) |
-| Top routing | no overflow, no DRC marker | 0 overflow; one M6 spacing marker left by the ECO at `u_stop3`'s edge; DRC: one M9.W.5 (M9 wider than 2 um) on the PLL's 8 um straps; LVS passes | `top-route-11` |
-| Top static IR drop | 2% of the core budget, 2% on the PLL rail | VDD_PLL pass, VDD 2.10%, VSS 2.09% | sign-off on `top-route-11` |
-| Top clock slew at TT | at most 60 ps | pass | sign-off on `top-route-11` |
-| SLVT share | at most 28% of cells | 3.2% stop (final report), 3.7% top | `route-12`, `top-route-06` |
-| PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes | `checks` on `top-route-06` (not run on `top-eco-02`) |
-| Sign-off | SIGNOFF PASS at both levels | stop: SIGNOFF PASS (27 checks); top on `top-route-11` (checks run in four groups): setup, functional hold, clocks, electrical, LVS, placement, grid, macros and the constraint checks pass; shift hold, IR, DRC and routing open (see `signoff/pending`) | `route-18`, `top-route-11` |
+| Clock insertion, PLL output to any flop | at most 595 ps | 496.7 to 597.5 ps at SS, 327.1 to 433.8 ps at FF | flat check on `route-18` and `top-route-12` |
+| Clock skew across levels | at most 100 ps | 100.7 ps at SS, 106.6 ps at FF | flat check on `route-18` and `top-route-12` |
+| Top setup and hold | slack not negative | met in both modes at every corner (setup +15.3 ps, hold +10.0 ps); flat across both levels: functional setup -24.3 ps at SS on 57 endpoints, the rest met | sign-off and flat check on `top-route-12` (on `route-18`'s views) |
+| Top routing | no overflow, no DRC marker | 0 overflow, 0 markers after every ECO pass; routing, DRC (517 of 2,581 windows) and LVS pass | `top-route-12` |
+| Top static IR drop | 2% of the core budget, 2% on the PLL rail | VDD_PLL 1.54%, VDD 2.16%, VSS 2.27% | sign-off on `top-route-12` |
+| Top clock slew at TT | at most 60 ps | pass | sign-off on `top-route-12` |
+| SLVT share | at most 28% of cells | 3.5% stop, 3.7% top | `checks` on `route-18` and `top-route-12` |
+| PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes | `checks` on `top-route-12` |
+| Sign-off | SIGNOFF PASS at both levels | stop: SIGNOFF PASS (27 checks); top on `top-route-12` (checks run in four groups): every check run passes but IR (see `signoff/pending`) | `route-18`, `top-route-12` |
 
 ## What is done and what is open
 
@@ -51,6 +51,7 @@ Landed and working:
 * The stop rebuilt from synthesis (`route-11`, `route-12`): no router marker in any pass; `route-12`'s sign-off passes DRC, LVS, routing, the grid, static IR drop (0.70%, with the macro grid's M5 straps at half pitch), clock slew (25.4 ps at TT, with leaf buffers moved to their flops) and hold.
 * A buffer beside each stop ring output that reaches a wrap station (`top-route-07`): slew passes at the top.
 * The stop signed off (`route-18`): the ECO's three passes with a 25 ps setup margin, whose final layout kept 9.3 ps of it after the repaired nets were routed again; every one of the 27 sign-off checks passes.
+* The top on the signed-off stop (`top-route-12`): the PLL's supply straps as bands of 2 um M9 straps beside the PLL's middle (DRC passes, PLL rail 1.54%), and `scan_clk` entering over the middle channel, straight above the clock root, which closed shift-mode hold (+10.0 ps at FF). No ECO pass left a router marker. Every sign-off check run on it passes but the core rails' IR drop.
 * The stop's ECO with a 10 ps setup margin, faster delay cells on paths within 15 ps of a setup miss, a repeater beside any input port whose wire breaks the slew limit, and a delay cell at each hold endpoint that repair leaves below its margin (`route-13`, `route-14`): slew passes in the stop's sign-off, and setup misses on one endpoint by 1.7 ps.
 * The clock leaf steps shared by both levels (`flow/clock_leaves.tcl`), and at the top a leaf buffer for flops on branch nets and an SLVT chain for `scan_clk` (`top-route-08`): clock slew at TT passes at the top, and the top's DRC passes on the 517 windows that sign-off draws.
 * A slew step in every ECO pass (`flow/eco_slew.tcl`): `repair_design` times the nets it changes without their wires, so the drivers of pins still over the limit on the extracted wires are sized up one drive step; on `route-10`'s third pass it cleared the 39 hop pins in one round (37 drivers).
@@ -63,11 +64,9 @@ Landed and working:
 
 Open, in the order in which they hold the design back:
 
-* The top's PLL straps (`top-route-11`): the 8 um `VDD_PLL` and `VSS` straps over the PLL break the kit's 2 um maximum width on M9 (one DRC item). The flow at this commit builds bands of three 2 um straps, and on `top-route-11`'s database the PLL rail then drops 1.54% (`top-ir-02`); no full top with them has been signed off.
-* The top's shift-mode hold (`top-route-11`): -5.6 ps at FF on six `tx*_ready` pins (-19.8 ps on 32 before). The shift clock's path from its port to the clock root counts early at the budget register and late at the stops' `clk` pins, with no reconvergence credit for a budget. The third ECO pass pads each miss within its functional setup slack, and the pins that the earlier passes padded for functional hold had no room left. The flow at this commit places `scan_clk` on the north edge over the middle channel, about a third of the old distance from the clock root, to shorten that path (`top-route-12`, not finished).
-* The top's core IR drop: VDD 2.10% beside the clock root and VSS 2.09% at the west wrap station, against 2% (`top-route-11`). Doubling the bumps gained under 0.1 point (`top-ir-01`), and M7 straps at half pitch left 61 shorts on M3 in the wrap stations (`top-route-10`). A second M8 strap of each net, which costs no signal track, gave 1.96% and 1.98% on `top-route-11`'s database (`top-ir-03`); the flow at this commit builds it, and no full top with it has been signed off.
-* One router marker at the top (M6, `u_wrap_east/_0831_` at `u_stop3`'s edge), which the second and third ECO passes left in place.
-* The top has been signed off only on `route-14`'s views. The project's flat timing, clock and keep-out checks were not run on `top-route-07` to `top-route-11`; on `top-route-06`, flat setup missed by 20.5 ps at SS on `tx*_ready`.
+* The top's core IR drop (`top-route-12`): VDD 2.16% beside the clock root's delay buffers and VSS 2.27% at a ring buffer at the west end of the south row, against 2%. Doubling the bumps gained under 0.1 point (`top-ir-01`), and M7 straps at half pitch left 61 shorts on M3 in the wrap stations (`top-route-10`). A second M8 strap of each net, which costs no signal track, gave 1.96% and 1.98% on `top-route-11`'s database (`top-ir-03`); the flow at this commit builds it (`top-route-13`, not finished).
+* The flat checks across both levels (`top-route-12` with `route-18`): functional setup misses by 24.3 ps at SS on 57 stop line port inputs, whose flat budget counts from a register inside a stop and carries the hold pads of both levels. The clock tree reaches 597.5 ps against 595 ps at SS, and its skew is 100.7 ps at SS and 106.6 ps at FF against 100 ps.
+* The top's bench, gate-level, equivalence and mutant checks were not run on `top-route-12`'s layout (CI runs them on the RTL), nor the top's scan shift check.
 * The stop is 34,878 cells against about 22,000 at the depth nearest the plan. Most of the size is the 7,700 flops of the planned registers.
 * The bench cannot reach the PLL control's lock-lost branch, because the PLL model drops its lock only in reset; it is excluded from coverage with that reason. Scan is not simulated by the bench (the project's scan shift check covers it).
 * Not run: `make signoff` from a clean checkout.
