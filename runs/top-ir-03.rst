@@ -49,7 +49,17 @@ read::
      - 1.98%
 
 The worst cells are the same, so the margin is thin (0.2 and 0.1 mV), and
-a new placement can move it either way. ``flow/ring_top/pdn.tcl`` now adds
+a new placement can move it either way.
+
+It did. ``top-route-12``, built before this change, read 2.16% and 2.27%,
+and the same session script applied to its final database gave::
+
+   fail drop/VDD: 2.0277 % (at most 2), 14.2 mV at clkbuf_stop_root (423.144, 164.43)
+   fail drop/VSS: 2.0694 % (at most 2), 14.5 mV at ring_buffer_132 (20.736, 73.44)
+
+So the second M8 strap gains 0.13 to 0.2 point, which is not enough on
+every placement. ``flow/ring_top/pdn.tcl`` now adds
 the second M8 stripe, and ``top-route-13`` builds the full top with it.
 Spreading the clock root's delay buffers along their chains would relieve
-the ``VDD`` spot further, and is not done.
+the ``VDD`` spot further, and is not done. The ``VSS`` spot at the south
+row's ring buffers was not studied.
