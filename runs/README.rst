@@ -626,6 +626,16 @@ so every figure that involves a macro's timing rests on them.
      - 0
      - 0
      - 70%
+   * - ``top-route-13`` (top)
+     - a second M8 strap per net; three ECO passes, final layout, timing and IR sign-off
+     - 10,943
+     - 882.14 x 280.80
+     - +30.9 (sign-off)
+     - 0.0
+     - +2.8 (sign-off, shift mode, FF)
+     - 0
+     - 0
+     - 70%
 
 Records:
 
@@ -713,6 +723,8 @@ Records:
   and the shift clock's port above the clock root; timing, DRC, routing,
   LVS and the constraint checks pass, and the core rails' IR drop, the flat
   setup and the flat clock tree miss.
+* ``top-route-13.rst``: the second M8 strap on a full top; the core rails
+  read 2.03% and 2.08%.
 
 ``ring_stop_place.png`` is the layout of ``place-14``, made by ``make image``
 (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``) from its

@@ -4,7 +4,7 @@ This repository holds the multicast cell ring of a switch ASIC, from RTL to layo
 
 ![Routed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_final.png)
 
-The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 ps setup margin) gives `SIGNOFF PASS ring_stop` with 27 checks passed, setup +9.3 ps at SS and hold +10.0 ps at FF (`runs/route-18.rst`). The top level is **not signed off**. The top on `route-18`'s views (`top-route-12`, at commit c56b8c4) passes setup and hold in both modes at every corner, clocks, electrical, DRC, routing, LVS, placement, grid, macros, the constraint checks and the PLL rail's IR drop (1.54%). Its core rails drop 2.16% (VDD) and 2.27% (VSS) against the top's 2% share, and the project's flat checks across both levels miss functional setup by 24.3 ps at SS and the clock targets by 2.5 ps (insertion) and 6.6 ps (skew) (`runs/top-route-12.rst`). The flow at this commit adds a second M8 strap of each net for the core rails, which gained 0.13 to 0.2 point on the layouts of `top-route-11` and `top-route-12` (`runs/top-ir-03.rst`); the top built with it (`top-route-13`) has not finished. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
+The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 ps setup margin) gives `SIGNOFF PASS ring_stop` with 27 checks passed, setup +9.3 ps at SS and hold +10.0 ps at FF (`runs/route-18.rst`). The top level is **not signed off**. The top on `route-18`'s views (`top-route-12`, at commit c56b8c4) passes setup and hold in both modes at every corner, clocks, electrical, DRC, routing, LVS, placement, grid, macros, the constraint checks and the PLL rail's IR drop (1.54%). Its core rails drop 2.16% (VDD) and 2.27% (VSS) against the top's 2% share, and the project's flat checks across both levels miss functional setup by 24.3 ps at SS and the clock targets by 2.5 ps (insertion) and 6.6 ps (skew) (`runs/top-route-12.rst`). The flow at this commit adds a second M8 strap of each net for the core rails, which gained 0.13 to 0.2 point on the layouts of `top-route-11` and `top-route-12` (`runs/top-ir-03.rst`); the top built with it (`top-route-13`) reads 2.03% and 2.08% (`runs/top-route-13.rst`). The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
 
 ## Targets and results
 
@@ -64,7 +64,7 @@ Landed and working:
 
 Open, in the order in which they hold the design back:
 
-* The top's core IR drop (`top-route-12`): VDD 2.16% beside the clock root's delay buffers and VSS 2.27% at a ring buffer at the west end of the south row, against 2%. Doubling the bumps gained under 0.1 point (`top-ir-01`), and M7 straps at half pitch left 61 shorts on M3 in the wrap stations (`top-route-10`). A second M8 strap of each net, which costs no signal track, gave 1.96% and 1.98% on `top-route-11`'s database but 2.03% and 2.07% on `top-route-12`'s (`top-ir-03`); the flow at this commit builds it (`top-route-13`, not finished). The target stays open after four attempts, and what limits it is local: the clock root's 211 delay buffers beside the PLL's keep-out, where the core straps stop, and the ring buffers at the west end of the south row.
+* The top's core IR drop (`top-route-12`): VDD 2.16% beside the clock root's delay buffers and VSS 2.27% at a ring buffer at the west end of the south row, against 2%. Doubling the bumps gained under 0.1 point (`top-ir-01`), and M7 straps at half pitch left 61 shorts on M3 in the wrap stations (`top-route-10`). A second M8 strap of each net, which costs no signal track, gave 1.96% and 1.98% on `top-route-11`'s database but 2.03% and 2.07% on `top-route-12`'s (`top-ir-03`); the top built with it (`top-route-13`, at commit 4325d3d) reads 2.03% and 2.08%, with setup +30.9 ps and hold +2.8 ps in its sign-off (only timing and IR were run on it). The target stays open after four attempts, and what limits it is local: the clock root's 211 delay buffers beside the PLL's keep-out, where the core straps stop, and the ring buffers at the west end of the south row.
 * The flat checks across both levels (`top-route-12` with `route-18`): functional setup misses by 24.3 ps at SS on 57 stop line port inputs, whose flat budget counts from a register inside a stop and carries the hold pads of both levels. The clock tree reaches 597.5 ps against 595 ps at SS, and its skew is 100.7 ps at SS and 106.6 ps at FF against 100 ps.
 * The top's bench, gate-level, equivalence and mutant checks were not run on `top-route-12`'s layout (CI runs them on the RTL), nor the top's scan shift check.
 * The stop is 34,878 cells against about 22,000 at the depth nearest the plan. Most of the size is the 7,700 flops of the planned registers.
