@@ -139,26 +139,33 @@ Power
 
 The grid uses M1 and M2 rails along the rows, M7 straps (0.544 um, a VDD and
 VSS pair every 10.8 um) over the stops and the top's rows, and a mesh of M8
-and M9 straps (1.6 um, a pair every 21.6 um). The rails are taken up to M7
-at every strap. A pair every 5.4 um would lower the core rails' drop, but
-its via stacks in the wrap stations' register columns left 61 shorts on M3
-after detailed routing (``top-route-10``). The M7 straps cross every
-stop's M6 supply straps and join them by vias 78 nm apart. The core grid is
-cut back to the keep-out's edge on every layer. Inside the keep-out the M9
-straps that cross the PLL carry ``VDD_PLL`` (over the PLL only) and ``VSS``.
-Over the PLL both are 8 um wide, because M9 has 0.4 ohm a square, and grids
-of single cuts join them to the PLL's M8 pins. The ``VSS`` straps carry on
-across the halo and tie the PLL's ground to the core's.
+and M9 straps (1.6 um, a pair every 21.6 um, with a second M8 pair between).
+The rails are taken up to M7 at every strap. A pair every 5.4 um would lower
+the core rails' drop, but its via stacks in the wrap stations' register
+columns left 61 shorts on M3 after detailed routing (``top-route-10``).
+Instead, each wrap station gets one more ``VSS`` strap next to its inner row
+end, because the rows there ran 7.2 um (west) and 5.6 um (east) past the
+last ``VSS`` strap and the rail ends carried the worst ``VSS`` drop
+(``top-ir-04``). The M7 straps cross every stop's M6 supply straps and join
+them by vias 78 nm apart. The core grid is cut back to the keep-out's edge on
+every layer. Inside the keep-out the M9 straps that cross the PLL carry
+``VDD_PLL`` (over the PLL only) and ``VSS``. Over the PLL each is a band of
+three 2 um straps, because M9 has 0.4 ohm a square and is at most 2 um wide,
+and grids of single cuts join them to the PLL's M8 pins. The ``VDD_PLL``
+bands stand next to the PLL's middle, where sign-off draws its current. The
+``VSS`` straps carry on across the halo and tie the PLL's ground to the
+core's.
 
 The bumps are block pins of 1.6 um on M9. Each rail has a bump on every other
 M9 strap of its net, every 43.2 um along it, with the ``VSS`` rows halfway
 between the ``VDD`` rows, so each bump feeds about 1,870 um2 and no point of
 the core is more than about 30 um from a bump of its rail. ``VDD_PLL`` has one
-bump of its own and ``VSS`` one more, both 6.4 um wide on the wide straps over
-the PLL, each midway between the PLL's two pin bars of its net.
+bump of its own and ``VSS`` one more, each 6.4 um tall with a shape on every
+strap of the band nearest the PLL's middle, midway between the PLL's two pin
+bars of its net.
 ``build/ring_top/reports/bumps.txt`` lists every bump (net, layer, x, y) for
 the sign-off's feed points. The top's budget is 2% of the core rail and 2% on
 the PLL rail. With one 1.6 um bump on single 1.6 um straps the PLL rail
-dropped 7.0% and ``VSS`` 4.2% at the PLL (``top-route-08``). With the wide
-straps and the two bumps over the PLL it drops 1.67%, and ``VSS`` is worst
-away from the PLL (``top-ir-01``).
+dropped 7.0% and ``VSS`` 4.2% at the PLL (``top-route-08``). With the bands
+and the two bumps over the PLL it drops 1.54% (``top-ir-02``), and ``VSS`` is
+worst away from the PLL.

@@ -289,7 +289,16 @@ skew, flop to flop across both levels       80 ps   100 ps  20 ps
 The top's own registers are balanced to a stop pin's arrival plus the stop's
 mean internal latency, not to the pin, because the wrap stations and the
 stops exchange slots register to register. The skew budget is therefore set
-between flops, across both levels.
+between flops, across both levels. The target at SS is 25 ps later than the
+stops' mean, because the top's delay buffers speed up more at FF than the
+stops' trees do. With no lag, the top's earliest register stood 106.6 ps
+before the latest stop flop at FF.
+
+The top's register groups take their delay from one chain of SLVT buffers
+beside the clock root, which they share. Each group hangs on the chain
+output nearest its target through a buffer of its own. The stop tree's root
+buffer stands midway between its two branches, so both chains to the stop
+columns have the same length.
 
 The balance is made twice. The clock tree stage balances on placement
 estimates, which were up to 36 ps off a branch's routed arrival. The first

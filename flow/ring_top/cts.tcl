@@ -110,9 +110,14 @@ foreach side {west east} columns {{0 1} {2 3}} {
   set longest [expr {max($longest, abs($branch_x($side) - $root_x) + abs($branch_y($side) - $root_y))}]
 }
 set trunk_stages [expr {int(ceil(double($longest) / $stage_length))}]
-set stop_root_net [add_clock_buffer clkbuf_stop_root $clock_buffer $core_root_net $root_x $root_y]
+
+# Place the stop tree's root midway between the branches
+# At the clock root's mux, 18 um west of the middle, the east chain was 36 um
+# longer than the west one.
+set stop_root_x [expr {($branch_x(west) + $branch_x(east)) / 2}]
+set stop_root_net [add_clock_buffer clkbuf_stop_root $clock_buffer $core_root_net $stop_root_x $root_y]
 foreach side {west east} columns {{0 1} {2 3}} {
-  set branch_net [add_clock_chain clkbuf_stop_$side $clock_buffer $stop_root_net $root_x $root_y \
+  set branch_net [add_clock_chain clkbuf_stop_$side $clock_buffer $stop_root_net $stop_root_x $root_y \
     $branch_x($side) $branch_y($side) $trunk_stages]
   foreach column $columns {
     set column_net [add_clock_buffer clkbuf_stop_column$column $column_buffer $branch_net $column_x($column) $column_y($column)]
@@ -320,44 +325,129 @@ foreach group $groups {
 }
 
 # Balance the register groups to the stops' flops
-# The target is a stop pin's arrival plus the stop's latency, or the latest
-# group if that is later, and is fixed from the first measurement. Each round
-# adds one buffer ahead of the stop tree's root buffer or a group's chain
-# wherever that stands more than half a buffer's delay early. The delay
-# buffers are SLVT like the stop's tree, because LVT chains, balanced at SS,
-# left the top's registers ahead of the stops' flops at FF, and every
-# line port into a stop then missed hold by up to 45.6 ps (35.9 with SLVT).
+# The target is a stop pin's arrival plus the stop's latency and the
+# registers' lag, or the latest group that hangs on the root if that is
+# later. Delay comes from one chain of delay buffers beside the root that
+# every group shares, since a chain of its own for each group put 211 delay
+# buffers into one row beside the keep-out, where the core VDD rail's drop
+# peaked (top-route-13). Each group hangs on the chain through a delay buffer
+# of its own, which drives the group chain's first wire, so every buffer of
+# the chain carries about the same load and delay wherever the groups hang.
+# Each group first takes the chain's output that an estimated step puts
+# nearest the target. The rounds after that move each item that stands
+# more than the tolerance off one buffer along the chain. An item that
+# would turn back settles at the nearer of its last two places, so the loop
+# ends. The delay buffers are SLVT like the
+# stop's tree, because LVT chains, balanced at SS, left the top's registers
+# ahead of the stops' flops at FF, and every line port into a stop then
+# missed hold by up to 45.6 ps (35.9 with SLVT).
 set delay_buffer BUFx4_ASAP7_75t_SL
+set delay_estimate 24.0
 set balance_tolerance 12.0
-set delay_buffers 0
+set delay_chain [list $core_root_net]
+proc delay_chain_net {depth} {
+  global delay_chain delay_buffer root_x root_y row_height
+  while {[llength $delay_chain] <= $depth} {
+    # Spread the chain over four rows above the root
+    set index [llength $delay_chain]
+    set y [expr {$root_y + 2 * $row_height * (($index - 1) % 4)}]
+    lappend delay_chain [add_clock_buffer clkbuf_delay_$index $delay_buffer [lindex $delay_chain end] $root_x $y]
+  }
+  lindex $delay_chain $depth
+}
+proc hang_on_delay_chain {item depth} {
+  global delay_buffer root_x root_y
+  set block [ord::get_db_block]
+  if {$item eq "stop"} {
+    set input [[$block findInst clkbuf_stop_root] findITerm A]
+  } else {
+    set driver [$block findInst clkbuf_${item}_delay]
+    if {$driver eq "NULL"} {
+      set tap_input [[$block findInst clkbuf_${item}_tap_1] findITerm A]
+      $tap_input disconnect
+      $tap_input connect [add_clock_buffer clkbuf_${item}_delay $delay_buffer [delay_chain_net $depth] $root_x $root_y]
+      return
+    }
+    set input [$driver findITerm A]
+  }
+  $input disconnect
+  $input connect [delay_chain_net $depth]
+}
+
+foreach item [concat stop $groups] {
+  set depth($item) 0
+  set direction($item) 0
+  set settled($item) 0
+}
 for {set round 0} {$round < 40} {incr round} {
   set arrival(stop) [expr {[mean_arrival [stop_clock_pins]] + $stop_latency}]
   foreach group $groups {
     set arrival($group) [mean_arrival $group_pins($group)]
   }
-  if {$round == 0} {
-    set target [tcl::mathfunc::max {*}[lmap item [concat stop $groups] {set arrival($item)}]]
-  }
-  puts [format "cts: stop flops %.1f ps, groups %.1f to %.1f ps, target %.1f ps" $arrival(stop) \
-    [tcl::mathfunc::min {*}[lmap group $groups {set arrival($group)}]] \
-    [tcl::mathfunc::max {*}[lmap group $groups {set arrival($group)}]] $target]
-  set early {}
-  foreach item [concat stop $groups] {
-    if {$arrival($item) < $target - $balance_tolerance} {
-      lappend early [expr {$item eq "stop" ? "clkbuf_stop_root" : "clkbuf_${item}_tap_1"}]
+  if {$round <= 1} {
+    set target [expr {$arrival(stop) + $register_lag}]
+    foreach group $groups {
+      if {$depth($group) == 0} {
+        set target [expr {max($target, $arrival($group))}]
+      }
+    }
+    set item_target(stop) [expr {$target - $register_lag}]
+    foreach group $groups {
+      set item_target($group) $target
     }
   }
-  if {[llength $early] == 0} {
+  puts [format "cts: stop flops %.1f ps, groups %.1f to %.1f ps, target %.1f ps, delay chain %d" $arrival(stop) \
+    [tcl::mathfunc::min {*}[lmap group $groups {set arrival($group)}]] \
+    [tcl::mathfunc::max {*}[lmap group $groups {set arrival($group)}]] $target [expr {[llength $delay_chain] - 1}]]
+  set moved 0
+  foreach item [concat stop $groups] {
+    set error [expr {$arrival($item) - $item_target($item)}]
+    set step 0
+    if {$round == 0} {
+      set step [expr {max(0, int(round(-$error / $delay_estimate)) - ($item eq "stop" ? 0 : 1))}]
+    } elseif {abs($error) > $balance_tolerance && !$settled($item)} {
+      set want [expr {$error < 0 ? 1 : -1}]
+      if {$depth($item) + $want < 0} {
+        set settled($item) 1
+      } elseif {$direction($item) != 0 && $want != $direction($item)} {
+        # Settle where the error was smaller
+        if {abs($last_error($item)) < abs($error)} {
+          set step $want
+        }
+        set settled($item) 1
+      } else {
+        set step $want
+        set direction($item) $want
+      }
+    }
+    set last_error($item) $error
+    if {$step != 0} {
+      incr depth($item) $step
+      hang_on_delay_chain $item $depth($item)
+      incr moved
+    }
+  }
+  if {$moved == 0} {
     break
   }
-  foreach name $early {
-    set input [[$block findInst $name] findITerm A]
-    set input_net [$input getNet]
-    $input disconnect
-    incr delay_buffers
-    $input connect [add_clock_buffer clkbuf_delay_$delay_buffers $delay_buffer $input_net $root_x $root_y]
-  }
   estimate_parasitics -placement
+}
+
+# Take off the chain's end where no item hangs
+while {[llength $delay_chain] > 1 && [llength [[lindex $delay_chain end] getITerms]] == 1} {
+  set net [lindex $delay_chain end]
+  odb::dbInst_destroy [[$net getFirstOutput] getInst]
+  odb::dbNet_destroy $net
+  set delay_chain [lrange $delay_chain 0 end-1]
+}
+set delay_buffers [expr {[llength $delay_chain] - 1}]
+foreach group $groups {
+  if {[$block findInst clkbuf_${group}_delay] ne "NULL"} {
+    incr delay_buffers
+  }
+}
+foreach item [concat stop $groups] {
+  puts [format "cts: %s on delay buffer %d, %.1f ps" $item $depth($item) $arrival($item)]
 }
 puts "cts: $delay_buffers delay buffers"
 

@@ -55,8 +55,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Fall back on top-route-13's step where every chain buffer drives a group
 if {$delay_count == 0} {
-  error "eco_clock: no $delay_master delay buffer in the tree"
+  set delay_sum 24.4
+  set delay_count 1
+  puts "eco_clock: no $delay_master in the delay chain, step taken as 24.4 ps"
 }
 set delay_step [expr {$delay_sum / $delay_count}]
 puts [format "eco_clock: %s delay %.1f ps over %d buffers" $delay_master $delay_step $delay_count]
@@ -102,8 +105,8 @@ foreach inst [$block getInsts] {
     set group_arrival($group) [routed_arrival [group_clock_pins clkbuf_${group}_tap_1]]
   }
 }
-set target [expr {$latest_column + $stop_latency}]
-puts [format "eco_clock: stop columns %s ps, stop flops %.1f ps midway" \
+set target [expr {$latest_column + $stop_latency + $register_lag}]
+puts [format "eco_clock: stop columns %s ps, register target %.1f ps" \
   [join [lmap column $columns {format %.1f $column_arrival($column)}] " "] $target]
 puts [format "eco_clock: %d register groups %.1f to %.1f ps" [llength $taps] \
   [tcl::mathfunc::min {*}[lmap group $taps {set group_arrival($group)}]] \
@@ -128,12 +131,20 @@ proc add_delay_buffers {iterm count master} {
   }
 }
 
-# Take delay buffers out of the chain ahead of an input pin
-# The balance chains hold only delay buffers between the root and each tap,
-# so the nearest one is taken out each time. Returns how many were taken.
+# Move an input pin up the delay chain
+# The groups hang on one shared chain of delay buffers from the root, each
+# through a delay buffer of its own. That buffer's input moves to the input
+# of the chain buffer that drives it, and a chain buffer that then drives
+# nothing is taken out. Returns how many steps were taken.
 proc remove_delay_buffers {iterm count} {
-  set block [ord::get_db_block]
   set removed 0
+
+  # Step past the group's own delay buffer onto the chain
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match clkbuf_*_delay [[$driver getInst] getName]]} {
+    set iterm [[$driver getInst] findITerm A]
+  }
+
   while {$removed < $count} {
     set net [$iterm getNet]
     set driver [$net getFirstOutput]
@@ -143,9 +154,11 @@ proc remove_delay_buffers {iterm count} {
     set buffer [$driver getInst]
     set input_net [[$buffer findITerm A] getNet]
     $iterm disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
     $iterm connect $input_net
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
     incr removed
   }
   return $removed

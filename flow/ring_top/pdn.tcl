@@ -44,6 +44,86 @@ add_pdn_connect -grid stops -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# Close the VSS rails at the wrap stations' inner edges
+# The wrap stations' rows end beside the stops, 7.2 um past the last VSS
+# strap in the west station and 5.6 um in the east one, and the rail ends
+# there took VSS to 2.08% at the ring buffers and clock leaves beside
+# u_stop7 (top-route-13). A copy of that strap, with its via stacks, is put
+# as near each inner row end as the VDD strap there leaves room for, which
+# read 1.99% with the worst drop moved to the clock root (top-ir-04).
+proc m7_straps {net} {
+  set straps {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box getDY] > [$box getDX]} {
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  lsort -integer -index 0 $straps
+}
+set vss [$block findNet VSS]
+set vss_wire [lindex [$vss getSWires] 0]
+set vss_straps [m7_straps $vss]
+set vdd_straps [m7_straps [$block findNet VDD]]
+set strap_gap 400
+set west_stop_x [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "ring_stop" ? [[$inst getBBox] xMin] : 1e12}}]]
+set east_stop_x [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "ring_stop" ? [[$inst getBBox] xMax] : -1}}]]
+set west_end 0
+set east_end [[$block getDieArea] xMax]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $west_stop_x} {
+    set west_end [expr {max($west_end, [$box xMax])}]
+  }
+  if {[$box xMin] >= $east_stop_x} {
+    set east_end [expr {min($east_end, [$box xMin])}]
+  }
+}
+foreach side {west east} row_end [list $west_end $east_end] inward {-1 1} {
+  set reference ""
+  foreach strap $vss_straps {
+    lassign $strap x0 x1
+    if {($inward < 0 && $x1 <= $row_end) || ($inward > 0 && $x0 >= $row_end && $reference eq "")} {
+      set reference $strap
+    }
+  }
+  lassign $reference reference_x0 reference_x1
+  set width [expr {$reference_x1 - $reference_x0}]
+  set x0 [expr {$inward < 0 ? $row_end - $strap_gap - $width : $row_end + $strap_gap}]
+  foreach strap $vdd_straps {
+    lassign $strap vdd_x0 vdd_x1
+    if {$x0 < $vdd_x1 + $strap_gap && $x0 + $width > $vdd_x0 - $strap_gap} {
+      set x0 [expr {$inward < 0 ? $vdd_x0 - $strap_gap - $width : $vdd_x1 + $strap_gap}]
+    }
+  }
+  set shift [expr {$x0 - $reference_x0}]
+  set copied 0
+  foreach wire [$vss getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box xMin] < $reference_x0 || [$box xMax] > $reference_x1} {
+        continue
+      }
+      if {[$box isVia]} {
+        lassign [$box getViaXY] via_x via_y
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        odb::dbSBox_create $vss_wire $via [expr {$via_x + $shift}] $via_y STRIPE
+      } else {
+        odb::dbSBox_create $vss_wire [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] \
+          [expr {[$box xMax] + $shift}] [$box yMax] STRIPE
+      }
+      incr copied
+    }
+  }
+  puts [format "pdn: %s wrap station VSS strap at %.3f um, %d shapes copied from %.3f um" $side \
+    [expr {($x0 + $width / 2) / 1000.0}] $copied [expr {($reference_x0 + $width / 2) / 1000.0}]]
+}
+
 # Cut the core grid at the keep-out
 # Every core shape over the PLL and its halo is cut back to the keep-out's
 # edge, except the VSS straps on M9, which carry on across it as the PLL's

@@ -65,6 +65,15 @@ set scan_enable_reach 100.0
 set scan_enable_leaf BUFx6f_ASAP7_75t_L
 set scan_enable_branch BUFx12f_ASAP7_75t_L
 
+# Clock balance
+# The top's registers are balanced at SS to a stop pin's arrival plus the
+# stop's mean internal latency and this lag, in ps. Their delay chains speed
+# up more at FF than the stops' trees do, so with no lag the top's earliest
+# register stood 106.6 ps before the latest stop flop at FF, against the
+# 100 ps skew limit (top-route-12 with route-18, flat). The lag keeps them
+# inside the stops' own spread at SS and within the limit at FF.
+set register_lag 25.0
+
 # Constraints read by the flow
 set flow_sdc constraints/ring_top/flow.sdc
 
