@@ -143,10 +143,12 @@ and M9 straps (1.6 um, a pair every 21.6 um, with a second M8 pair between).
 The rails are taken up to M7 at every strap. A pair every 5.4 um would lower
 the core rails' drop, but its via stacks in the wrap stations' register
 columns left 61 shorts on M3 after detailed routing (``top-route-10``).
-Instead, each wrap station gets one more ``VSS`` strap next to its inner row
-end, because the rows there ran 7.2 um (west) and 5.6 um (east) past the
-last ``VSS`` strap and the rail ends carried the worst ``VSS`` drop
-(``top-ir-04``). The M7 straps cross every stop's M6 supply straps and join
+The wrap stations' rows run 7.2 um (west) and 5.6 um (east) past the last
+``VSS`` strap to their inner ends, and those rail ends carry the worst
+``VSS`` drop. One more ``VSS`` strap beside each inner end lowered it
+(``top-ir-04``), but its via stacks, 0.4 um from the ``VDD`` strap's, left
+64 markers on M3 in the detailed route (``top-route-15``), so the grid does
+not have it. The M7 straps cross every stop's M6 supply straps and join
 them by vias 78 nm apart. The core grid is cut back to the keep-out's edge on
 every layer. Inside the keep-out the M9 straps that cross the PLL carry
 ``VDD_PLL`` (over the PLL only) and ``VSS``. Over the PLL each is a band of

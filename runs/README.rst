@@ -726,8 +726,9 @@ Records:
 * ``top-route-13.rst``: the second M8 strap on a full top; the core rails
   read 2.03% and 2.08%.
 * ``top-ir-04.rst``: a ``VSS`` strap at each wrap station's inner row end,
-  judged on ``top-route-13``'s database; ``VSS`` reads 1.99%, and both rails
-  then peak at the clock root's delay buffers.
+  judged on ``top-route-13``'s database (``VSS`` 1.99%), then built in the
+  flow (``top-route-15``), where its via stacks left 64 M3 markers; taken
+  out again.
 
 ``ring_stop_place.png`` is the layout of ``place-14``, made by ``make image``
 (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``) from its

@@ -47,10 +47,35 @@ signoff/ring_top.toml --only ir`` on that copy read::
      - 1.99% (clock root)
 
 No ``VSS`` node of the wrap stations is above 12.5 mV any more, and both
-rails now peak at the clock root's delay buffers. The flow's power grid
-(``flow/ring_top/pdn.tcl``) adds the two straps after pdngen in the same
-way, finding the row ends and the reference straps by query, and the clock
-tree (``flow/ring_top/cts.tcl``) now shares one delay chain among the
-groups, which takes the root from 211 delay buffers to 33. Neither change
-is judged here on its own layout. ``top-route-14`` carries the clock change
-and ``top-route-15`` both.
+rails now peak at the clock root's delay buffers. The clock tree
+(``flow/ring_top/cts.tcl``) now shares one delay chain among the groups,
+which takes the root from 211 delay buffers to 33; ``top-route-14`` is built
+with it.
+
+The strap in the flow
+---------------------
+
+The power grid script then added the two straps after pdngen in the same
+way, finding the row ends and the reference straps by query (commit
+956f25e). The west strap landed at 20.388 um and the east one at
+862.624 um, each 0.4 um from the ``VDD`` strap beside it, and every supply
+net was connected. In that build (``top-route-15``, otherwise
+``top-route-14``'s flow) the detailed router held 64 markers from its 10th
+iteration on, against 4 for ``top-route-14`` at the same point::
+
+   violation type: Short
+       srcs: net:u_wrap_east/_0463_ net:VSS
+       bbox = (862.5960, 107.9830) - (862.6140, 108.0170) on Layer M3
+   violation type: Short
+       srcs: net:u_wrap_west/_0355_ net:VDD
+       bbox = (19.4400, 75.8530) - (19.4580, 75.8870) on Layer M3
+
+All 65 markers of the 10th iteration's report (33 shorts, 32 spacing) lie
+on M3 beside the new straps and the ``VDD`` straps next to them, where two
+via stacks every 0.54 um leave the wrap stations' ring buffers and scan
+enable leaves too few M3 tracks. This is the failure of ``top-route-10``
+in a smaller place. The run was then stopped by the out-of-memory killer
+beside another build, and was not taken further. The straps were taken out
+of the flow again. A fifth attempt at the core rails' target has therefore
+failed in routing. A strap with fewer via stacks, or one that the wrap
+stations' placement keeps cells away from, is untried.

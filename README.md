@@ -4,7 +4,7 @@ This repository holds the multicast cell ring of a switch ASIC, from RTL to layo
 
 ![Routed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_final.png)
 
-The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 ps setup margin) gives `SIGNOFF PASS ring_stop` with 27 checks passed, setup +9.3 ps at SS and hold +10.0 ps at FF (`runs/route-18.rst`). The top level is **not signed off**. The top on `route-18`'s views (`top-route-12`, at commit c56b8c4) passes setup and hold in both modes at every corner, clocks, electrical, DRC, routing, LVS, placement, grid, macros, the constraint checks and the PLL rail's IR drop (1.54%). Its core rails drop 2.16% (VDD) and 2.27% (VSS) against the top's 2% share, and the project's flat checks across both levels miss functional setup by 24.3 ps at SS and the clock targets by 2.5 ps (insertion) and 6.6 ps (skew) (`runs/top-route-12.rst`). A second M8 strap of each net gained 0.13 to 0.2 point on the layouts of `top-route-11` and `top-route-12` (`runs/top-ir-03.rst`), and the top built with it (`top-route-13`, commit 4325d3d) reads 2.03% and 2.08% (`runs/top-route-13.rst`). The flow at commit 956f25e also shares one delay chain among the top's register groups at the clock root (33 delay buffers instead of 211), balances the top's registers 25 ps after the stops' mean at SS, and adds a VSS strap at each wrap station's inner row end, which alone took VSS to 1.99% on `top-route-13`'s layout (`runs/top-ir-04.rst`). The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
+The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 ps setup margin) gives `SIGNOFF PASS ring_stop` with 27 checks passed, setup +9.3 ps at SS and hold +10.0 ps at FF (`runs/route-18.rst`). The top level is **not signed off**. The top on `route-18`'s views (`top-route-12`, at commit c56b8c4) passes setup and hold in both modes at every corner, clocks, electrical, DRC, routing, LVS, placement, grid, macros, the constraint checks and the PLL rail's IR drop (1.54%). Its core rails drop 2.16% (VDD) and 2.27% (VSS) against the top's 2% share, and the project's flat checks across both levels miss functional setup by 24.3 ps at SS and the clock targets by 2.5 ps (insertion) and 6.6 ps (skew) (`runs/top-route-12.rst`). A second M8 strap of each net gained 0.13 to 0.2 point on the layouts of `top-route-11` and `top-route-12` (`runs/top-ir-03.rst`), and the top built with it (`top-route-13`, commit 4325d3d) reads 2.03% and 2.08% (`runs/top-route-13.rst`). The flow at this commit also shares one delay chain among the top's register groups at the clock root (33 delay buffers instead of 211) and balances the top's registers 25 ps after the stops' mean at SS. A VSS strap at each wrap station's inner row end took VSS to 1.99% on `top-route-13`'s layout (`runs/top-ir-04.rst`), but left 64 M3 markers in a full build's detailed route (`top-route-15`), so it was taken out of the flow again. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
 
 ## Targets and results
 
