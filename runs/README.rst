@@ -636,6 +636,26 @@ so every figure that involves a macro's timing rests on them.
      - 0
      - 0
      - 70%
+   * - ``top-route-14`` (top)
+     - one shared delay chain at the clock root; three ECO passes, final layout, full sign-off and flat checks
+     - 10,943
+     - 882.14 x 280.80
+     - +17.4 (sign-off); flat -8.8
+     - 0.0; flat -17.5
+     - +2.8 (sign-off, shift mode, FF)
+     - 0
+     - 0
+     - 70%
+   * - ``top-route-15`` (top)
+     - ``top-route-14`` with a VSS strap at each wrap station's inner row end; detailed route stopped
+     - 10,943
+     - 882.14 x 280.80
+     -
+     -
+     -
+     - 0
+     - 64 (10th iteration)
+     - 70%
 
 Records:
 
@@ -729,6 +749,10 @@ Records:
   judged on ``top-route-13``'s database (``VSS`` 1.99%), then built in the
   flow (``top-route-15``), where its via stacks left 64 M3 markers; taken
   out again.
+* ``top-route-14.rst``: one shared delay chain at the clock root and the
+  registers 25 ps after the stops' mean; the clock tree passes at both
+  corners, flat setup misses by 8.8 ps on 4 ring hops, and the IR check,
+  now with the stops' power, reads 8.74% on ``VDD``.
 
 ``ring_stop_place.png`` is the layout of ``place-14``, made by ``make image``
 (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``) from its
@@ -738,7 +762,7 @@ placed database.
 with the same two scripts from ``4_cts.odb``.
 
 ``ring_stop_final.png`` is the final layout of ``route-18`` and
-``ring_top_final.png`` the final layout of ``top-route-12``, both made with
+``ring_top_final.png`` the final layout of ``top-route-14``, both made with
 the same scripts from each level's ``6_final.odb``.
 
 ``ring_top_place.png`` is the layout of ``top-place-02``, made by

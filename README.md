@@ -4,7 +4,7 @@ This repository holds the multicast cell ring of a switch ASIC, from RTL to layo
 
 ![Routed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_final.png)
 
-The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 ps setup margin) gives `SIGNOFF PASS ring_stop` with 27 checks passed, setup +9.3 ps at SS and hold +10.0 ps at FF (`runs/route-18.rst`). The top level is **not signed off**. The top on `route-18`'s views (`top-route-12`, at commit c56b8c4) passes setup and hold in both modes at every corner, clocks, electrical, DRC, routing, LVS, placement, grid, macros, the constraint checks and the PLL rail's IR drop (1.54%). Its core rails drop 2.16% (VDD) and 2.27% (VSS) against the top's 2% share, and the project's flat checks across both levels miss functional setup by 24.3 ps at SS and the clock targets by 2.5 ps (insertion) and 6.6 ps (skew) (`runs/top-route-12.rst`). A second M8 strap of each net gained 0.13 to 0.2 point on the layouts of `top-route-11` and `top-route-12` (`runs/top-ir-03.rst`), and the top built with it (`top-route-13`, commit 4325d3d) reads 2.03% and 2.08% (`runs/top-route-13.rst`). The flow at this commit also shares one delay chain among the top's register groups at the clock root (33 delay buffers instead of 211) and balances the top's registers 25 ps after the stops' mean at SS. A VSS strap at each wrap station's inner row end took VSS to 1.99% on `top-route-13`'s layout (`runs/top-ir-04.rst`), but left 64 M3 markers in a full build's detailed route (`top-route-15`), so it was taken out of the flow again. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
+The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 ps setup margin) gives `SIGNOFF PASS ring_stop` with 27 checks passed, setup +9.3 ps at SS and hold +10.0 ps at FF (`runs/route-18.rst`). The top level is **not signed off**. The top on `route-18`'s views (`top-route-14`, whose flow files equal this commit's) passes setup (+17.4 ps) and hold in both modes at every corner, and every function, logic, timing, routing, LVS, grid and constraint check of its full sign-off run; the project's clock tree check across both levels passes at both corners (skew 90.6 ps at SS, 79.2 ps at FF) and flat setup misses by 8.8 ps on 4 ring hops (`runs/top-route-14.rst`). Its IR check, the first one to count the stops' own power (0.82 W), reads 8.74% on VDD and 10.79% on VSS against the top's 2% share: the top's grid was sized on earlier runs that counted only the top's own cells, whose drop was about 2% (`top-route-13`: 2.03% and 2.08%). The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
 
 ## Targets and results
 
@@ -27,14 +27,14 @@ The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 
 | Stop hold, 8 ps | slack not negative | met in both modes at every corner (+10.0 ps) | sign-off on `route-18` |
 | Stop routing | no overflow, no DRC marker | 0 overflow, 0 markers after every ECO pass; routing, DRC and LVS checks pass | `route-18` |
 | Stop static IR drop | 1% of the 3% core budget | pass | sign-off on `route-18` |
-| Clock insertion, PLL output to any flop | at most 595 ps | 496.7 to 597.5 ps at SS, 327.1 to 433.8 ps at FF | flat check on `route-18` and `top-route-12` |
-| Clock skew across levels | at most 100 ps | 100.7 ps at SS, 106.6 ps at FF | flat check on `route-18` and `top-route-12` |
-| Top setup and hold | slack not negative | met in both modes at every corner (setup +15.3 ps, hold +10.0 ps); flat across both levels: functional setup -24.3 ps at SS on 57 endpoints, the rest met | sign-off and flat check on `top-route-12` (on `route-18`'s views) |
+| Clock insertion, PLL output to any flop | at most 595 ps | 472.4 to 563.0 ps at SS, 330.0 to 409.3 ps at FF | flat check on `route-18` and `top-route-14` |
+| Clock skew across levels | at most 100 ps | 90.6 ps at SS, 79.2 ps at FF | flat check on `route-18` and `top-route-14` |
+| Top setup and hold | slack not negative | met in both modes at every corner (setup +17.4 ps, hold +2.8 ps); flat across both levels: functional setup -8.8 ps at SS on 4 ring hop inputs, the rest met | sign-off and flat check on `top-route-14` (on `route-18`'s views) |
 | Top routing | no overflow, no DRC marker | 0 overflow, 0 markers after every ECO pass; routing, DRC (517 of 2,581 windows) and LVS pass | `top-route-12` |
-| Top static IR drop | 2% of the core budget, 2% on the PLL rail | VDD_PLL 1.54%, VDD 2.16%, VSS 2.27% | sign-off on `top-route-12` |
-| Top clock slew at TT | at most 60 ps | pass | sign-off on `top-route-12` |
-| SLVT share | at most 28% of cells | 3.5% stop, 3.7% top | `checks` on `route-18` and `top-route-12` |
-| PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes | `checks` on `top-route-12` |
+| Top static IR drop | 2% of the core budget, 2% on the PLL rail | VDD_PLL 1.54%, VDD 8.74% with the stops' power (2.03% with the top's own cells only, `top-route-13`), VSS 10.79% (2.08% top only) | sign-off on `top-route-14` |
+| Top clock slew at TT | at most 60 ps | pass | sign-off on `top-route-14` |
+| SLVT share | at most 28% of cells | 3.5% stop, 2.8% top | `checks` on `route-18` and `top-route-14` |
+| PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes | `checks` on `top-route-14` |
 | Sign-off | SIGNOFF PASS at both levels | stop: SIGNOFF PASS (27 checks); top on `top-route-12` (checks run in four groups): every check run passes but IR (see `signoff/pending`) | `route-18`, `top-route-12` |
 
 ## What is done and what is open
@@ -58,18 +58,18 @@ Landed and working:
 * The ECO's route in sessions of its own: the router's DRT-1231 stop on a routed net's pin (`route-10`, no cause found) is passed by taking that net's wire off and routing again, so `make` gets past the stop's ECO.
 * A third ECO pass in shift mode (`top-eco-02`): the scan inputs' hold (-104.8 ps at SS on `top-route-06`) and `scan_mode`'s slew (1.50 ns) are repaired, and the nets beside an earlier pass's router markers are routed again, which cleared the two markers at the stop's edge. The top's routing, LVS, grid, placement and macro checks pass on it.
 * The top balanced on the routed stop's latency and again on its own routed parasitics in the first ECO pass (`top-route-06`): the stop columns and register groups, up to 38 ps and 102 ps apart on the routed wires, were brought to the stops' flops with 9 delay buffers added and 10 taken out. Its final layout meets setup in both modes (+13.9 ps at SS in the flow), and the flat check across both levels meets the insertion and skew targets (501.1 to 577.7 ps, 76.6 ps at SS). `ref_clk` has its port buffer, and the PLL keep-out and Vt mix pass.
-* The project's scan shift check passes on the routed stop (`route-09`) and through all 18 chains of the routed top (`top-route-06`) with the routed stop in every position.
+* The project's scan shift check passes on the routed stop (`route-09`) and through all 18 chains of the routed top (`top-route-13` and `top-route-14`) with the routed stop in every position.
+* One shared delay chain for the top's register groups at the clock root (33 delay buffers instead of 211), the stop tree's root midway between its branches, and the top's registers balanced 25 ps after the stops' mean at SS (`top-route-14`): the clock tree check across both levels passes at SS and FF, no line port into a stop needs a hold pad at the top, and the top's whole sign-off run passes every function, logic, timing, routing, LVS and constraint check.
 * `make signoff`, which builds both levels to GDS and hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and runs both sign-offs and the project's checks (not yet run from a clean checkout in one go; both levels take about 11 hours in sequence).
 * CI (`make ci`): the function and coverage checks of both levels with the stop's mutants, the stop's flow through placement with the floorplan and flow checks (the floorplan check is also seen to fail on a bad database), and the early constraint checks of both levels.
 
 Open, in the order in which they hold the design back:
 
-* The top's core IR drop (`top-route-12`): VDD 2.16% beside the clock root's delay buffers and VSS 2.27% at a ring buffer at the west end of the south row, against 2%. Doubling the bumps gained under 0.1 point (`top-ir-01`), and M7 straps at half pitch left 61 shorts on M3 in the wrap stations (`top-route-10`). A second M8 strap of each net, which costs no signal track, gave 1.96% and 1.98% on `top-route-11`'s database but 2.03% and 2.07% on `top-route-12`'s (`top-ir-03`); the top built with it (`top-route-13`, at commit 4325d3d) reads 2.03% and 2.08%, with setup +30.9 ps and hold +2.8 ps in its sign-off (only timing and IR were run on it). The target stays open after four attempts, and what limits it is local: the clock root's 211 delay buffers beside the PLL's keep-out, where the core straps stop, and the ring buffers at the west end of the south row.
-* The flat checks across both levels (`top-route-12` with `route-18`): functional setup misses by 24.3 ps at SS on 57 stop line port inputs, whose flat budget counts from a register inside a stop and carries the hold pads of both levels. The clock tree reaches 597.5 ps against 595 ps at SS, and its skew is 100.7 ps at SS and 106.6 ps at FF against 100 ps.
-* The top's bench, gate-level, equivalence and mutant checks were not run on `top-route-12`'s layout (CI runs them on the RTL), nor the top's scan shift check.
+* The top's core IR drop (`top-route-14`): with each stop drawing its own run's power through the top's grid (0.82 W in all), VDD drops 8.74% at `u_stop1` and VSS 10.79% at `u_stop5`, against the top's 2% share. Every earlier IR figure of the top (about 2%, five attempts in `top-ir-01` to `top-ir-04` and `top-route-10` to `top-route-15`) counted only the top's own 26 mW. The grid over the stops (M7 every 10.8 um, M8 and M9 every 21.6 um, a bump every 43.2 um on every other M9 strap) has to be sized again for the stops' current; this is not started.
+* The flat checks across both levels (`top-route-14` with `route-18`): functional setup misses by 8.8 ps at SS on 4 ring hop inputs, where the stop tree's east branch arrives late (its routed nets carry 1.4 to 2.1 times the capacitance of the mirrored west ones, cause not found). The clock tree check passes at both corners.
 * The stop is 34,878 cells against about 22,000 at the depth nearest the plan. Most of the size is the 7,700 flops of the planned registers.
 * The bench cannot reach the PLL control's lock-lost branch, because the PLL model drops its lock only in reset; it is excluded from coverage with that reason. Scan is not simulated by the bench (the project's scan shift check covers it).
-* Not run: `make signoff` from a clean checkout.
+* Not run: `make signoff` from a clean checkout, and the DRC of `top-route-14` had not finished when this was written (see `runs/top-route-14.rst`).
 
 ## Building and testing
 
