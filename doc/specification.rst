@@ -292,7 +292,7 @@ stops exchange slots register to register. The skew budget is therefore set
 between flops, across both levels. The target at SS is 25 ps later than the
 stops' mean, because the top's delay buffers speed up more at FF than the
 stops' trees do. With no lag, the top's earliest register stood 106.6 ps
-before the latest stop flop at FF.
+before the latest stop flop at FF (``top-route-12``).
 
 The top's register groups take their delay from one chain of SLVT buffers
 beside the clock root, which they share. Each group hangs on the chain

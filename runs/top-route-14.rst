@@ -56,9 +56,12 @@ The whole top sign-off ran once, with ``-D stop_views=build/stop_views -j 4
 --record`` and the stop's own run of ``route-18`` under ``build/signoff``.
 Setup is +17.4 ps at SS (``mgmt_rx_data[25]``), hold +9.9 ps at FF in the
 functional mode and +2.8 ps in shift mode. Every function, logic and timing
-check passes, with mutants, routing, LVS, grid, macros and placement. The
-results of the checks still running at the time of writing (DRC, IR on
-``VSS``, levels, goals, record) are in the README's table.
+check passes, with mutants, routing, DRC, LVS, grid, macros, placement and
+levels, and the run wrote the top's figures to ``runs/signoff.csv``::
+
+   PASS  drc          3 of 3 items passed, 5056 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN ring_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
 The IR check now counts the stops. With the stop's own run present, each
 stop draws its run's power through the top's grid, 0.82 W in all against
