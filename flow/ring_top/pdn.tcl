@@ -12,37 +12,71 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# Rails on M1 and M2 follow the rows, M7 straps cross the stops and the
-# top's rows, and M8 and M9 form the mesh under the bumps. The rails go up to
-# M7 at every strap. M8 carries no signal, so it has a second strap of each
-# net between the mesh's own, which brought VDD from 2.10% to 1.96% and VSS
-# from 2.09% to 1.98% on top-route-11's layout (top-ir-03). M7 straps every
-# 5.4 um for each net put via stacks into the wrap stations' register
-# columns, where the router left 61 shorts on M3 (top-route-10), and M5
-# straps between the rails and M7, as in the stops, left channels that
-# pdngen could not repair (PDN-0179). The V6 and V7 cuts stand 78 nm apart,
-# because pdngen's default array breaks their 45 nm spacing.
+# Rails on M1 and M2 follow the rows and go up to M7 straps, a VDD and VSS
+# pair every 10.8 um over the top's rows. A pair every 5.4 um put via stacks
+# into the wrap stations' register columns, where the router left 61 shorts
+# on M3 (top-route-10), and M5 straps between the rails and M7, as in the
+# stops, left channels that pdngen could not repair (PDN-0179). M8 and M9
+# carry no signal, so each is a mesh of 1.6 um straps with a pair every
+# 5.4 um, 1.1 um apart for the 1.0 um spacing of wide metal. The V6 and V7
+# cuts stand 78 nm apart, because pdngen's default array breaks their 45 nm
+# spacing. The M8 offset leaves the stops' VDD and VSS M6 straps about
+# equally far from an M8 strap of their net, 1.3 to 1.6 um, where the first
+# offset left VDD at 2.37% and VSS at 1.62% (top-ir-05).
 set m7_pitch 10.8
-set mesh_pitch 21.6
+set mesh_pitch 5.4
+set mesh_width 1.6
+set mesh_space [expr {$mesh_pitch / 2 - $mesh_width}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch $m7_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch $mesh_pitch -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch $mesh_pitch -offset 9.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch $mesh_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_space -pitch $mesh_pitch -offset 2.45
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_space -pitch $mesh_pitch -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Stop grid
-# Each stop carries its supply on M6 straps, which the M7 straps join by vias.
-# The vias stand 78 nm apart, because pdngen's default breaks V6 spacing.
+# Each stop draws about 100 mW through its M6 straps, and the IR analysis
+# draws it at the middle of each strap. The top routes almost nothing over
+# the stops, so M7 straps stand a pair every 5.4 um there, with one pair
+# astride the stop's middle (checked below), where the current enters.
+set stop_m7_pitch 5.4
+set stop_m7_offset 5.072
 define_pdn_grid -name stops -macro -cells ring_stop -voltage_domains CORE
+add_pdn_stripe -grid stops -layer M7 -width 0.544 -spacing 0.112 -pitch $stop_m7_pitch -offset $stop_m7_offset
 add_pdn_connect -grid stops -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid stops -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
+
+# Check the M7 pair at each stop's middle
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ring_stop"} {
+    continue
+  }
+  set bbox [$inst getBBox]
+  set middle [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+  foreach net_name {VDD VSS} {
+    set nearest {}
+    foreach wire [[$block findNet $net_name] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7" || [$box yMin] >= [$bbox yMax] || [$box yMax] <= [$bbox yMin]} {
+          continue
+        }
+        set distance [expr {max([$box xMin] - $middle, $middle - [$box xMax], 0)}]
+        if {$nearest eq {} || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+    }
+    if {$nearest eq {} || $nearest > 200} {
+      error "pdn: [$inst getName] has no $net_name M7 strap at its middle"
+    }
+  }
+}
 
 # Cut the core grid at the keep-out
 # Every core shape over the PLL and its halo is cut back to the keep-out's
@@ -87,80 +121,36 @@ foreach net_name {VDD VSS} {
 puts "pdn: cut $cut_shapes core shapes at the keep-out"
 
 # Add the PLL's own straps
-# A band of VDD_PLL straps on M9 runs over the PLL in the place of each core
-# VDD strap that was cut there, and a band of VSS straps joins each VSS strap
-# that crosses it. M9 has 0.4 ohm a square, so on single 1.6 um straps fed by
-# one 1.6 um bump the PLL rail dropped 7.0% and VSS 4.2% at the PLL, against
-# 2% (top-route-08). Each band is three straps of 2 um at 1 um spacing,
-# because M9 is at most 2 um wide and 8 um straps broke that rule
-# (top-route-11). The middle VSS strap covers the core strap under it.
+# A VDD_PLL strap on M9 runs over the PLL in the place of each core VDD strap
+# that was cut there, and the VSS straps carry on across it, so seven straps
+# of each net cross the PLL.
 set m9 [$tech findLayer M9]
 set via89 [$tech findVia VIA89]
-set band_straps 3
-set band_strap_width 2000
-set band_space 1000
-set band_pitch [expr {$band_strap_width + $band_space}]
-set band_width [expr {$band_straps * $band_pitch - $band_space}]
-proc band {centre} {
-  global band_straps band_strap_width band_pitch band_width
+proc pll_straps {net_name cut} {
+  global block keepout keep_y0 pll_box
   set straps {}
-  for {set index 0} {$index < $band_straps} {incr index} {
-    set x0 [expr {$centre - $band_width / 2 + $index * $band_pitch}]
-    lappend straps [list $x0 [expr {$x0 + $band_strap_width}]]
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9" || [$box xMin] < [$pll_box xMin] || [$box xMax] > [$pll_box xMax]} {
+        continue
+      }
+      if {$cut ? [$box yMax] == $keep_y0 : [overlaps $box {*}$keepout]} {
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
   }
-  return $straps
+  return [lsort -unique -integer -index 0 $straps]
+}
+set pll_straps [pll_straps VDD 1]
+set vss_straps [pll_straps VSS 0]
+if {[llength $pll_straps] == 0 || [llength $vss_straps] == 0} {
+  error "pdn: [llength $pll_straps] VDD_PLL and [llength $vss_straps] VSS straps over the PLL"
 }
 set pll_wire [odb::dbSWire_create $pll_supply ROUTED]
 set vss_wire [lindex [[$block findNet VSS] getSWires] 0]
-set pll_centres {}
-set vss_centres {}
-foreach wire [[$block findNet VDD] getSWires] {
-  foreach box [$wire getWires] {
-    if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box yMax] == $keep_y0 \
-        && [$box xMin] >= [$pll_box xMin] && [$box xMax] <= [$pll_box xMax]} {
-      lappend pll_centres [expr {([$box xMin] + [$box xMax]) / 2}]
-    }
-  }
-}
-foreach box [$vss_wire getWires] {
-  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [overlaps $box {*}$keepout] \
-      && $centre > [$pll_box xMin] && $centre < [$pll_box xMax]} {
-    lappend vss_centres $centre
-  }
-}
-if {[llength $pll_centres] == 0 || [llength $vss_centres] == 0} {
-  error "pdn: [llength $pll_centres] VDD_PLL and [llength $vss_centres] VSS bands over the PLL"
-}
-
-# Move the VDD_PLL bands toward the PLL's middle
-# Sign-off draws the PLL's current at the middle of its pin bars. With the
-# nearest VDD_PLL strap 2.8 um from there, the M8 bar between them took half
-# of a 2.14% drop, so each VDD_PLL band moves toward the middle until it
-# stands one space from the VSS band beside it.
-set pll_middle [expr {([$pll_box xMin] + [$pll_box xMax]) / 2}]
-set band_clearance [expr {$band_width + $band_space}]
-set pll_centres [lmap centre $pll_centres {
-  set moved $pll_middle
-  foreach vss_centre $vss_centres {
-    if {abs($moved - $vss_centre) < $band_clearance} {
-      set side [expr {$centre < $vss_centre ? -1 : 1}]
-      set moved [expr {$vss_centre + $side * $band_clearance}]
-    }
-  }
-  set moved
-}]
-set pll_bands [lmap centre $pll_centres {band $centre}]
-set vss_bands [lmap centre $vss_centres {band $centre}]
-set pll_straps [concat {*}$pll_bands]
-set vss_straps [concat {*}$vss_bands]
 foreach strap $pll_straps {
   lassign $strap x0 x1
   odb::dbSBox_create $pll_wire $m9 $x0 [$pll_box yMin] $x1 [$pll_box yMax] STRIPE
-}
-foreach strap $vss_straps {
-  lassign $strap x0 x1
-  odb::dbSBox_create $vss_wire $m9 $x0 [$pll_box yMin] $x1 [$pll_box yMax] STRIPE
 }
 
 # Join the straps to the PLL's pins
@@ -191,10 +181,12 @@ foreach pin_name {VDD_PLL VSS} wire [list $pll_wire $vss_wire] straps [list $pll
 puts "pdn: [llength $pll_straps] VDD_PLL and [llength $vss_straps] VSS straps over the PLL, $pll_vias vias to its pins"
 
 # Place the bumps
-# Each rail has a bump on every other M9 strap of its net, every 43.2 um along
-# it, and the VSS bumps sit halfway between the VDD rows. Each bump is a block
-# pin of 1.6 um on M9.
-set bump_pitch 43200
+# Each rail has a bump on every other M9 strap of its net and every 10.8 um
+# along it, so one every 10.8 um each way, and the VSS bumps sit halfway
+# between the VDD rows. Each bump is a block pin of 1.6 um on M9. Bumps every
+# 21.6 um along the straps left 1.94% on both rails (top-ir-05).
+set bump_pitch 10800
+set bump_column_step 2
 set bump_size 1600
 proc bump_pin {net} {
   set terms [$net getBTerms]
@@ -218,26 +210,32 @@ set core [$block getCoreArea]
 set bumps [open $reports/bumps.txt w]
 foreach net_name {VDD VSS} shift {0 0.5} {
   set net [$block findNet $net_name]
-  set columns {}
+  set pieces [dict create]
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend columns [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+        dict lappend pieces [expr {([$box xMin] + [$box xMax]) / 2}] [list [$box yMin] [$box yMax]]
       }
     }
   }
   set count 0
   set index 0
-  foreach column [lsort -integer -index 0 -unique $columns] {
-    lassign $column x strap_y0 strap_y1
-    if {[incr index] % 2 == 0} {
+  foreach x [lsort -integer [dict keys $pieces]] {
+    if {[incr index] % $bump_column_step != 1 % $bump_column_step} {
       continue
     }
     for {set y [expr {[$core yMin] + round(($shift + 0.5) * $bump_pitch)}]} {$y < [$core yMax]} {incr y $bump_pitch} {
-      if {$y - $bump_size / 2 < $strap_y0 || $y + $bump_size / 2 > $strap_y1} {
+      if {$x > $keep_x0 && $x < $keep_x1 && $y > $keep_y0 && $y < $keep_y1} {
         continue
       }
-      if {$x > $keep_x0 && $x < $keep_x1 && $y > $keep_y0 && $y < $keep_y1} {
+      set landed 0
+      foreach piece [dict get $pieces $x] {
+        lassign $piece strap_y0 strap_y1
+        if {$y - $bump_size / 2 >= $strap_y0 && $y + $bump_size / 2 <= $strap_y1} {
+          set landed 1
+        }
+      }
+      if {!$landed} {
         continue
       }
       add_bump $net $x $y
@@ -249,12 +247,13 @@ foreach net_name {VDD VSS} shift {0 0.5} {
 }
 
 # Feed the PLL from bumps over it
-# VDD_PLL's own bump, and a VSS bump, stand on the band of their net nearest
-# the PLL's middle, midway between the PLL's two pin bars of that net. A bump is
-# 6.4 um tall and lands on every strap of the band, as one pin with a shape
-# per strap, since M9 cannot be wider than 2 um under it.
+# VDD_PLL's own bump, and a VSS bump, stand on the three straps of their net
+# nearest the PLL's middle, midway between the PLL's two pin bars of that net,
+# where sign-off draws the PLL's current. A bump is 6.4 um tall, as one pin
+# with a shape on each of the three straps.
 set bump_height 6400
-foreach net [list $pll_supply [$block findNet VSS]] pin_name {VDD_PLL VSS} bands [list $pll_bands $vss_bands] {
+set pll_middle [expr {([$pll_box xMin] + [$pll_box xMax]) / 2}]
+foreach net [list $pll_supply [$block findNet VSS]] pin_name {VDD_PLL VSS} straps [list $pll_straps $vss_straps] {
   set bars {}
   foreach mpin [[$pll_master findMTerm $pin_name] getMPins] {
     foreach box [$mpin getGeometry] {
@@ -263,14 +262,18 @@ foreach net [list $pll_supply [$block findNet VSS]] pin_name {VDD_PLL VSS} bands
   }
   set bars [lsort -integer $bars]
   set bump_y [expr {([lindex $bars 0] + [lindex $bars end]) / 2}]
+  set nearest [lrange [lsort -integer -index 0 [lmap strap $straps {
+    list [expr {abs([lindex $strap 0] + [lindex $strap 1] - 2 * $pll_middle)}] $strap
+  }]] 0 2]
   set pin [bump_pin $net]
-  set band [lindex [lsort -real -index 0 [lmap band $bands {list [expr {abs([lindex $band 0 0] + [lindex $band end 1] - 2 * $pll_middle)}] $band}]] 0 1]
-  foreach strap $band {
-    lassign $strap x0 x1
+  set centres {}
+  foreach item $nearest {
+    lassign [lindex $item 1] x0 x1
     odb::dbBox_create $pin $m9 $x0 [expr {$bump_y - $bump_height / 2}] $x1 [expr {$bump_y + $bump_height / 2}]
+    lappend centres [expr {($x0 + $x1) / 2}]
   }
   $pin setPlacementStatus FIRM
-  set bump_x [expr {([lindex $band 0 0] + [lindex $band end 1]) / 2}]
+  set bump_x [expr {([tcl::mathfunc::min {*}$centres] + [tcl::mathfunc::max {*}$centres]) / 2}]
   puts $bumps [format "%s M9 %.3f %.3f" [$net getName] [expr {$bump_x / 1000.0}] [expr {$bump_y / 1000.0}]]
 }
 close $bumps
