@@ -137,37 +137,54 @@ management                ``scan_clk``, ``ref_clk``, ``ref_rst_n``,
 Power
 -----
 
-The grid uses M1 and M2 rails along the rows, M7 straps (0.544 um, a VDD and
-VSS pair every 10.8 um) over the stops and the top's rows, and a mesh of M8
-and M9 straps (1.6 um, a pair every 21.6 um, with a second M8 pair between).
-The rails are taken up to M7 at every strap. A pair every 5.4 um would lower
-the core rails' drop, but its via stacks in the wrap stations' register
-columns left 61 shorts on M3 after detailed routing (``top-route-10``).
-The wrap stations' rows run 7.2 um (west) and 5.6 um (east) past the last
-``VSS`` strap to their inner ends, and those rail ends carry the worst
-``VSS`` drop. One more ``VSS`` strap beside each inner end lowered it
-(``top-ir-04``), but its via stacks, 0.4 um from the ``VDD`` strap's, left
-64 markers on M3 in the detailed route (``top-route-15``), so the grid does
-not have it. The M7 straps cross every stop's M6 supply straps and join
-them by vias 78 nm apart. The core grid is cut back to the keep-out's edge on
-every layer. Inside the keep-out the M9 straps that cross the PLL carry
-``VDD_PLL`` (over the PLL only) and ``VSS``. Over the PLL each is a band of
-three 2 um straps, because M9 has 0.4 ohm a square and is at most 2 um wide,
-and grids of single cuts join them to the PLL's M8 pins. The ``VDD_PLL``
-bands stand next to the PLL's middle, where sign-off draws its current. The
-``VSS`` straps carry on across the halo and tie the PLL's ground to the
-core's.
+Each stop draws about 100 mW through its M6 straps, 30 times the top's own
+power, so the top's grid is sized for the stops' current. The grid uses M1
+and M2 rails along the rows, M7 straps of 0.544 um, and meshes of 1.6 um
+straps on M8 and M9, each with a VDD and VSS pair every 5.4 um and 1.1 um
+between straps (wide metal needs 1.0 um). Signals never use M8 and M9.
+
+Over the stops the top routes almost no signal, so its M7 straps stand a
+pair every 5.4 um there, crossing every M6 strap of the stop and joining it
+by vias 78 nm apart. The IR analysis draws a stop's current at the middle of
+each M6 strap, so the current enters the top's grid along a line down the
+stop's middle. One M7 pair stands astride that line, and the M8 straps are
+placed so that the stops' VDD and VSS M6 straps are 1.3 to 1.6 um from an
+M8 strap of their net.
+
+Over the top's rows the M7 straps stand a pair every 10.8 um and the rails
+are taken up to them. A pair every 5.4 um put via stacks into the wrap
+stations' register columns, where the router left 61 shorts on M3
+(``top-route-10``). One more ``VSS`` strap beside each wrap station's inner
+row ends left 64 markers on M3 (``top-route-15``), so the grid does not have
+it.
+
+The core grid is cut back to the keep-out's edge on every layer. Inside the
+keep-out the M9 straps that cross the PLL carry ``VDD_PLL`` (over the PLL
+only, in the place of the cut ``VDD`` straps) and ``VSS``, seven of each,
+and grids of single cuts join them to the PLL's M8 pins. The ``VSS`` straps
+carry on across the halo and tie the PLL's ground to the core's.
 
 The bumps are block pins of 1.6 um on M9. Each rail has a bump on every other
-M9 strap of its net, every 43.2 um along it, with the ``VSS`` rows halfway
-between the ``VDD`` rows, so each bump feeds about 1,870 um2 and no point of
-the core is more than about 30 um from a bump of its rail. ``VDD_PLL`` has one
-bump of its own and ``VSS`` one more, each 6.4 um tall with a shape on every
-strap of the band nearest the PLL's middle, midway between the PLL's two pin
-bars of its net.
-``build/ring_top/reports/bumps.txt`` lists every bump (net, layer, x, y) for
-the sign-off's feed points. The top's budget is 2% of the core rail and 2% on
-the PLL rail. With one 1.6 um bump on single 1.6 um straps the PLL rail
-dropped 7.0% and ``VSS`` 4.2% at the PLL (``top-route-08``). With the bands
-and the two bumps over the PLL it drops 1.54% (``top-ir-02``), and ``VSS`` is
-worst away from the PLL.
+M9 strap of its net and every 10.8 um along it, with the ``VSS`` rows halfway
+between the ``VDD`` rows, so each bump feeds about 117 um2. ``VDD_PLL`` has
+one bump of its own and ``VSS`` one more, each 6.4 um tall with a shape on
+each of the three straps of its net nearest the PLL's middle, midway between
+the PLL's two pin bars of that net.
+``build/ring_top/reports/bumps.txt`` lists every bump (net, layer, x, y).
+
+The top's budget is 2% of the core rail and 2% on the PLL rail. On the
+floorplan, with 99 mW drawn by each stop and the top's cells left out, the
+drop was estimated as follows (``top-ir-05``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - ``VDD``
+     - ``VSS``
+   * - M7 every 10.8 um, M8 and M9 every 21.6 um, bumps every 43.2 um
+     - 8.66%
+     - 10.69%
+   * - this grid
+     - 1.65%
+     - 1.69%

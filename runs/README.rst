@@ -753,6 +753,9 @@ Records:
   registers 25 ps after the stops' mean; the clock tree passes at both
   corners, flat setup misses by 8.8 ps on 4 ring hops, and the IR check,
   now with the stops' power, reads 8.74% on ``VDD``.
+* ``top-ir-05.rst``: the top's grid sized for the stops' current on an
+  estimate of the floorplan (M8 and M9 meshes, M7 pairs every 5.4 um over
+  the stops, bumps every 10.8 um), from 8.66% to 1.65% on ``VDD``.
 
 ``ring_stop_place.png`` is the layout of ``place-14``, made by ``make image``
 (``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py``) from its
