@@ -129,6 +129,28 @@ foreach side {west east} columns {{0 1} {2 3}} {
     [expr {$branch_x($side) / 1000.0}] [expr {$branch_y($side) / 1000.0}] $trunk_stages $columns]
 }
 
+# Give the stop tree's nets twice the spacing
+# The tree builder spaces its own trunks so, but this script places the stop
+# tree. In the east branch a branch buffer's input and output nets ran side
+# by side on M4 for 70 um, and their 7.6 fF of coupling, twice the west
+# nets' capacitance, made the east columns late (top-route-16).
+set tech [ord::get_db_tech]
+set stop_tree_rule [odb::dbTechNonDefaultRule_create $block stop_tree]
+set top_level [[$tech findLayer $max_signal_layer] getRoutingLevel]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} {
+    continue
+  }
+  set layer_rule [odb::dbTechLayerRule_create $stop_tree_rule $layer]
+  $layer_rule setWidth [$layer getWidth]
+  $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
+}
+foreach net [$block getNets] {
+  if {[string match clknet_clkbuf_stop_* [$net getName]]} {
+    $net setNonDefaultRule $stop_tree_rule
+  }
+}
+
 # Split the registers into groups by place
 # One tree over the whole die, whose ends hold the two wrap stations, gave
 # leaves 1,000 um from their parents and 2.7 ns of skew, and one tree for
