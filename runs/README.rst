@@ -656,6 +656,26 @@ so every figure that involves a macro's timing rests on them.
      - 0
      - 64 (10th iteration)
      - 70%
+   * - ``route-19``
+     - ``route-18`` rebuilt from an empty build folder on a new machine; final layout, views and full sign-off (SIGNOFF PASS)
+     - 34,878
+     - 205.20 x 102.60
+     - +9.3 (sign-off)
+     - 0.0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 60%
+   * - ``top-route-16`` (top)
+     - the grid sized for the stops' current, on ``route-19``'s views; three ECO passes, final layout, sign-off and flat checks
+     - 10,943
+     - 882.14 x 280.80
+     - +17.7 (sign-off); flat -9.2
+     - 0.0; flat -17.7
+     - +1.2 (sign-off, shift mode, FF)
+     - 0
+     - 0
+     - 70%
 
 Records:
 
@@ -753,6 +773,10 @@ Records:
   registers 25 ps after the stops' mean; the clock tree passes at both
   corners, flat setup misses by 8.8 ps on 4 ring hops, and the IR check,
   now with the stops' power, reads 8.74% on ``VDD``.
+* ``route-19.rst``: the stop rebuilt from an empty build folder, with the
+  same figures and SIGNOFF PASS.
+* ``top-route-16.rst``: the top on the grid sized for the stops' current,
+  its sign-off and flat checks, and the cause of the east branch's delay.
 * ``top-ir-05.rst``: the top's grid sized for the stops' current on an
   estimate of the floorplan (M8 and M9 meshes, M7 pairs every 5.4 um over
   the stops, bumps every 10.8 um), from 8.66% to 1.65% on ``VDD``.
@@ -765,7 +789,7 @@ placed database.
 with the same two scripts from ``4_cts.odb``.
 
 ``ring_stop_final.png`` is the final layout of ``route-18`` and
-``ring_top_final.png`` the final layout of ``top-route-14``, both made with
+``ring_top_final.png`` the final layout of ``top-route-16``, both made with
 the same scripts from each level's ``6_final.odb``.
 
 ``ring_top_place.png`` is the layout of ``top-place-02``, made by

@@ -1,0 +1,98 @@
+top-route-16: the top on the grid sized for the stops' current
+==============================================================
+
+The top was built from synthesis to its final layout and views with
+``make top-place`` and ``make top-final top-views`` at commit 46c4fd9,
+whose flow files equal commit 5a43930's, on ``route-19``'s views and in the
+same build folder as ``route-19``. Its flow differs from ``top-route-14``'s
+only in the power grid of ``top-ir-05``: M8 and M9 meshes of 1.6 um straps
+every 5.4 um, M7 pairs every 5.4 um over the stops with one astride each
+stop's middle, bumps every 10.8 um each way (2,026 ``VDD`` and 2,025
+``VSS``), and seven ``VDD_PLL`` straps over the PLL.
+
+Stages
+------
+
+::
+
+   cts     stop tree 188.7 to 269.8 ps, 33 delay buffers (as top-route-14)
+   grt     0 overflow; ss setup -115.0 ps, ff hold -24.5 ps
+   route   0 markers after the detailed route
+   eco 1   stop columns 238.6 238.7 264.0 250.8 ps; 7 delay buffers added,
+           7 taken out; ss setup +27.2 ps; 0 router markers
+   eco 2   0 router markers
+   eco 3   0 router markers
+   final   ss setup +15.1 ps, hold +33.3 ps; ff setup +190.0 ps, hold +10.1 ps
+
+The dense grid on M7 over the stops and on M8 and M9 cost the router
+nothing that it showed: the detailed route ended with no marker, as
+``top-route-14``'s did, and every ECO pass routed with no marker. The
+clock tree and the first ECO pass's balance repeat ``top-route-14``'s
+figures, so the column of ``u_stop2`` and ``u_stop5`` is again 25 ps later
+than columns 0 and 1.
+
+Sign-off
+--------
+
+``signoff run signoff/ring_top.toml -j 8 --record``, with the stop's
+``route-19`` run under ``build/signoff/ring_stop``, was started on the final
+layout. When this record was written it had passed 17 checks, among them
+bench, gatesim, coverage, mutants, equivalence, RTL match, crossings, LVS,
+electrical, parasitics, placement, corners and slack::
+
+   setup   func SS +17.7 ps    shift SS +674.0 ps
+   hold    func FF +10.1 ps    shift FF +1.2 ps
+
+Its power, IR, routing, grid and DRC checks had not finished.
+
+The project's own checks, on this layout and ``route-19``'s::
+
+   clock_tree: func ss: insertion 471.6 to 563.0 ps (limit 595), skew 91.4 ps (limit 100): pass
+   clock_tree: func ff: insertion 330.0 to 409.2 ps (limit 595), skew 79.2 ps (limit 100): pass
+   flat_timing: func ss: setup -9.2 ps (4 failing), hold 33.3 ps: miss
+   flat_timing: func ff: setup 180.6 ps, hold 3.4 ps: pass
+   flat_timing: shift ss: setup 674.0 ps, hold 26.3 ps: pass
+   flat_timing: shift ff: setup 755.1 ps, hold 0.4 ps: pass
+   pll_keepout: 0 cells, 0 signal shapes, 0 other supply shapes in the keep-out: PASS
+   utilization: ring_top: SLVT 453 of 16184 cells, 2.8%: pass
+   four_state: 1561 core edges sampled, 0 unknown events: PASS
+
+The four flat setup misses are the same ring hop inputs as in
+``top-route-14`` (``u_stop6`` bits 271 and 221, ``u_stop2`` and ``u_stop5``
+bit 271), worst -9.2 ps from ``u_stop5/u_hop/ring_out_payload[271]``.
+
+Why the east branch is late
+---------------------------
+
+The stop tree's routed nets were read on this run's detailed route. The
+east and west chains have the same wire lengths, almost all on M4 (for
+example 77.5 and 78.6 um for the second stage's nets, 210.7 and 210.8 um
+for the branch nets), but their extracted capacitance is not the same::
+
+   clknet_clkbuf_stop_west_2   5.6 fF     clknet_clkbuf_stop_east_2  11.8 fF
+   clknet_clkbuf_stop_west_3  15.3 fF     clknet_clkbuf_stop_east_3  21.7 fF
+
+Of the east nets' capacitance, 7.6 fF is coupling between the two of them
+in the extracted parasitics. The east branch buffer's input net arrives
+from the west along M4 and its output net leaves west toward column 2, so
+both cover the same 70 um of the spine, and that much coupling fits wires on
+neighbouring tracks over most of it. The west branch's two nets cover a
+common stretch too, but their coupling is under 0.1 fF, so the router kept
+them apart there. The tree builder gives its own trunks twice the default
+spacing, but the stop tree is placed by ``flow/ring_top/cts.tcl`` and had
+no such rule. Commit a13e3f9 gives the
+stop tree's nets twice the spacing on every signal layer. On a trial
+database (the same flow, placed in a scratch folder) its global route ended
+with no overflow. A trial detailed route reached its third iteration with
+1,685 markers, against 2,056 at the same point of this run's route, and was
+then stopped to leave the machine to this run's sign-off. No full top is
+built with the rule yet, so its effect on the flat setup is not measured.
+
+Not run
+-------
+
+The top's scan shift check through all 18 chains was started beside the
+sign-off and had not finished. The trial detailed route with the stop
+tree's spacing rule was stopped in its third iteration. ``make signoff``
+was not run as one command; its steps ran one by one on the two commits
+named above.

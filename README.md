@@ -4,7 +4,7 @@ This repository holds the multicast cell ring of a switch ASIC, from RTL to layo
 
 ![Routed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_final.png)
 
-The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 ps setup margin) gives `SIGNOFF PASS ring_stop` with 27 checks passed, setup +9.3 ps at SS and hold +10.0 ps at FF (`runs/route-18.rst`). The top level is **not signed off**. The top on `route-18`'s views (`top-route-14`, whose flow files equal this commit's) passes setup (+17.4 ps) and hold in both modes at every corner, and its whole sign-off run gives `SIGNOFF OPEN ring_top` with 28 checks passed, DRC and levels among them, and IR open; the project's clock tree check across both levels passes at both corners (skew 90.6 ps at SS, 79.2 ps at FF) and flat setup misses by 8.8 ps on 4 ring hops (`runs/top-route-14.rst`). Its IR check, the first one to count the stops' own power (0.82 W), reads 8.74% on VDD and 10.79% on VSS against the top's 2% share: the top's grid was sized on earlier runs that counted only the top's own cells, whose drop was about 2% (`top-route-13`: 2.03% and 2.08%). The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
+The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 ps setup margin) gives `SIGNOFF PASS ring_stop` with 27 checks passed, setup +9.3 ps at SS and hold +10.0 ps at FF (`runs/route-18.rst`), and its rebuild from an empty build folder on a new machine (`route-19`, commit d332404) repeats every figure and the `SIGNOFF PASS`. The top level is **not signed off**. Its power grid is now sized for the stops' current (`runs/top-ir-05.rst`): the first IR check that counted the stops' own power (0.82 W) read 8.74% on VDD and 10.79% on VSS on `top-route-14`, against the top's 2% share. The top rebuilt with that grid on `route-19`'s views (`top-route-16`, commit 46c4fd9, whose flow files equal commit 5a43930's) passes setup (+17.7 ps at SS) and hold (+1.2 ps in shift mode at FF) in both modes at every corner in its sign-off run, with every function, logic, LVS and timing check passed so far; that run's IR, DRC and routing checks had not finished when this commit was made, so the top's IR figure under the new grid is not yet measured by sign-off. The project's clock tree check across both levels passes at both corners (skew 91.4 ps at SS, 79.2 ps at FF), and flat setup misses by 9.2 ps on 4 ring hops; the cause was found in the stop tree's east branch, and the fix (commit a13e3f9, twice the spacing on the stop tree's nets) is not yet built into a full top. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
 
 ## Targets and results
 
@@ -27,15 +27,15 @@ The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 
 | Stop hold, 8 ps | slack not negative | met in both modes at every corner (+10.0 ps) | sign-off on `route-18` |
 | Stop routing | no overflow, no DRC marker | 0 overflow, 0 markers after every ECO pass; routing, DRC and LVS checks pass | `route-18` |
 | Stop static IR drop | 1% of the 3% core budget | pass | sign-off on `route-18` |
-| Clock insertion, PLL output to any flop | at most 595 ps | 472.4 to 563.0 ps at SS, 330.0 to 409.3 ps at FF | flat check on `route-18` and `top-route-14` |
-| Clock skew across levels | at most 100 ps | 90.6 ps at SS, 79.2 ps at FF | flat check on `route-18` and `top-route-14` |
-| Top setup and hold | slack not negative | met in both modes at every corner (setup +17.4 ps, hold +2.8 ps); flat across both levels: functional setup -8.8 ps at SS on 4 ring hop inputs, the rest met | sign-off and flat check on `top-route-14` (on `route-18`'s views) |
-| Top routing | no overflow, no DRC marker | 0 overflow, 0 markers after every ECO pass; routing, DRC (517 windows) and LVS pass | `top-route-14` |
-| Top static IR drop | 2% of the core budget, 2% on the PLL rail | VDD_PLL 1.54%, VDD 8.74% with the stops' power (2.03% with the top's own cells only, `top-route-13`), VSS 10.79% (2.08% top only) | sign-off on `top-route-14` |
+| Clock insertion, PLL output to any flop | at most 595 ps | 471.6 to 563.0 ps at SS, 330.0 to 409.2 ps at FF | flat check on `route-19` and `top-route-16` |
+| Clock skew across levels | at most 100 ps | 91.4 ps at SS, 79.2 ps at FF | flat check on `route-19` and `top-route-16` |
+| Top setup and hold | slack not negative | met in both modes at every corner (setup +17.7 ps, hold +1.2 ps); flat across both levels: functional setup -9.2 ps at SS on 4 ring hop inputs, the rest met | sign-off and flat check on `top-route-16` (on `route-19`'s views) |
+| Top routing | no overflow, no DRC marker | 0 overflow, 0 router markers after every ECO pass, LVS passes (`top-route-16`); routing and DRC (517 windows) checks pass on `top-route-14` | `top-route-14`, `top-route-16` |
+| Top static IR drop | 2% of the core budget, 2% on the PLL rail | on the old grid VDD 8.74%, VSS 10.79% with the stops' power, VDD_PLL 1.54% (sign-off on `top-route-14`); on the new grid an estimate of 1.65% and 1.69% from the stops alone (`top-ir-05`); the sign-off figure of `top-route-16` is not in yet | `top-route-14`, `top-ir-05` |
 | Top clock slew at TT | at most 60 ps | pass | sign-off on `top-route-14` |
-| SLVT share | at most 28% of cells | 3.5% stop, 2.8% top | `checks` on `route-18` and `top-route-14` |
-| PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes | `checks` on `top-route-14` |
-| Sign-off | SIGNOFF PASS at both levels | stop: SIGNOFF PASS (27 checks); top: SIGNOFF OPEN, 28 checks passed, IR open (see `signoff/pending`) | `route-18`, `top-route-14` |
+| SLVT share | at most 28% of cells | 3.5% stop, 2.8% top | `checks` on `route-19` and `top-route-16` |
+| PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes | `checks` on `top-route-16` |
+| Sign-off | SIGNOFF PASS at both levels | stop: SIGNOFF PASS (27 checks, `route-18` and `route-19`); top: SIGNOFF OPEN, 28 checks passed, IR open on `top-route-14`; `top-route-16`'s run not finished (see `signoff/pending`) | `route-19`, `top-route-14`, `top-route-16` |
 
 ## What is done and what is open
 
@@ -60,16 +60,17 @@ Landed and working:
 * The top balanced on the routed stop's latency and again on its own routed parasitics in the first ECO pass (`top-route-06`): the stop columns and register groups, up to 38 ps and 102 ps apart on the routed wires, were brought to the stops' flops with 9 delay buffers added and 10 taken out. Its final layout meets setup in both modes (+13.9 ps at SS in the flow), and the flat check across both levels meets the insertion and skew targets (501.1 to 577.7 ps, 76.6 ps at SS). `ref_clk` has its port buffer, and the PLL keep-out and Vt mix pass.
 * The project's scan shift check passes on the routed stop (`route-09`) and through all 18 chains of the routed top (`top-route-13` and `top-route-14`) with the routed stop in every position.
 * One shared delay chain for the top's register groups at the clock root (33 delay buffers instead of 211), the stop tree's root midway between its branches, and the top's registers balanced 25 ps after the stops' mean at SS (`top-route-14`): the clock tree check across both levels passes at SS and FF, no line port into a stop needs a hold pad at the top, and the top's whole sign-off run passes every check but IR (`SIGNOFF OPEN`, 28 passed).
-* `make signoff`, which builds both levels to GDS and hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and runs both sign-offs and the project's checks (not yet run from a clean checkout in one go; both levels take about 11 hours in sequence).
+* The top's power grid sized for the stops' current (`top-ir-05`, `top-route-16`): M8 and M9 meshes of 1.6 um straps every 5.4 um, M7 pairs every 5.4 um over the stops with one astride each stop's middle, where the IR analysis draws the stop's current, and a bump every 10.8 um each way. The estimate on the floorplan fell from 8.66% and 10.69% to 1.65% and 1.69%, and the routed top kept no router marker.
+* `make signoff`, which builds both levels to GDS and hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and runs both sign-offs and the project's checks. Its steps were run from an empty build folder on a new machine (`route-19` at commit d332404, then `top-route-16` at commit 46c4fd9, both sign-offs and the project's checks), but not as one `make signoff` on one commit: the stop and the top took about 2 h 10 min and 2 h 45 min.
 * CI (`make ci`): the function and coverage checks of both levels with the stop's mutants, the stop's flow through placement with the floorplan and flow checks (the floorplan check is also seen to fail on a bad database), and the early constraint checks of both levels.
 
 Open, in the order in which they hold the design back:
 
-* The top's core IR drop (`top-route-14`): with each stop drawing its own run's power through the top's grid (0.82 W in all), VDD drops 8.74% at `u_stop1` and VSS 10.79% at `u_stop5`, against the top's 2% share. Every earlier IR figure of the top (about 2%, five attempts in `top-ir-01` to `top-ir-04` and `top-route-10` to `top-route-15`) counted only the top's own 26 mW. The grid over the stops (M7 every 10.8 um, M8 and M9 every 21.6 um, a bump every 43.2 um on every other M9 strap) has to be sized again for the stops' current; this is not started.
-* The flat checks across both levels (`top-route-14` with `route-18`): functional setup misses by 8.8 ps at SS on 4 ring hop inputs, where the stop tree's east branch arrives late (its routed nets carry 1.4 to 2.1 times the capacitance of the mirrored west ones, cause not found). The clock tree check passes at both corners.
+* The top's core IR drop: on `top-route-14` the sign-off read 8.74% on VDD at `u_stop1` and 10.79% on VSS at `u_stop5` with the stops' power, against the top's 2% share. The grid is now sized for the stops' current (`top-ir-05`, estimated 1.65% and 1.69% on the floorplan without the top's cells), and `top-route-16` is built with it, but its sign-off IR figure is not in yet. In the estimate on the placed top, the top's own cells at the analyser's default activity (0.4 mW) dropped 0.87% at the clock root's cells beside the keep-out, where the rails reach M7 only every 10.8 um, and the stops added almost nothing there.
+* The flat checks across both levels (`top-route-16` with `route-19`): functional setup misses by 9.2 ps at SS on 4 ring hop inputs, where the stop tree's east branch arrives late. Its branch buffer's input and output nets carry 7.6 fF of coupling to each other on M4, where the west ones carry under 0.1 fF. Twice the spacing on the stop tree's nets (commit a13e3f9) is not yet built into a full top. The clock tree check passes at both corners.
 * The stop is 34,878 cells against about 22,000 at the depth nearest the plan. Most of the size is the 7,700 flops of the planned registers.
 * The bench cannot reach the PLL control's lock-lost branch, because the PLL model drops its lock only in reset; it is excluded from coverage with that reason. Scan is not simulated by the bench (the project's scan shift check covers it).
-* Not run: `make signoff` from a clean checkout.
+* Not run: `make signoff` as one command on one commit from a clean checkout.
 
 ## Building and testing
 
