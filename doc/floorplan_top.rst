@@ -188,3 +188,7 @@ drop was estimated as follows (``top-ir-05``).
    * - this grid
      - 1.65%
      - 1.69%
+
+The sign-off's IR check on ``top-route-16``, with the stops' power and the
+top's own cells, read 1.67% on ``VDD``, 1.72% on ``VSS`` and 1.09% on
+``VDD_PLL``.

@@ -43,7 +43,35 @@ electrical, parasitics, placement, corners and slack::
    setup   func SS +17.7 ps    shift SS +674.0 ps
    hold    func FF +10.1 ps    shift FF +1.2 ps
 
-Its power, IR, routing, grid and DRC checks had not finished.
+Its grid, power, macros and constraint checks passed too. The IR check,
+with each stop drawing its own run's power (0.82 W in all), read::
+
+   VDD      1.67 %, 11.7 mV at u_stop3
+   VSS      1.72 %, 12.0 mV
+   VDD_PLL  1.09 %, 7.6 mV
+
+so the ``ring_top:ir`` row of ``signoff/pending`` was taken out: the check's
+only failing item was that row, with nothing failing under it. The drop is
+worst at the stops' middles, as the estimate of ``top-ir-05`` showed.
+
+The DRC check failed on one place::
+
+   fail rule/M8.A.1: 1 of 'Min. area of M8 : 7520nm2' at (418.88, 163.63)
+   fail rule/M8.L.1: 2 of 'Minimum feature length of M8 : 40nm' at (418.62, 163.63), (419.14, 163.63)
+   fail rule/M8.W.1: 1 of 'Min. width of M8 : 40nm' at (418.88, 163.63)
+   fail rule/V7.AUX.1: 14 of 'V7 must be inside M7 and M8' at (418.65, 163.62) and 13 more
+
+That is the end of the ``VDD`` M7 strap at 418.6 to 419.2 um on the
+keep-out's north edge (163.55 um). pdngen holds the M7 straps off the
+keep-out's obstruction, so that strap starts at 163.61 um, and an M8 strap
+of the new offset ran from 162.03 to 163.63 um, across the keep-out's edge.
+pdngen joined the two with a V7 via 8 nm tall, and the grid script then cut
+the M8 strap at the keep-out but kept the via, which lies outside it. A
+first fix, which took away every via within 0.2 um of the keep-out, cut the
+rails of the keep-out's rows off the grid in a trial floorplan
+(``PSM-0069``) and was not kept. The row ``ring_top:drc`` in
+``signoff/pending`` lists the fault. The routing, clocks and levels checks
+had not finished when this record was written.
 
 The project's own checks, on this layout and ``route-19``'s::
 

@@ -4,7 +4,7 @@ This repository holds the multicast cell ring of a switch ASIC, from RTL to layo
 
 ![Routed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_final.png)
 
-The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 ps setup margin) gives `SIGNOFF PASS ring_stop` with 27 checks passed, setup +9.3 ps at SS and hold +10.0 ps at FF (`runs/route-18.rst`), and its rebuild from an empty build folder on a new machine (`route-19`, commit d332404) repeats every figure and the `SIGNOFF PASS`. The top level is **not signed off**. Its power grid is now sized for the stops' current (`runs/top-ir-05.rst`): the first IR check that counted the stops' own power (0.82 W) read 8.74% on VDD and 10.79% on VSS on `top-route-14`, against the top's 2% share. The top rebuilt with that grid on `route-19`'s views (`top-route-16`, commit 46c4fd9, whose flow files equal commit 5a43930's) passes setup (+17.7 ps at SS) and hold (+1.2 ps in shift mode at FF) in both modes at every corner in its sign-off run, with every function, logic, LVS and timing check passed so far; that run's IR, DRC and routing checks had not finished when this commit was made, so the top's IR figure under the new grid is not yet measured by sign-off. The project's clock tree check across both levels passes at both corners (skew 91.4 ps at SS, 79.2 ps at FF), and flat setup misses by 9.2 ps on 4 ring hops; the cause was found in the stop tree's east branch, and the fix (commit a13e3f9, twice the spacing on the stop tree's nets) is not yet built into a full top. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
+The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 ps setup margin) gives `SIGNOFF PASS ring_stop` with 27 checks passed, setup +9.3 ps at SS and hold +10.0 ps at FF (`runs/route-18.rst`), and its rebuild from an empty build folder on a new machine (`route-19`, commit d332404) repeats every figure and the `SIGNOFF PASS`. The top level is **not signed off**. Its power grid is now sized for the stops' current (`runs/top-ir-05.rst`): the first IR check that counted the stops' own power (0.82 W) read 8.74% on VDD and 10.79% on VSS on `top-route-14`, against the top's 2% share. The top rebuilt with that grid on `route-19`'s views (`top-route-16`, commit 46c4fd9, whose flow files equal commit 5a43930's) passes setup (+17.7 ps at SS) and hold (+1.2 ps in shift mode at FF) in both modes at every corner in its sign-off run, with every function, logic, LVS and timing check passed so far; its DRC check fails on 18 markers of 4 rules at one M7 strap end on the keep-out's north edge, where the new grid left a via 8 nm tall, and its IR check passes with the stops' 0.82 W counted: 1.67% on VDD (at `u_stop3`), 1.72% on VSS and 1.09% on VDD_PLL against the 2% share (the run's last checks had not finished when this commit was made). The project's clock tree check across both levels passes at both corners (skew 91.4 ps at SS, 79.2 ps at FF), and flat setup misses by 9.2 ps on 4 ring hops; the cause was found in the stop tree's east branch, and the fix (commit a13e3f9, twice the spacing on the stop tree's nets) is not yet built into a full top. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
 
 ## Targets and results
 
@@ -31,11 +31,11 @@ The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 
 | Clock skew across levels | at most 100 ps | 91.4 ps at SS, 79.2 ps at FF | flat check on `route-19` and `top-route-16` |
 | Top setup and hold | slack not negative | met in both modes at every corner (setup +17.7 ps, hold +1.2 ps); flat across both levels: functional setup -9.2 ps at SS on 4 ring hop inputs, the rest met | sign-off and flat check on `top-route-16` (on `route-19`'s views) |
 | Top routing | no overflow, no DRC marker | 0 overflow, 0 router markers after every ECO pass, LVS passes (`top-route-16`); routing and DRC (517 windows) checks pass on `top-route-14` | `top-route-14`, `top-route-16` |
-| Top static IR drop | 2% of the core budget, 2% on the PLL rail | on the old grid VDD 8.74%, VSS 10.79% with the stops' power, VDD_PLL 1.54% (sign-off on `top-route-14`); on the new grid an estimate of 1.65% and 1.69% from the stops alone (`top-ir-05`); the sign-off figure of `top-route-16` is not in yet | `top-route-14`, `top-ir-05` |
+| Top static IR drop | 2% of the core budget, 2% on the PLL rail | VDD 1.67%, VSS 1.72% with the stops' power (0.82 W), VDD_PLL 1.09%; the grid of `top-route-14` read 8.74% and 10.79% | sign-off on `top-route-16` |
 | Top clock slew at TT | at most 60 ps | pass | sign-off on `top-route-14` |
 | SLVT share | at most 28% of cells | 3.5% stop, 2.8% top | `checks` on `route-19` and `top-route-16` |
 | PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes | `checks` on `top-route-16` |
-| Sign-off | SIGNOFF PASS at both levels | stop: SIGNOFF PASS (27 checks, `route-18` and `route-19`); top: SIGNOFF OPEN, 28 checks passed, IR open on `top-route-14`; `top-route-16`'s run not finished (see `signoff/pending`) | `route-19`, `top-route-14`, `top-route-16` |
+| Sign-off | SIGNOFF PASS at both levels | stop: SIGNOFF PASS (27 checks, `route-18` and `route-19`); top (`top-route-16`): IR, timing, function, LVS and the constraint checks pass, DRC fails at one via on the keep-out's edge (see `signoff/pending`), routing, clocks and levels not finished at this commit | `route-19`, `top-route-16` |
 
 ## What is done and what is open
 
@@ -60,13 +60,13 @@ Landed and working:
 * The top balanced on the routed stop's latency and again on its own routed parasitics in the first ECO pass (`top-route-06`): the stop columns and register groups, up to 38 ps and 102 ps apart on the routed wires, were brought to the stops' flops with 9 delay buffers added and 10 taken out. Its final layout meets setup in both modes (+13.9 ps at SS in the flow), and the flat check across both levels meets the insertion and skew targets (501.1 to 577.7 ps, 76.6 ps at SS). `ref_clk` has its port buffer, and the PLL keep-out and Vt mix pass.
 * The project's scan shift check passes on the routed stop (`route-09`) and through all 18 chains of the routed top (`top-route-13` and `top-route-14`) with the routed stop in every position.
 * One shared delay chain for the top's register groups at the clock root (33 delay buffers instead of 211), the stop tree's root midway between its branches, and the top's registers balanced 25 ps after the stops' mean at SS (`top-route-14`): the clock tree check across both levels passes at SS and FF, no line port into a stop needs a hold pad at the top, and the top's whole sign-off run passes every check but IR (`SIGNOFF OPEN`, 28 passed).
-* The top's power grid sized for the stops' current (`top-ir-05`, `top-route-16`): M8 and M9 meshes of 1.6 um straps every 5.4 um, M7 pairs every 5.4 um over the stops with one astride each stop's middle, where the IR analysis draws the stop's current, and a bump every 10.8 um each way. The estimate on the floorplan fell from 8.66% and 10.69% to 1.65% and 1.69%, and the routed top kept no router marker.
+* The top's power grid sized for the stops' current (`top-ir-05`, `top-route-16`): M8 and M9 meshes of 1.6 um straps every 5.4 um, M7 pairs every 5.4 um over the stops with one astride each stop's middle, where the IR analysis draws the stop's current, and a bump every 10.8 um each way. The estimate on the floorplan fell from 8.66% and 10.69% to 1.65% and 1.69%, the routed top kept no router marker, and the sign-off's IR check passes on `top-route-16` (VDD 1.67%, VSS 1.72%, VDD_PLL 1.09%).
 * `make signoff`, which builds both levels to GDS and hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and runs both sign-offs and the project's checks. Its steps were run from an empty build folder on a new machine (`route-19` at commit d332404, then `top-route-16` at commit 46c4fd9, both sign-offs and the project's checks), but not as one `make signoff` on one commit: the stop and the top took about 2 h 10 min and 2 h 45 min.
 * CI (`make ci`): the function and coverage checks of both levels with the stop's mutants, the stop's flow through placement with the floorplan and flow checks (the floorplan check is also seen to fail on a bad database), and the early constraint checks of both levels.
 
 Open, in the order in which they hold the design back:
 
-* The top's core IR drop: on `top-route-14` the sign-off read 8.74% on VDD at `u_stop1` and 10.79% on VSS at `u_stop5` with the stops' power, against the top's 2% share. The grid is now sized for the stops' current (`top-ir-05`, estimated 1.65% and 1.69% on the floorplan without the top's cells), and `top-route-16` is built with it, but its sign-off IR figure is not in yet. In the estimate on the placed top, the top's own cells at the analyser's default activity (0.4 mW) dropped 0.87% at the clock root's cells beside the keep-out, where the rails reach M7 only every 10.8 um, and the stops added almost nothing there.
+* The top's DRC (`top-route-16`): 18 markers of 4 rules (M8 area, length and width, V7 enclosure) at the end of one VDD M7 strap on the keep-out's north edge, where pdngen left a V7 via 8 nm tall to an M8 strap that straddled the keep-out's edge and was then cut. The M8 offset of the new grid put a strap there; `top-route-14`'s grid passed DRC. A first fix, taking every via within 0.2 um of the keep-out away, cut the rails of the keep-out's rows off the grid and was not kept.
 * The flat checks across both levels (`top-route-16` with `route-19`): functional setup misses by 9.2 ps at SS on 4 ring hop inputs, where the stop tree's east branch arrives late. Its branch buffer's input and output nets carry 7.6 fF of coupling to each other on M4, where the west ones carry under 0.1 fF. Twice the spacing on the stop tree's nets (commit a13e3f9) is not yet built into a full top. The clock tree check passes at both corners.
 * The stop is 34,878 cells against about 22,000 at the depth nearest the plan. Most of the size is the 7,700 flops of the planned registers.
 * The bench cannot reach the PLL control's lock-lost branch, because the PLL model drops its lock only in reset; it is excluded from coverage with that reason. Scan is not simulated by the bench (the project's scan shift check covers it).
