@@ -70,8 +70,22 @@ the M8 strap at the keep-out but kept the via, which lies outside it. A
 first fix, which took away every via within 0.2 um of the keep-out, cut the
 rails of the keep-out's rows off the grid in a trial floorplan
 (``PSM-0069``) and was not kept. The row ``ring_top:drc`` in
-``signoff/pending`` lists the fault. The routing, clocks and levels checks
-had not finished when this record was written.
+``signoff/pending`` lists the fault.
+
+The run ended in 67 minutes::
+
+   SIGNOFF FAIL ring_top (not signed off): 27 passed; failed: ir, drc;
+     not applicable: frozen, antenna, rebuilt, faults, record
+
+Routing, clocks and levels passed. The IR check counts as failed only
+because the run read the pending list from before this record, with the
+``ring_top:ir`` row still in it and no ``ring_top:drc`` row; with this
+commit's list the same results leave DRC as the one open check. The run
+wrote the top's figures into ``runs/signoff.csv``.
+
+The top's scan shift check, ``make check-scan-shift-top``, passes through
+all 18 chains (lengths 3,860 for the stops' chains and 1,605 and 1,604 for
+the top's own, 0 failing).
 
 The project's own checks, on this layout and ``route-19``'s::
 
@@ -119,8 +133,7 @@ built with the rule yet, so its effect on the flat setup is not measured.
 Not run
 -------
 
-The top's scan shift check through all 18 chains was started beside the
-sign-off and had not finished. The trial detailed route with the stop
+The trial detailed route with the stop
 tree's spacing rule was stopped in its third iteration. ``make signoff``
 was not run as one command; its steps ran one by one on the two commits
 named above.

@@ -4,7 +4,7 @@ This repository holds the multicast cell ring of a switch ASIC, from RTL to layo
 
 ![Routed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_final.png)
 
-The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 ps setup margin) gives `SIGNOFF PASS ring_stop` with 27 checks passed, setup +9.3 ps at SS and hold +10.0 ps at FF (`runs/route-18.rst`), and its rebuild from an empty build folder on a new machine (`route-19`, commit d332404) repeats every figure and the `SIGNOFF PASS`. The top level is **not signed off**. Its power grid is now sized for the stops' current (`runs/top-ir-05.rst`): the first IR check that counted the stops' own power (0.82 W) read 8.74% on VDD and 10.79% on VSS on `top-route-14`, against the top's 2% share. The top rebuilt with that grid on `route-19`'s views (`top-route-16`, commit 46c4fd9, whose flow files equal commit 5a43930's) passes setup (+17.7 ps at SS) and hold (+1.2 ps in shift mode at FF) in both modes at every corner in its sign-off run, with every function, logic, LVS and timing check passed so far; its DRC check fails on 18 markers of 4 rules at one M7 strap end on the keep-out's north edge, where the new grid left a via 8 nm tall, and its IR check passes with the stops' 0.82 W counted: 1.67% on VDD (at `u_stop3`), 1.72% on VSS and 1.09% on VDD_PLL against the 2% share (the run's last checks had not finished when this commit was made). The project's clock tree check across both levels passes at both corners (skew 91.4 ps at SS, 79.2 ps at FF), and flat setup misses by 9.2 ps on 4 ring hops; the cause was found in the stop tree's east branch, and the fix (commit a13e3f9, twice the spacing on the stop tree's nets) is not yet built into a full top. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
+The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 ps setup margin) gives `SIGNOFF PASS ring_stop` with 27 checks passed, setup +9.3 ps at SS and hold +10.0 ps at FF (`runs/route-18.rst`), and its rebuild from an empty build folder on a new machine (`route-19`, commit d332404) repeats every figure and the `SIGNOFF PASS`. The top level is **not signed off**. Its power grid is now sized for the stops' current (`runs/top-ir-05.rst`): the first IR check that counted the stops' own power (0.82 W) read 8.74% on VDD and 10.79% on VSS on `top-route-14`, against the top's 2% share. The top rebuilt with that grid on `route-19`'s views (`top-route-16`, commit 46c4fd9, whose flow files equal commit 5a43930's) passes setup (+17.7 ps at SS) and hold (+1.2 ps in shift mode at FF) in both modes at every corner in its sign-off run, with every function, logic, LVS and timing check passed so far; its DRC check fails on 18 markers of 4 rules at one M7 strap end on the keep-out's north edge, where the new grid left a via 8 nm tall, and its IR check passes with the stops' 0.82 W counted: 1.67% on VDD (at `u_stop3`), 1.72% on VSS and 1.09% on VDD_PLL against the 2% share. The project's clock tree check across both levels passes at both corners (skew 91.4 ps at SS, 79.2 ps at FF), and flat setup misses by 9.2 ps on 4 ring hops; the cause was found in the stop tree's east branch, and the fix (commit a13e3f9, twice the spacing on the stop tree's nets) is not yet built into a full top. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 
 | Top clock slew at TT | at most 60 ps | pass | sign-off on `top-route-14` |
 | SLVT share | at most 28% of cells | 3.5% stop, 2.8% top | `checks` on `route-19` and `top-route-16` |
 | PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes | `checks` on `top-route-16` |
-| Sign-off | SIGNOFF PASS at both levels | stop: SIGNOFF PASS (27 checks, `route-18` and `route-19`); top (`top-route-16`): IR, timing, function, LVS and the constraint checks pass, DRC fails at one via on the keep-out's edge (see `signoff/pending`), routing, clocks and levels not finished at this commit | `route-19`, `top-route-16` |
+| Sign-off | SIGNOFF PASS at both levels | stop: SIGNOFF PASS (27 checks, `route-18` and `route-19`); top (`top-route-16`): IR, timing, function, LVS and the constraint checks pass, DRC fails at one via on the keep-out's edge (see `signoff/pending`); the run's verdict was SIGNOFF FAIL with 27 passed, IR counted as failed only by its stale pending row | `route-19`, `top-route-16` |
 
 ## What is done and what is open
 
@@ -58,7 +58,7 @@ Landed and working:
 * The ECO's route in sessions of its own: the router's DRT-1231 stop on a routed net's pin (`route-10`, no cause found) is passed by taking that net's wire off and routing again, so `make` gets past the stop's ECO.
 * A third ECO pass in shift mode (`top-eco-02`): the scan inputs' hold (-104.8 ps at SS on `top-route-06`) and `scan_mode`'s slew (1.50 ns) are repaired, and the nets beside an earlier pass's router markers are routed again, which cleared the two markers at the stop's edge. The top's routing, LVS, grid, placement and macro checks pass on it.
 * The top balanced on the routed stop's latency and again on its own routed parasitics in the first ECO pass (`top-route-06`): the stop columns and register groups, up to 38 ps and 102 ps apart on the routed wires, were brought to the stops' flops with 9 delay buffers added and 10 taken out. Its final layout meets setup in both modes (+13.9 ps at SS in the flow), and the flat check across both levels meets the insertion and skew targets (501.1 to 577.7 ps, 76.6 ps at SS). `ref_clk` has its port buffer, and the PLL keep-out and Vt mix pass.
-* The project's scan shift check passes on the routed stop (`route-09`) and through all 18 chains of the routed top (`top-route-13` and `top-route-14`) with the routed stop in every position.
+* The project's scan shift check passes on the routed stop (`route-09`) and through all 18 chains of the routed top (`top-route-13`, `top-route-14` and `top-route-16`) with the routed stop in every position.
 * One shared delay chain for the top's register groups at the clock root (33 delay buffers instead of 211), the stop tree's root midway between its branches, and the top's registers balanced 25 ps after the stops' mean at SS (`top-route-14`): the clock tree check across both levels passes at SS and FF, no line port into a stop needs a hold pad at the top, and the top's whole sign-off run passes every check but IR (`SIGNOFF OPEN`, 28 passed).
 * The top's power grid sized for the stops' current (`top-ir-05`, `top-route-16`): M8 and M9 meshes of 1.6 um straps every 5.4 um, M7 pairs every 5.4 um over the stops with one astride each stop's middle, where the IR analysis draws the stop's current, and a bump every 10.8 um each way. The estimate on the floorplan fell from 8.66% and 10.69% to 1.65% and 1.69%, the routed top kept no router marker, and the sign-off's IR check passes on `top-route-16` (VDD 1.67%, VSS 1.72%, VDD_PLL 1.09%).
 * `make signoff`, which builds both levels to GDS and hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and runs both sign-offs and the project's checks. Its steps were run from an empty build folder on a new machine (`route-19` at commit d332404, then `top-route-16` at commit 46c4fd9, both sign-offs and the project's checks), but not as one `make signoff` on one commit: the stop and the top took about 2 h 10 min and 2 h 45 min.
