@@ -185,8 +185,9 @@ stop applies these steps to it in that cycle, in this order.
    ``stop_id``, unless it fills that slot. A stop holds at most one reservation, which ends when the
    reserved slot comes back to it.
 #. Congestion. The stop writes its own two ``congested`` bits into every slot
-   leaving stage B. The bits reflect the state of the previous cycle. Local
-   port *p* is congested when any of these holds:
+   leaving stage B. The counts below, ``EGRESS_FREE`` among them, take in an
+   admitted cell at its buffer write edge *W*, and the bits follow one edge
+   later. Local port *p* is congested when any of these holds:
 
    * the cells written for *p* whose last beat has not been read reach
      ``PORT_THRESHOLD``,

@@ -86,8 +86,9 @@ pending reservation, and the stop's congestion bits written into stage B.
    * - Refused-slot lists
      - one FIFO of slot ids for each local port, ``LAP`` entries
    * - Egress free count
-     - decremented at the edge that loads the egress write register, released
-       by the transmit side at most once per edge
+     - decremented at the edge that loads the egress write register (the RTL
+       counts a cell at its buffer write, one edge later), released by the
+       transmit side at most once per edge
    * - Egress write register
      - holds an admitted cell for one edge, then the bank write
    * - Links write queue
@@ -371,8 +372,9 @@ had to pick one and the checks above hold for that choice.
 #. The links writes of an admitted cell enter the links write queue at its bank
    write edge. The model counts one tail link for every admitted port, which is
    the case whenever the port's queue is not empty.
-#. ``FREE_THRESHOLD`` must be at least the lap plus one, 21 cells, for no
-   refusal to occur. The reset value of 24 leaves three cells of margin.
+#. ``FREE_THRESHOLD`` must be at least the lap plus one for no refusal to
+   occur. The RTL counts a cell one edge later, so it needs the lap plus two,
+   22 cells, and the reset value of 24 leaves two cells of margin.
 #. The congested bits of both ports of a stop are also set while its links
    write queue level is at or above a congestion level, and the queue holds at
    least twice the lap plus six entries above that level, 46 for the full ring.
@@ -390,9 +392,9 @@ arriving header's bits for its own ports, a stop that sends to its own port
 sees its own bit one lap late, and its cells reach its buffer one lap after
 that. The ``hop_headroom`` run then needs ``FREE_THRESHOLD`` at twice the lap
 plus one, against the lap plus one with the local view. For the full ring's lap
-of 20 that is 41 cells against 21, and the reset value of 24 is enough only
-with the local view. The message model allows refusals, so the difference shows
-only in the hop model.
+of 20 the RTL needs 42 cells against 22 (decision 12), and the reset value of
+24 is enough only with the local view. The message model allows refusals, so
+the difference shows only in the hop model.
 
 .. list-table:: Smallest passing FREE_THRESHOLD, links queue not modelled for the header view
    :header-rows: 1

@@ -395,23 +395,23 @@ Congestion thresholds
 
 A stop writes its bits into every slot that leaves it, so another stop learns
 of a change within one lap, and every cell that it inserted before then
-arrives within that lap. At most one slot arrives at a stop per cycle, and the
-bits reflect the previous cycle, so at most 21 cells arrive after a bit is
-set. A stop replaces its own two bits by its local state when it inserts or
-reserves. Without that, its own cells would be held only after its bits had
-gone round the ring, and then need a second lap to arrive, which doubles the
-headroom to 41.
+arrives within that lap. At most one slot arrives at a stop per cycle, and a
+bit is set three edges after the admission that it counts, so at most 22 cells
+arrive after that admission. A stop replaces its own two bits by its local
+state when it inserts or reserves. Without that, its own cells would be held
+only after its bits had gone round the ring, and then need a second lap to
+arrive, which doubles the headroom to 42.
 
 * Free space. Both ports become congested when the free cells fall to
-  ``FREE_THRESHOLD``. At most 21 more cells arrive, so ``FREE_THRESHOLD``
-  must be at least 21 for no cell to be refused for want of a buffer. The
-  reset value of 24 leaves three cells of margin.
+  ``FREE_THRESHOLD``. At most 22 more cells arrive, so ``FREE_THRESHOLD``
+  must be at least 22 for no cell to be refused for want of a buffer. The
+  reset value of 24 leaves two cells of margin.
 * Per port. A port whose sink has stopped holds at most
-  ``PORT_THRESHOLD`` + 21 cells. Two such ports must fit beside the free-space
-  limit, so 2 x ``PORT_THRESHOLD`` + 21 must be at most
+  ``PORT_THRESHOLD`` + 22 cells. Two such ports must fit beside the free-space
+  limit, so 2 x ``PORT_THRESHOLD`` + 22 must be at most
   ``EGRESS_DEPTH`` - ``FREE_THRESHOLD`` = 40, which gives the reset value of 9.
-  With one stalled port at 30 cells, the sibling can hold 64 - 30 - 24 = 10
-  cells before the free space congests it, which is above its own threshold
+  With one stalled port at 31 cells, the sibling can hold 64 - 31 - 24 = 9
+  cells before the free space congests it, the same as its own threshold
   of 9. A healthy port is therefore held back only by its own backlog.
   A port drains one cell every eight cycles, almost three times its share of
   the line rate, so its backlog at line rate stays below 9 outside bursts.
@@ -423,9 +423,9 @@ headroom to 41.
 ``EGRESS_DEPTH`` can be 64, 128 or 256. A depth of 64 or 128 uses the eight
 128-entry bank macros, half or whole, and 256 needs two macros a bank, 17
 egress macros in all. The reset values of the thresholds are derived for 64.
-If you set another depth, keep ``FREE_THRESHOLD`` at 21 or more, and
-2 x ``PORT_THRESHOLD`` + 21 at or below ``EGRESS_DEPTH`` - ``FREE_THRESHOLD``,
-so that a stalled port and a sibling at its own threshold stay clear of the
+If you set another depth, keep ``FREE_THRESHOLD`` at 22 or more, and
+2 x ``PORT_THRESHOLD`` + 22 at or below ``EGRESS_DEPTH`` - ``FREE_THRESHOLD``,
+so that a stalled port and a sibling at its own threshold stay within the
 free-space limit together. With a depth of 256, ``EGRESS_FREE`` saturates at
 255 because the field has eight bits.
 
@@ -436,11 +436,11 @@ The links write queue holds 35 entries. A cell is admitted only when the
 queued entries, the staged entries, two for each arrival still in flight
 (including the one being decided) and two more add up to at most 35. An
 arrival adds at most two writes and one write drains each cycle, so the total
-rises by at most one per cycle while the queue drains. When the queue level
-first reaches the congestion level of 8 entries, the total is at most 8 + 5.
-Because the last cell that can still arrive is decided 21 cycles later, the
-queue needs 8 + 27 = 35 entries. A cell that finds too little room is refused
-and retried on the next lap, never lost.
+rises by at most one per cycle while the queue drains. At the admission that
+first brings the queue level to the congestion level of 8 entries, the total
+is at most 8 + 5. Because the last cell that can still arrive is decided 22
+cycles later, the queue needs 8 + 27 = 35 entries. A cell that finds too
+little room is refused and retried on the next lap, never lost.
 
 Other sizes
 ~~~~~~~~~~~
