@@ -182,8 +182,9 @@ stop applies these steps to it in that cycle, in this order.
    holds no reservation, and it has a valid head cell that is not held by
    congestion. It then marks the first slot leaving it that is not already
    reserved (this slot included) with ``reserved`` and ``owner`` set to its
-   ``stop_id``, unless it fills that slot. A stop holds at most one reservation, which ends when the
-   reserved slot comes back to it.
+   ``stop_id``, unless it fills that slot with its head cell. A slot that it
+   fills with its response is marked. A stop holds at most one reservation,
+   which ends when the reserved slot comes back to it.
 #. Congestion. The stop writes its own two ``congested`` bits into every slot
    leaving stage B. The counts below, ``EGRESS_FREE`` among them, take in an
    admitted cell at its buffer write edge *W*, and the bits follow one edge
@@ -235,8 +236,10 @@ Transmit
 A copy leaves ``tx<p>_*`` as eight beats with ``last`` on beat 7. Once
 ``valid`` is high, ``data`` and ``last`` stay stable until the beat is taken.
 The beats of one cell, and successive cells, follow back to back while
-``tx<p>_ready`` is high, and a low ``ready`` holds the current beat, so no
-beat is lost or repeated.
+``tx<p>_ready`` is high, except that a cell's first beat comes one cycle late
+when the other port starts a different cell in the same cycle (see `Meeting
+requests`_). A low ``ready`` holds the current beat, so no beat is lost or
+repeated.
 ``TX0_CELLS`` or ``TX1_CELLS`` counts a cell when its last beat is taken.
 
 Each transmit port serves its four class queues in weighted round robin by
@@ -355,10 +358,10 @@ Address  Name                   Access  Reset  Meaning
 0x005    ``MGMT_DROPS``         RO      0      malformed management packets dropped
 =======  =====================  ======  =====  ==================================================
 
-``PLL_STATUS`` reads 1 whenever a request can be answered, because the core
-is held in reset while the PLL is unlocked. ``TOKENS_INJECTED`` counts the
-token injected after reset, so it reads 1 once the ring runs. A token injected
-through ``TOKEN_TEST`` is not counted.
+Outside ``scan_mode``, ``PLL_STATUS`` reads 1 whenever a request can be
+answered, because the core is held in reset while the PLL is unlocked.
+``TOKENS_INJECTED`` counts the token injected after reset, so it reads 1 once
+the ring runs. A token injected through ``TOKEN_TEST`` is not counted.
 
 Configuration path
 ------------------
@@ -553,7 +556,8 @@ configuration write against a counter     A counter reads 0 just after ``COUNTER
                                           counters under traffic only by differences between
                                           reads.
 configuration write against a threshold   The new value applies from the cycle after the write.
-or weight in use                          Earlier hop choices are kept.
+or weight in use                          Earlier hop choices are kept. A weight written during
+                                          its class's turn applies from that class's next turn.
 refusal and retry                         A refused fanout bit stays set, and the cell is offered
                                           again on the next lap. A port that refused a cell
                                           refuses every later cell until its refused cells have
@@ -562,10 +566,11 @@ refusal and retry                         A refused fanout bit stays set, and th
                                           ``REFUSED``.
 two stops competing for a free slot       The first stop that the slot reaches takes it, unless
                                           the slot is reserved for another stop.
-reservation against a free slot           A stop that would reserve a free slot fills it instead,
-                                          and no reservation is left. A slot reserved for a stop
-                                          is never filled by another stop or by the west wrap
-                                          station.
+reservation against a free slot           A stop that would reserve a free slot fills it with
+                                          its head cell instead, and no reservation is left. A
+                                          slot that it fills with its response is marked. A slot
+                                          reserved for a stop is never filled by another stop or
+                                          by the west wrap station.
 reserved slot returning to its owner      The reservation ends. A free slot is filled by the
                                           owner or released, and a busy slot goes on
                                           unreserved.

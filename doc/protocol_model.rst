@@ -343,8 +343,7 @@ had to pick one and the checks above hold for that choice.
    on that slot.
 #. A pending reservation marks the first slot leaving the stop that is not
    reserved for another stop. Only a data cell inserted into that slot satisfies
-   it. A response inserted there does not, and the next unreserved slot is
-   marked.
+   it. A slot that the stop fills with its response is marked.
 #. A reservation ends when its slot returns to the owner, free or busy, and the
    owner clears ``reserved`` in both cases. After a busy return the owner may
    reserve again at the next pass of the token.

@@ -134,13 +134,14 @@ through it for links not yet written.
 
 Each transmit port serves its class queues in weighted round robin, in which
 a class keeps its turn for max(weight, 1) cells. The scheduler picks one cell
-ahead, so cells leave back to back, and a class whose head link is still
-being fetched is skipped for that pick. Each bank read is arbitrated between
-the two ports, and one read serves both when they send the same cell. On a
-conflict the port that read in the previous cycle wins, and otherwise the
-priority alternates, so only the first beat of a cell can be delayed, by one
-cycle. A three-beat output buffer per port absorbs the arbitration. A cell
-becomes visible to the transmit scheduler only after its bank write.
+ahead, so cells leave back to back except for the first-beat delay below, and
+a class whose head link is still being fetched is skipped for that pick. Each
+bank read is arbitrated between the two ports, and one read serves both when
+they send the same cell. On a conflict the port that read in the previous
+cycle wins, and otherwise the priority alternates, so only the first beat of
+a cell can be delayed, by one cycle. A three-beat output buffer per port
+absorbs the arbitration within a cell. A cell becomes visible to the transmit
+scheduler only after its bank write.
 The ``ready`` input of a transmit port drives its output register's load
 enable directly, because a registered copy would lose or repeat a beat.
 
