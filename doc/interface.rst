@@ -151,6 +151,7 @@ every slot is empty and unreserved, and carries no token.
 A configuration slot uses payload words 0 and 1 (``payload[63:0]`` and
 ``payload[127:64]``). Word 0 has the layout of beat 0 of a management request
 (opcode, target, tag, address), and in a response also the status in bit 32.
+In a response the opcode has bit 3 set, as on ``mgmt_tx``.
 Word 1 holds the write data of a request or the read data of a response. The
 rest of the payload has no meaning.
 
@@ -180,10 +181,12 @@ stop applies these steps to it in that cycle, in this order.
 #. Reserve. When the slot in stage A carries the token, the stop may reserve.
    It does so when ``INGRESS_LEVEL`` is at or above ``RESERVE_THRESHOLD``, it
    holds no reservation, and it has a valid head cell that is not held by
-   congestion. It then marks the first slot leaving it that is not already
-   reserved (this slot included) with ``reserved`` and ``owner`` set to its
-   ``stop_id``, unless it fills that slot with its head cell. A slot that it
-   fills with its response is marked. A stop holds at most one reservation,
+   congestion. The conditions use the stop's state before this slot's steps,
+   so a reservation that ends on this slot still counts as held. It then
+   marks the first slot leaving it that is not already reserved (this slot
+   included) with ``reserved`` and ``owner`` set to its ``stop_id``, unless
+   it fills that slot with its head cell. A slot that it fills with its
+   response is marked. A stop holds at most one reservation,
    which ends when the reserved slot comes back to it.
 #. Congestion. The stop writes its own two ``congested`` bits into every slot
    leaving stage B. The counts below, ``EGRESS_FREE`` among them, take in an
@@ -224,11 +227,15 @@ than eight beats is dropped whole and counts once in ``RX_DROPS``. Beats past
 the eighth of an over-long cell are taken at the normal rate and discarded up
 to and including ``last``. A cell whose group entry has an all-zero fanout is
 also dropped and counted in ``RX_DROPS``. A dropped cell is never counted in
-``RX0_CELLS`` or ``RX1_CELLS``.
+``RX0_CELLS`` or ``RX1_CELLS``. ``RX_DROPS`` counts a dropped cell once the
+cells before it on its port have been queued.
 
 ``rx<p>_ready`` is low while the stop is in reset or clearing its group table
 and while the ingress queue cannot take another cell. The source may raise
-``valid`` at any time.
+``valid`` at any time. Besides the 64 queued cells and the insert register,
+which ``INGRESS_LEVEL`` counts, each receive port can hold one complete cell
+in its assembly registers. It is queued, and counted in ``RX<n>_CELLS``, once
+the queue has room.
 
 Transmit
 ~~~~~~~~
@@ -288,7 +295,8 @@ Beat  Bits    Field        Meaning
 
 A packet of other than two beats is dropped without a response and counted in
 ``MGMT_DROPS``. A two-beat packet with an unknown opcode or a target above 8
-is answered by the injector with status 1 and has no effect. A write to a
+is answered by the injector with status 1 and has no effect. An answer with
+status 1 from the injector carries data 0. A write to a
 read-only or unmapped address is answered with status 1 and has no effect. A
 read of an unmapped address returns 0 with status 1. A read of a write-only
 register (``TOKEN_TEST``, ``COUNTER_CLEAR``) returns 0 with status 0.
@@ -343,7 +351,7 @@ Top registers
 -------------
 
 Target 8 selects the top. The injector answers these requests itself, without
-a ring slot.
+a ring slot. Bits outside a field are ignored on writes and read as 0.
 
 =======  =====================  ======  =====  ==================================================
 Address  Name                   Access  Reset  Meaning
@@ -361,7 +369,9 @@ Address  Name                   Access  Reset  Meaning
 Outside ``scan_mode``, ``PLL_STATUS`` reads 1 whenever a request can be
 answered, because the core is held in reset while the PLL is unlocked.
 ``TOKENS_INJECTED`` counts the token injected after reset, so it reads 1 once
-the ring runs. A token injected through ``TOKEN_TEST`` is not counted.
+the ring runs. A token injected through ``TOKEN_TEST`` is not counted. With
+both ``TOKEN_TEST`` bits in one write, which tokens are removed and counted is
+free, and the ring again holds one token within ``TOKEN_TIMEOUT`` + 1 laps.
 
 Configuration path
 ------------------
@@ -369,8 +379,10 @@ Configuration path
 The configuration injector takes a request from ``mgmt_rx_*`` only after it
 has reserved a response entry for it. A request for the top is answered from
 the response entry directly. A request for stop *s* becomes a configuration
-request cell (``kind`` 1, ``fanout`` 0, ``class`` 0). The west wrap station
-inserts it into the next passing slot that is free and unreserved.
+request cell (``kind`` 1, ``fanout`` 0, ``class`` 0). A request for a stop
+waits at the west wrap station for a slot that is free and unreserved, so it
+is not answered while none passes, for example under an offered load above
+the line rate, or while refused cells behind a stopped sink fill the ring.
 
 Stop *s* takes the request cell whose target equals its ``stop_id`` and frees
 the slot. Other stops pass it on untouched and never receive it as data. The
@@ -389,6 +401,9 @@ in these cases:
 * while a parsed request for a stop waits for the previous response of that
   stop.
 
+The eight response entries do not bound the requests that have been taken
+and not yet answered, because an entry frees once its last beat is in the
+output register. A source follows ``mgmt_rx_ready`` alone.
 ``mgmt_rx_ready`` can fall at any beat, so a management source must hold a
 beat until it is taken. A stalled ``mgmt_tx_ready`` therefore stops the
 management input after eight responses but never holds a ring slot or loses a
@@ -534,7 +549,12 @@ Case                                      Outcome
 both receive ports and the insert         Every accepted cell is queued. When both ports finish
 register on the single-port cell queue    a cell in the same cycle, the port 0 cell is inserted
                                           first. Otherwise the order between ports is free
-                                          within the latency anchors.
+                                          within the latency anchors. The queue reads its next
+                                          head cell from the memories in a cycle without a
+                                          queue write, once the cell ahead of it has moved to
+                                          the insert register. A lone queued cell still in the
+                                          write register can follow at once. With a full queue
+                                          and free slots, a stop inserts every second cycle.
 configuration write against a lookup      A cell whose last beat is taken before the write
 on the same group entry                   reaches the stop sees the old entry. A cell whose beat
                                           0 is taken after the write's response has been sent

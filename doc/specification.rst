@@ -96,15 +96,18 @@ the count of cells written for the port whose last beat has not been read
 (``PORT_THRESHOLD``), from the free space of the whole buffer
 (``FREE_THRESHOLD``) and from the level of the links write queue. An ingress
 does not insert a head cell whose fanout names a congested port, and a stop
-whose head cell is held this way does not reserve.
+whose head cell is held this way does not reserve. A held head cell also
+holds every cell behind it in the stop's queue, whatever their ports.
 
 This is the threshold backpressure of *ΩSwitch: A High Speed ATM Switch for
 Multicast and Unicast*, Section 3.3 (Output Queues and Backpressure
 Mechanism), where every input is told the output queue state before each
 slot. As in its round robin policy (Section 4.2, Round Robin Scheduling
 Policy), a multicast cell is not split, and it waits until none of its
-destinations is congested. The per-port term keeps one stalled port from
-blocking its healthy sibling through the common free space.
+destinations is congested. How the sources of an oversubscribed port share it
+is free, and a source can be held for as long as the overload lasts. The
+per-port term keeps one stalled port from blocking its healthy sibling through
+the common free space.
 
 Egress
 ~~~~~~
