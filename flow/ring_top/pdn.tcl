@@ -120,6 +120,57 @@ foreach net_name {VDD VSS} {
 }
 puts "pdn: cut $cut_shapes core shapes at the keep-out"
 
+# Remove mesh vias that the cut left without metal
+# A V7 via just outside the keep-out can join an M8 strap that the cut took
+# away over the keep-out. Its own enclosure is then an M8 island 80 nm tall
+# on the keep-out's north edge, which broke M8's width and area rules
+# (top-route-16). Only V7 and V8 are looked at, because the stacks down to
+# the rails and the stops' M6 pins have no strap on their inner layers.
+set margin 5000
+set near [list [expr {$keep_x0 - $margin}] [expr {$keep_y0 - $margin}] [expr {$keep_x1 + $margin}] [expr {$keep_y1 + $margin}]]
+set removed_vias 0
+foreach net_name {VDD VSS} {
+  set metal {}
+  set vias {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![overlaps $box {*}$near]} {
+        continue
+      }
+      if {[$box isVia]} {
+        lappend vias $box
+      } else {
+        lappend metal $box
+      }
+    }
+  }
+  foreach box $vias {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+      set via [$box getBlockVia]
+    }
+    if {[[$via getBottomLayer] getName] ni {M7 M8}} {
+      continue
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set layers [list [$via getBottomLayer] [$via getTopLayer]]
+    foreach shape $metal {
+      if {[$shape getTechLayer] in $layers && [$shape xMin] <= $x && [$shape xMax] >= $x \
+          && [$shape yMin] <= $y && [$shape yMax] >= $y} {
+        set layers [lsearch -all -inline -not -exact $layers [$shape getTechLayer]]
+      }
+    }
+    if {[llength $layers] > 0} {
+      puts [format "pdn: %s %s at %.3f %.3f um has no %s" $net_name [$via getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+        [join [lmap layer $layers {$layer getName}] " or "]]
+      odb::dbSBox_destroy $box
+      incr removed_vias
+    }
+  }
+}
+puts "pdn: removed $removed_vias vias left without metal beside the keep-out"
+
 # Add the PLL's own straps
 # A VDD_PLL strap on M9 runs over the PLL in the place of each core VDD strap
 # that was cut there, and the VSS straps carry on across it, so seven straps
