@@ -36,25 +36,28 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# Line ports
+# Line ports, timed against core_clk_out at its pin
 [[timing.port]]
 name = "rx*"
 modes = ["func"]
 input_ns = [0.0, 0.355]
 output_ns = [0.0, 0.355]
+against = "pin"
 
 [[timing.port]]
 name = "tx*"
 modes = ["func"]
 input_ns = [0.0, 0.355]
 output_ns = [0.0, 0.355]
+against = "pin"
 
-# Management stream
+# Management stream, timed against core_clk_out at its pin
 [[timing.port]]
 name = "mgmt_*"
 modes = ["func"]
 input_ns = [0.0, 0.480]
 output_ns = [0.0, 0.480]
+against = "pin"
 
 # Throughput: every stop offers 0.087 cells per cycle
 [[goal]]

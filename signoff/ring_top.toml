@@ -108,7 +108,7 @@ reason = "the scan inputs reach only the scan flops' scan inputs, which are read
 scheme = "other"
 from = ["u_pll_ctrl.pll_reset", "u_pll_ctrl.pll_div"]
 modes = ["shift"]
-reason = "in shift mode the PLL control registers shift on scan_clk, and the PLL's inputs are timed to ref_clk only in the functional mode"
+reason = "in shift mode the clock root clocks the reference registers with scan_clk and they shift on chain 16, so the PLL's reset and div inputs, which its Liberty checks against ref_clk, take shift data; the PLL's output is not used in scan test"
 
 # Modes
 [[mode]]
@@ -139,24 +139,28 @@ name = "scan_*"
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
-# Line and management ports keep their budgets in shift mode
+# Line and management ports keep their budgets in shift mode, against
+# core_clk_out at its pin, which then carries scan_clk
 [[timing.port]]
 name = "rx*"
 modes = ["shift"]
 input_ns = [0.0, 0.355]
 output_ns = [0.0, 0.355]
+against = "pin"
 
 [[timing.port]]
 name = "tx*"
 modes = ["shift"]
 input_ns = [0.0, 0.355]
 output_ns = [0.0, 0.355]
+against = "pin"
 
 [[timing.port]]
 name = "mgmt_*"
 modes = ["shift"]
 input_ns = [0.0, 0.480]
 output_ns = [0.0, 0.480]
+against = "pin"
 
 # Coverage exclusions
 [[coverage.exclude]]

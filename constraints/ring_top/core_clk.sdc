@@ -8,9 +8,12 @@ set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Forward the core clock
-# The output leaves the balanced tree at the line port registers' latency, so
-# the outside timing of the line and management ports can refer to it.
+# The line and management ports are timed against this clock at its pin. The
+# tree brings it there at the latency of the registers behind the ports.
 create_generated_clock -name core_clk_out -source [get_pins u_pll/clk_out] -master_clock core_clk \
   -divide_by 1 [get_ports core_clk_out]
+set_clock_uncertainty -setup 30 [get_clocks core_clk_out]
+set_clock_uncertainty -hold 8 [get_clocks core_clk_out]
 
+# Budget the scan ports against the mean register arrival
 set port_clock core_clk

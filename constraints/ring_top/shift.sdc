@@ -12,6 +12,7 @@ set_case_analysis 1 [get_ports scan_mode]
 
 source constraints/ring_top/environment.sdc
 source /opt/signoff/sdc.tcl
+source constraints/ring_top/port_reference.sdc
 source constraints/ring_top/line_ports.sdc
 source constraints/ring_top/mgmt_ports.sdc
 source constraints/ring_top/test_ports.sdc

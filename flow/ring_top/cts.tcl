@@ -202,6 +202,17 @@ foreach group $groups {
     [expr {$tap_y / 1000.0}] $stages $count]
 }
 
+# Bring core_clk_out from the root like a register group
+# The line and management ports are timed against core_clk_out at its pin,
+# so its port buffer gets a chain of its own from the root, and the balance
+# below takes the pin as one more group. The pin then sees the clock at the
+# top registers' latency, at every corner alike.
+lassign [$forward_buffer getLocation] forward_x forward_y
+set forward_stages [expr {max(1, int(ceil((abs($forward_x - $root_x) + abs($forward_y - $root_y)) / double($stage_length))))}]
+set forward_net [add_clock_chain clkbuf_forward_tap $clock_buffer $core_root_net $root_x $root_y $forward_x $forward_y $forward_stages]
+[$forward_buffer findITerm A] connect $forward_net
+puts [format "cts: core_clk_out through %s, %d stages from the root" [$forward_buffer getName] $forward_stages]
+
 # Buffer the reference clock from its port to the PLL
 # The port alone drove 422 um of wire to the PLL and the clock root's mux.
 # A buffer at the port and one at least every 100 um carry it instead, the
@@ -318,14 +329,19 @@ proc mean_arrival {pins} {
   foreach pin $pins {
     set vertex [lindex [$pin vertices] 0]
     set paths [$vertex path_iterator rise max]
+    set found 0
     while {[$paths has_next]} {
       set path [$paths next]
-      if {[regexp {^\S+ ss \S+ core_clk \^ \(clock prop\)} [$path tag]]} {
+      if {[regexp {^\S+ ss \S+ core_clk(_out)? \^ \(clock prop\)} [$path tag]]} {
         set total [expr {$total + [$path arrival] * 1e12}]
+        set found 1
         break
       }
     }
     $paths finish
+    if {!$found} {
+      error "cts: no core_clk arrival at [get_full_name $pin]"
+    }
   }
   expr {$total / [llength $pins]}
 }
@@ -345,6 +361,8 @@ foreach group $groups {
     }
   }
 }
+
+set group_pins(forward) [list [sta::get_port_pin [get_ports core_clk_out]]]
 
 # Balance the register groups to the stops' flops
 # The target is a stop pin's arrival plus the stop's latency and the
@@ -396,33 +414,34 @@ proc hang_on_delay_chain {item depth} {
   $input connect [delay_chain_net $depth]
 }
 
-foreach item [concat stop $groups] {
+set balance_groups [concat $groups forward]
+foreach item [concat stop $balance_groups] {
   set depth($item) 0
   set direction($item) 0
   set settled($item) 0
 }
 for {set round 0} {$round < 40} {incr round} {
   set arrival(stop) [expr {[mean_arrival [stop_clock_pins]] + $stop_latency}]
-  foreach group $groups {
+  foreach group $balance_groups {
     set arrival($group) [mean_arrival $group_pins($group)]
   }
   if {$round <= 1} {
     set target [expr {$arrival(stop) + $register_lag}]
-    foreach group $groups {
+    foreach group $balance_groups {
       if {$depth($group) == 0} {
         set target [expr {max($target, $arrival($group))}]
       }
     }
     set item_target(stop) [expr {$target - $register_lag}]
-    foreach group $groups {
+    foreach group $balance_groups {
       set item_target($group) $target
     }
   }
   puts [format "cts: stop flops %.1f ps, groups %.1f to %.1f ps, target %.1f ps, delay chain %d" $arrival(stop) \
-    [tcl::mathfunc::min {*}[lmap group $groups {set arrival($group)}]] \
-    [tcl::mathfunc::max {*}[lmap group $groups {set arrival($group)}]] $target [expr {[llength $delay_chain] - 1}]]
+    [tcl::mathfunc::min {*}[lmap group $balance_groups {set arrival($group)}]] \
+    [tcl::mathfunc::max {*}[lmap group $balance_groups {set arrival($group)}]] $target [expr {[llength $delay_chain] - 1}]]
   set moved 0
-  foreach item [concat stop $groups] {
+  foreach item [concat stop $balance_groups] {
     set error [expr {$arrival($item) - $item_target($item)}]
     set step 0
     if {$round == 0} {
@@ -463,50 +482,15 @@ while {[llength $delay_chain] > 1 && [llength [[lindex $delay_chain end] getITer
   set delay_chain [lrange $delay_chain 0 end-1]
 }
 set delay_buffers [expr {[llength $delay_chain] - 1}]
-foreach group $groups {
+foreach group $balance_groups {
   if {[$block findInst clkbuf_${group}_delay] ne "NULL"} {
     incr delay_buffers
   }
 }
-foreach item [concat stop $groups] {
+foreach item [concat stop $balance_groups] {
   puts [format "cts: %s on delay buffer %d, %.1f ps" $item $depth($item) $arrival($item)]
 }
 puts "cts: $delay_buffers delay buffers"
-
-# Hang core_clk_out on the register tree
-# A buffer beside the leaf nearest the west edge takes that leaf's input, so
-# the forwarded clock leaves with the management registers' latency.
-set forward_pin [lindex [[$block findBTerm core_clk_out] getBPins] 0]
-set forward_box [$forward_pin getBBox]
-set best ""
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set flops 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-      incr flops
-    }
-  }
-  if {$flops == 0} {
-    continue
-  }
-  lassign [[$driver getInst] getLocation] x y
-  set distance [expr {abs($x - [$forward_box xMin]) + abs($y - [$forward_box yMin])}]
-  if {$best eq "" || $distance < $best_distance} {
-    set best [$driver getInst]
-    set best_distance $distance
-  }
-}
-lassign [$best getLocation] x y
-set forward_net [add_clock_buffer clkbuf_forward [[$best getMaster] getName] [[$best findITerm A] getNet] $x $y]
-[$forward_buffer findITerm A] connect $forward_net
-puts [format "cts: core_clk_out beside %s, %.1f um from its pin" [$best getName] [expr {$best_distance / 1000.0}]]
 
 # Legalize the added buffers
 detailed_placement -max_displacement {1000 200}
@@ -522,6 +506,7 @@ puts $balance_file [format "stop clk pins, mean %.1f ps" [mean_arrival [stop_clo
 foreach group $groups {
   puts $balance_file [format "%s registers, mean %.1f ps" $group [mean_arrival $group_pins($group)]]
 }
+puts $balance_file [format "core_clk_out pin %.1f ps" [mean_arrival $group_pins(forward)]]
 puts $balance_file "delay buffers $delay_buffers"
 foreach pin [stop_clock_pins] {
   puts $balance_file [format "%s %.1f ps" [get_full_name $pin] [mean_arrival [list $pin]]]
@@ -532,7 +517,7 @@ report_tns -digits 1 >> $reports/cts_pre_repair.rpt
 report_worst_slack -min -digits 1 >> $reports/cts_pre_repair.rpt
 
 # Read the constraints again on the built tree
-# Port budgets then count from the registers' mean clock arrival.
+# The scan ports' budgets then count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 estimate_parasitics -placement

@@ -15,7 +15,7 @@ proc routed_arrival {pins} {
     set paths [$vertex path_iterator rise max]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {[regexp {^\S+ ss \S+ core_clk \^ \(clock prop\)} [$path tag]]} {
+      if {[regexp {^\S+ ss \S+ core_clk(_out)? \^ \(clock prop\)} [$path tag]]} {
         set total [expr {$total + [$path arrival] * 1e12}]
         incr count
         break
@@ -111,6 +111,9 @@ puts [format "eco_clock: stop columns %s ps, register target %.1f ps" \
 puts [format "eco_clock: %d register groups %.1f to %.1f ps" [llength $taps] \
   [tcl::mathfunc::min {*}[lmap group $taps {set group_arrival($group)}]] \
   [tcl::mathfunc::max {*}[lmap group $taps {set group_arrival($group)}]]]
+lappend taps forward
+set group_arrival(forward) [routed_arrival [list [sta::get_port_pin [get_ports core_clk_out]]]]
+puts [format "eco_clock: core_clk_out pin %.1f ps" $group_arrival(forward)]
 
 # Add delay buffers ahead of an input pin, beside its cell
 proc add_delay_buffers {iterm count master} {
@@ -176,7 +179,7 @@ foreach column $columns {
   }
 }
 
-# Move each register group onto the stops' flops
+# Move each register group and core_clk_out's pin onto the stops' flops
 set removed_total 0
 foreach group $taps {
   set error [expr {$group_arrival($group) - $target}]

@@ -146,5 +146,6 @@ report_tns -digits 1 >> $reports/global_place_timing.rpt
 # here and repair starts from it in a fresh session. Repair leaves scan_en
 # alone, because the functional constraints hold it at zero.
 source flow/scan_stitch.tcl
+source flow/ring_top/scan_reference.tcl
 source flow/ring_top/scan_enable_tree.tcl
 write_db $build/3_1_global_place.odb

@@ -82,7 +82,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/floorplan.hash $(TOP)/1_synth.v
 
 # Global placement and scan stitching
 $(TOP)/global_place.hash: $(ABSTRACT)/ring_stop.lef FORCE
-	$(call stamp,$@,$(TOP_COMMON) flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/ring_top/scan_enable_tree.tcl flow/ring_top/global_place.tcl,$(TOOLS))
+	$(call stamp,$@,$(TOP_COMMON) flow/scan_stitch.tcl flow/ring_top/scan_reference.tcl flow/scan_enable_tree.tcl flow/ring_top/scan_enable_tree.tcl flow/ring_top/global_place.tcl,$(TOOLS))
 
 $(TOP)/3_1_global_place.odb: $(TOP)/global_place.hash $(TOP)/2_floorplan.odb
 	$(TOP_ENV) openroad -no_init -exit flow/ring_top/global_place.tcl > $(TOP)/logs/3_1_global_place.log 2>&1 || (tail -30 $(TOP)/logs/3_1_global_place.log; false)

@@ -14,7 +14,8 @@ if {[info exists ::env(STOP_VIEWS)]} {
   set stop_views $::env(STOP_VIEWS)
 }
 set top_lefs [list $abstract/ring_stop.lef views/fabric_pll/fabric_pll.lef]
-foreach corner {ss ff} {
+set flow_corners {ss ff}
+foreach corner $flow_corners {
   read_liberty -corner $corner $stop_views/ring_stop_$corner.lib
   read_liberty -corner $corner views/fabric_pll/fabric_pll_$corner.lib
 }
@@ -45,13 +46,13 @@ set pll_halo 8000
 set routing_band 9000
 
 # Scan
-# The top's own core registers form chains 16 and 17. The reference domain
-# (u_pll_ctrl) keeps plain flops, because a chain through it would join
-# ref_clk and core_clk in functional mode, and so do the synchronizer first
-# stages. The list is filled from the netlist in the floorplan.
+# The top's own core registers form chains 16 and 17. The reference domain's
+# registers (u_pll_ctrl) join the end of one of them, and only the lock
+# synchronizers' first stages keep plain flops. The list is filled from the
+# netlist in the floorplan.
 set scan_chains 2
 set scan_first_chain 16
-set scan_exempt_patterns {u_pll_ctrl/* u_lock_sync.meta*}
+set scan_exempt_patterns {u_lock_sync.meta* u_pll_ctrl/u_lock_sync.meta*}
 set scan_column_width 10.0
 
 # Scan enable tree

@@ -18,13 +18,15 @@ if {![info exists ::env(VIEW_MODE)]} {
 }
 
 # Write one mode's constraints, as timed on the built tree
-# The port budgets count from the registers' clock arrival on the final
-# parasitics, so those are read first.
+# The scan ports' budgets count from the registers' clock arrival on the
+# final parasitics, so those are read first. The line and management ports
+# stay against core_clk_out at its pin, as sign-off reads them.
 set mode $::env(VIEW_MODE)
 foreach corner {ss ff} {
   read_spef -corner $corner $build/6_final.spef
 }
 set ::clock_tree_built 1
+unset ::flow_corners
 read_sdc constraints/$design/$mode.sdc
 write_sdc -digits 4 $views/${design}_$mode.sdc
 puts "views: wrote ${design}_$mode.sdc"
