@@ -69,6 +69,14 @@ def judge_clock(reports, name):
               f"(limit {INSERTION_LIMIT_PS:.0f}), skew {skew:.1f} ps (limit {SKEW_LIMIT_PS:.0f}): "
               f"{'pass' if passed else 'miss'}")
         print(f"{name}:   latest {latest_pin}, earliest {earliest_pin}")
+        pin = number(figures, "port_pin_ps", path)
+        registers = int(number(figures, "port_registers", path))
+        try:
+            first, mean, last = (float(value) for value in figures["port_register_ps"][:3])
+        except (KeyError, ValueError):
+            raise CheckError(f"no figure port_register_ps in {path}")
+        print(f"{name}:   core_clk_out at its pin {pin:.1f} ps, {registers} port registers {first:.1f} to "
+              f"{last:.1f} ps (mean {mean:.1f}), pin minus mean {pin - mean:+.1f} ps (reported, not judged)")
     return failures
 
 

@@ -86,6 +86,50 @@ report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $repo
 report_checks -path_delay max -digits 1 -format full_clock_expanded > $report.setup_path
 report_checks -path_delay min -digits 1 -format full_clock_expanded > $report.hold_path
 
+# Measure core_clk_out at its pin against the port registers
+# The line and management budgets count from that pin, so every picosecond
+# by which it trails a port register comes off that port's setup or hold.
+if {$::clock_tree_built} {
+  set forward_pin [sta::get_port_pin [get_ports core_clk_out]]
+  set forward_arrival [get_property $forward_pin arrival_max_rise]
+  set port_inputs [get_ports {rx*_data[*] rx*_valid rx*_last tx*_ready mgmt_rx_data[*] mgmt_rx_valid mgmt_rx_last mgmt_tx_ready}]
+  set port_outputs [get_ports {rx*_ready tx*_data[*] tx*_valid tx*_last mgmt_rx_ready mgmt_tx_data[*] mgmt_tx_valid mgmt_tx_last}]
+  set clock_pins {}
+  foreach path_end [find_timing_paths -path_delay max -from $port_inputs -group_path_count 100000 -endpoint_path_count 1] {
+    set cell [get_full_name [get_cells -of_objects [$path_end pin]]]
+    set clock_pin [get_pins -quiet $cell/CLK]
+    if {[llength $clock_pin] != 1} {
+      error "flat_sta: port register $cell has no CLK pin"
+    }
+    lappend clock_pins $clock_pin
+  }
+  foreach path_end [find_timing_paths -path_delay max -to $port_outputs -group_path_count 100000 -endpoint_path_count 1] {
+    set start [lindex [[$path_end path] pins] 0]
+    if {[string match */CLK [get_full_name $start]]} {
+      lappend clock_pins $start
+    }
+  }
+  set port_arrivals {}
+  foreach pin [lsort -unique $clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      error "flat_sta: no clock arrival at port register pin [get_full_name $pin]"
+    }
+    lappend port_arrivals $arrival
+  }
+  if {[llength $port_arrivals] == 0 || $forward_arrival eq "" || $forward_arrival eq "INF"} {
+    error "flat_sta: no clock arrival at core_clk_out or at the port registers"
+  }
+  set earliest [tcl::mathfunc::min {*}$port_arrivals]
+  set latest [tcl::mathfunc::max {*}$port_arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+  puts $out [format "port_pin_ps %.1f" $forward_arrival]
+  puts $out [format "port_registers %d" [llength $port_arrivals]]
+  puts $out [format "port_register_ps %.1f %.1f %.1f" $earliest $mean $latest]
+  puts [format "flat_sta: core_clk_out at its pin %.1f ps, %d port registers %.1f to %.1f ps (mean %.1f)" \
+    $forward_arrival [llength $port_arrivals] $earliest $latest $mean]
+}
+
 # Measure the clock at every flop
 # Insertion is the late arrival of the rising edge at each flop's clock pin,
 # counted from the PLL output where the clock is created. Skew is the spread
