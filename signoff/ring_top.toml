@@ -127,6 +127,19 @@ modes = ["shift"]
 period_ns = 8.0
 uncertainty_ns = [0.008, 0.030]
 
+# The forwarded clock in each mode, with its master's period and uncertainty
+[[timing.clock]]
+name = "core_clk_out"
+modes = ["func"]
+period_ns = 0.8888
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "core_clk_out"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 # Drivers and loads of every port
 [[timing.port]]
 name = "*"
@@ -139,28 +152,24 @@ name = "scan_*"
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
-# Line and management ports keep their budgets in shift mode, against
-# core_clk_out at its pin, which then carries scan_clk
+# Line and management ports keep their budgets in shift mode
 [[timing.port]]
 name = "rx*"
 modes = ["shift"]
 input_ns = [0.0, 0.355]
 output_ns = [0.0, 0.355]
-against = "pin"
 
 [[timing.port]]
 name = "tx*"
 modes = ["shift"]
 input_ns = [0.0, 0.355]
 output_ns = [0.0, 0.355]
-against = "pin"
 
 [[timing.port]]
 name = "mgmt_*"
 modes = ["shift"]
 input_ns = [0.0, 0.480]
 output_ns = [0.0, 0.480]
-against = "pin"
 
 # Coverage exclusions
 [[coverage.exclude]]
