@@ -11,9 +11,10 @@ Modes and files
 ---------------
 
 Each mode has one entry file, which sources the clock, the case analysis, the
-environment and then the interfaces, in that order. The port budgets call
-``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, so they must come after
-clocks, case analysis and loads.
+environment and then the interfaces, in that order. The stop's port budgets
+and the top's scan port budgets call ``at_mean_arrival`` from
+``/opt/signoff/sdc.tcl``, so they must come after clocks, case analysis and
+loads.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +75,8 @@ The SRAM macros have a typical view only, so their cells are derated by 10%.
 The clock pins have no driving cell, because a timing model written from the
 file would otherwise count the driver into every arc. After the clock tree is
 built, the flow sets ``clock_tree_built`` to 1 and reads the file again, which
-propagates the clocks and moves each port budget's reference to the register
-nearest the mean clock arrival.
+propagates the clocks and moves the reference of each budget that counts
+from the mean clock arrival to the register nearest it.
 
 Stop port budgets
 -----------------
@@ -188,6 +189,8 @@ each interface, and each mode's entry file sources them in this order.
      - propagated clocks once the tree is built, derates of 5% early and
        late on cells and nets, ``BUFx4_ASAP7_75t_R`` driving every input
        (clocks too) and 4 fF on every output
+   * - ``port_reference.sdc``
+     - the clock that the line and management budgets count from
    * - ``line_ports.sdc``
      - line ports (``rx*``, ``tx*``)
    * - ``mgmt_ports.sdc``
@@ -198,10 +201,23 @@ each interface, and each mode's entry file sources them in this order.
      - bounds on the PLL's lock and the two reset pins
 
 The clock root's muxes pass the PLL output and ``ref_clk`` when
-``scan_mode`` is 0, and ``scan_clk`` to both domains when it is 1. Each file
-that sets port delays sets ``port_clock`` first, ``core_clk`` in functional
-mode and ``scan_clk`` in shift mode, and every budget counts from the mean
-arrival of that clock at the top's registers (``at_mean_arrival``).
+``scan_mode`` is 0, and ``scan_clk`` to both domains when it is 1. In
+functional mode the line and management budgets count from the rising edge
+of ``core_clk_out`` at its pin, the generated clock that ``core_clk.sdc``
+creates on that port (``-clock core_clk_out``). With the tree built, its
+latency is the propagated delay from the PLL output to the pin. The scan
+port budgets, and in shift mode the line and management budgets too, count
+from the mean arrival of ``port_clock`` at the top's registers
+(``at_mean_arrival``), ``core_clk`` in functional mode and ``scan_clk`` in
+shift mode.
+
+The flow loads both corners in one session, and there the latency of a
+generated clock at its pin is the slow corner's at the fast corner too. Flow
+sessions therefore set ``flow_corners``, and ``port_reference.sdc`` then
+counts the same budgets from ``port_clock`` at the output of the port buffer
+that drives ``core_clk_out`` (``-reference_pin``), which the master clock
+reaches at each corner's own latency. Sign-off, the flat timing and the
+hand-off SDC read the files without it.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +245,8 @@ arrival of that clock at the top's registers (``at_mean_arrival``).
      - 1,000 / 0
 
 The line and management budgets are the same in both modes, as the top's
-sign-off configuration requires. The reset pins (``core_rst_n``,
+sign-off configuration requires, and are timed against ``core_clk_out`` at
+its pin in functional mode, as its locked limits require. The reset pins (``core_rst_n``,
 ``ref_rst_n``) and ``scan_mode`` have no input delay, and ``core_clk_out``
 has no output delay.
 
@@ -265,6 +282,13 @@ Each exception below has its reason written above it in the file.
    * - ``set_false_path`` from ``scan_in*`` and to ``scan_out*``
      - ``ring_top/func.sdc`` (and so ``ring_top/flow.sdc``)
      - With ``scan_en`` low no register captures ``scan_in``, and nothing samples ``scan_out``.
+   * - ``set_max_delay 888.8 -ignore_clock_latency`` and ``set_false_path -hold`` from ``core_clk``
+       to the reference registers' ``SI`` pins
+     - ``ring_top/func.sdc`` (and so ``ring_top/flow.sdc``)
+     - Chain 16 runs from a core register into the reference domain's first scan flop, which
+       captures its ``SI`` only while ``scan_en`` is high. In functional mode ``core_clk`` and
+       ``ref_clk`` are asynchronous, so the link is bounded by one core period like a crossing
+       and has no hold relation. Shift mode times it on ``scan_clk`` in full.
    * - ``set_false_path`` to ``scan_out*``
      - ``ring_stop/func.sdc``, ``ring_stop/flow.sdc``
      - Each chain ends on a lockup latch that opens on the falling edge, and the top wires

@@ -53,9 +53,11 @@ Clock                         Frequency     Source
 ============================  ============  ================================================
 
 No other core clock leaves the block. ``core_clk_out`` is driven from the
-balanced tree at the latency of the line port registers, so it has their
-phase. Time the line and management interfaces against it, as listed under
-`Port timing`_. ``core_clk_out`` stops while the PLL is unlocked.
+clock root through a buffer chain of its own, balanced to reach the pin at
+the latency of the registers behind the ports. Time the line and management
+interfaces against its rising edge at the pin, as listed under `Port
+timing`_. The block's own sign-off and flat timing do the same in
+functional mode at every corner. ``core_clk_out`` stops while the PLL is unlocked.
 
 Resets and start-up
 -------------------
@@ -106,8 +108,9 @@ Pin            Use
 =============  ================================================================
 
 Chains 2\ *s* and 2\ *s* + 1 run through ``u_stop``\ *s*, and chains 16 and 17
-through the top's own logic. Lockup latches sit where a chain crosses a
-partition boundary. The chain lengths come from the stitched netlists, and the
+through the top's own logic. Chain 16 ends with the reference domain's
+registers, which ``scan_clk`` clocks in scan mode. Lockup latches sit where a
+chain crosses a partition boundary or leaves the reference domain. The chain lengths come from the stitched netlists, and the
 README gives them.
 
 Port timing

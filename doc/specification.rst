@@ -316,15 +316,28 @@ The reference domain holds the PLL control. Its registers drive the PLL's
 synchronizer in each domain that reads it.
 
 No core clock otherwise leaves the block, so the clock tree also drives the
-output ``core_clk_out`` at the latency of the line port registers. The line
-and management port timing is given against that output, which has the phase
-of the registers behind the ports.
+output ``core_clk_out``. Its port buffer has a buffer chain of its own from
+the clock root and hangs on the shared delay chain like a register group, so
+the clock reaches the pin at the latency of the top's registers, which are
+balanced to the stops' flops. The line and management ports are timed
+against ``core_clk_out`` at its pin in functional mode, at every corner, in
+the sign-off and in the flat timing across both levels.
 
 Every flip-flop except the reset synchronizers has a synchronous reset,
 because no ASAP7 scan flop has an asynchronous one. Scan uses muxed scan
 flops, clock gates whose test enable is ``scan_en``, and lockup latches where
-a chain crosses a partition boundary. Each stop has two chains and the top
-two of its own, 18 in all.
+a chain crosses a partition boundary or leaves the reference domain. Each
+stop has two chains and the top two of its own, 18 in all. In scan mode the
+clock root clocks the reference domain with ``scan_clk`` too, and its
+registers form the end of the top chain whose end lies nearest the PLL
+(chain 16), behind the core registers and ahead of that chain's lockup
+latch. These registers are left off the chains:
+
+* the first stages of the two lock synchronizers, which must sample the
+  asynchronous lock alone,
+* the stages of the core and reference reset synchronizers and the copies of
+  the core synchronizer's last stage beside the ports, because they are
+  cleared asynchronously and no ASAP7 scan flop has a clear.
 
 Sizes and margins
 -----------------
