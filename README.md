@@ -4,7 +4,7 @@ This repository holds the multicast cell ring of a switch ASIC, from RTL to layo
 
 ![Routed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_final.png)
 
-The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 ps setup margin) gives `SIGNOFF PASS ring_stop` with 27 checks passed, setup +9.3 ps at SS and hold +10.0 ps at FF (`runs/route-18.rst`), and its rebuild from an empty build folder on a new machine (`route-19`, commit d332404) repeats every figure and the `SIGNOFF PASS`. The top level is **not signed off**. Its power grid is now sized for the stops' current (`runs/top-ir-05.rst`): the first IR check that counted the stops' own power (0.82 W) read 8.74% on VDD and 10.79% on VSS on `top-route-14`, against the top's 2% share. The top rebuilt with that grid on `route-19`'s views (`top-route-16`, commit 46c4fd9, whose flow files equal commit 5a43930's) passes setup (+17.7 ps at SS) and hold (+1.2 ps in shift mode at FF) in both modes at every corner in its sign-off run, where 27 checks pass, among them every function, logic, LVS, routing and timing check; its DRC check fails on 18 markers of 4 rules at one M7 strap end on the keep-out's north edge, where the new grid left a via 8 nm tall, and its IR check passes with the stops' 0.82 W counted: 1.67% on VDD (at `u_stop3`), 1.72% on VSS and 1.09% on VDD_PLL against the 2% share. The project's clock tree check across both levels passes at both corners (skew 91.4 ps at SS, 79.2 ps at FF), and flat setup misses by 9.2 ps on 4 ring hops; the cause was found in the stop tree's east branch, and the fix (commit a13e3f9, twice the spacing on the stop tree's nets) is not yet built into a full top. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
+The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 ps setup margin) gives `SIGNOFF PASS ring_stop` with 27 checks passed, setup +9.3 ps at SS and hold +10.0 ps at FF (`runs/route-18.rst`), and its rebuild from an empty build folder on a new machine (`route-19`, commit d332404) repeats every figure and the `SIGNOFF PASS`. The top level is **not signed off**. Its power grid is now sized for the stops' current (`runs/top-ir-05.rst`): the first IR check that counted the stops' own power (0.82 W) read 8.74% on VDD and 10.79% on VSS on `top-route-14`, against the top's 2% share. The top rebuilt with that grid on `route-19`'s views (`top-route-16`, commit 46c4fd9, whose flow files equal commit 5a43930's) passes setup (+17.7 ps at SS) and hold (+1.2 ps in shift mode at FF) in both modes at every corner in its sign-off run, where 27 checks pass, among them every function, logic, LVS, routing and timing check; its DRC check fails on 18 markers of 4 rules at one M7 strap end on the keep-out's north edge, where the new grid left a via 8 nm tall, and its IR check passes with the stops' 0.82 W counted: 1.67% on VDD (at `u_stop3`), 1.72% on VSS and 1.09% on VDD_PLL against the 2% share. The project's clock tree check across both levels passes at both corners (skew 91.4 ps at SS, 79.2 ps at FF), and flat setup misses by 9.2 ps on 4 ring hops; the cause was found in the stop tree's east branch, and the fix (commit a13e3f9, twice the spacing on the stop tree's nets) is not yet built into a full top. Since commit 6ac3033 the top's line and management ports are timed against `core_clk_out` at its pin in functional mode, the pin is balanced like a register group, the reference domain's registers are on scan chain 16, and the grid script removes the via behind the DRC markers; the top is being laid out again with these changes (`top-route-17`), so the top's figures below are still those of `top-route-16`, whose sign-off timed the ports against the mean register arrival. The stop rebuilt once more from an empty build folder (`route-20`, commit 570e206) repeats `route-18` and its `SIGNOFF PASS`. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
 
 ## Targets and results
 
