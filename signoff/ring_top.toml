@@ -110,6 +110,13 @@ from = ["u_pll_ctrl.pll_reset", "u_pll_ctrl.pll_div"]
 modes = ["shift"]
 reason = "in shift mode the clock root clocks the reference registers with scan_clk and they shift on chain 16, so the PLL's reset and div inputs, which its Liberty checks against ref_clk, take shift data; the PLL's output is not used in scan test"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_16"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "chain 16 ends in the reference domain, so its lockup latch is clocked by ref_clk; scan_out carries no data in functional mode, where func.sdc cuts it and scan_en holds every chain"
+
 # Modes
 [[mode]]
 name = "func"
