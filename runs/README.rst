@@ -676,6 +676,26 @@ so every figure that involves a macro's timing rests on them.
      - 0
      - 0
      - 70%
+   * - ``route-20``
+     - ``route-18`` rebuilt from an empty build folder on another new machine; final layout, views and full sign-off (SIGNOFF PASS)
+     - 34,878
+     - 205.20 x 102.60
+     - +9.3 (sign-off)
+     - 0.0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 60%
+   * - ``top-route-17`` (top)
+     - ports against ``core_clk_out`` at its pin, reference domain on chain 16, keep-out vias removed, stop tree spacing; on ``route-20``'s views; final layout, sign-off and flat checks
+     - 10,934
+     - 882.14 x 280.80
+     - +29.7 (sign-off); flat -15.2
+     - 0.0; flat -28.4
+     - +2.4 (sign-off, shift mode, FF); flat -2.4
+     - 0
+     - 0 (DRC check clean)
+     - 70%
 
 Records:
 
@@ -777,6 +797,10 @@ Records:
   same figures and SIGNOFF PASS.
 * ``top-route-16.rst``: the top on the grid sized for the stops' current,
   its sign-off and flat checks, and the cause of the east branch's delay.
+* ``top-route-17.rst``: the line and management ports timed against
+  ``core_clk_out`` at its pin, the reference domain on scan chain 16 and the
+  keep-out's vias removed; its sign-off (DRC clean, one crossing listed
+  afterwards) and flat checks, and the west-to-east hop's setup miss.
 * ``top-ir-05.rst``: the top's grid sized for the stops' current on an
   estimate of the floorplan (M8 and M9 meshes, M7 pairs every 5.4 um over
   the stops, bumps every 10.8 um), from 8.66% to 1.65% on ``VDD``.
@@ -789,7 +813,7 @@ placed database.
 with the same two scripts from ``4_cts.odb``.
 
 ``ring_stop_final.png`` is the final layout of ``route-18`` and
-``ring_top_final.png`` the final layout of ``top-route-16``, both made with
+``ring_top_final.png`` the final layout of ``top-route-17``, both made with
 the same scripts from each level's ``6_final.odb``.
 
 ``ring_top_place.png`` is the layout of ``top-place-02``, made by

@@ -23,16 +23,16 @@ ring_top,bench_idle_latency_cycles,24
 ring_top,bench_max_hop_load,0.5556
 ring_top,bench_ring_loop_cycles,20
 ring_top,bench_stop_cells_per_cycle,0.087
-ring_top,cell_area_um2,2390.14
+ring_top,cell_area_um2,2395.63
 ring_top,core_area_um2,245199
 ring_top,die_area_um2,247706
-ring_top,excepted_endpoints,144
-ring_top,exceptions,10
-ring_top,hold_slack_ns,0.001194
+ring_top,excepted_endpoints,146
+ring_top,exceptions,12
+ring_top,hold_slack_ns,0.002426
 ring_top,max_delays_ns,2.6664
 ring_top,period_ns,8
-ring_top,power_mw,826.487
-ring_top,setup_slack_ns,0.017747
+ring_top,power_mw,826.407
+ring_top,setup_slack_ns,0.029671
 ring_top,synth_cells,10934
-ring_top,timed_endpoints,29504
-ring_top,wire_length_um,328693
+ring_top,timed_endpoints,29534
+ring_top,wire_length_um,332437
