@@ -124,9 +124,9 @@ pending row ring_top:drc``. The keep-out's edge is clean, so the row was
 removed. The crossings check failed on one unlisted crossing, in functional
 mode: the lockup latch that ends chain 16, now on ``ref_clk``, to
 ``scan_out[16]``. A ``[[crossing]]`` entry with its reason was added after
-the run. ``signoff run --only crossings`` with it passed (11 of 11), and
-a run of ``--only crossings,drc`` with the committed files is recorded
-below if it ended in time.
+the run. ``signoff run signoff/ring_top.toml --only crossings,drc -j 12``
+with the committed files then passed both (crossings 12 of 12, DRC 3 of 3,
+``SIGNOFF PARTIAL``).
 
 In shift mode the reference registers are clocked 392.6 ps before the mean
 of the port registers at SS (175.6 ps against 568.2 ps), within the 500 ps
@@ -137,4 +137,5 @@ What was not run
 ----------------
 
 The full sign-off was not run again with the crossing entry and without the
-DRC pending row, and ``make signoff`` was not run as one command.
+DRC pending row; only those two checks were. ``make signoff`` was not run
+as one command.

@@ -4,7 +4,7 @@ This repository holds the multicast cell ring of a switch ASIC, from RTL to layo
 
 ![Routed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_final.png)
 
-The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 ps setup margin) gives `SIGNOFF PASS ring_stop` with 27 checks passed, setup +9.3 ps at SS and hold +10.0 ps at FF (`runs/route-18.rst`), and its rebuild from an empty build folder on a new machine (`route-19`, commit d332404) repeats every figure and the `SIGNOFF PASS`. The top level is **not signed off**. Its latest layout, `top-route-17` (commit 570e206, on the views of `route-20`, the stop rebuilt once more from an empty build folder with `route-18`'s figures and `SIGNOFF PASS`), times the line and management ports against `core_clk_out` at its pin in functional mode, balances that pin like one of the top's register groups, puts the reference domain's registers on scan chain 16, and removes the vias that the keep-out cut left without metal (`runs/top-route-17.rst`). Its flow ends with setup +21.7 ps at SS and hold +9.2 ps at FF and no router marker. Its sign-off run (`-j 12`, `--record`) ended `SIGNOFF FAIL ring_top` with 27 checks passed: slack in both modes at every corner (setup +29.7 ps, hold +2.4 ps in shift mode at FF) with the ports against the pin, clocks, IR (VDD 1.67%, VSS 1.70%, VDD_PLL 1.09%), LVS and every function check. DRC failed only on its stale pending row, with no marker under it, and crossings on one crossing that the reference domain's scan segment brought (its end latch, on `ref_clk`, to `scan_out[16]`), which is now listed with its reason in `signoff/ring_top.toml`; the full run was not repeated with both corrections. The project's clock tree check passes at both corners (skew 89.1 ps at SS, 88.9 ps at FF) and reports the pin 5.1 ps after the port registers' mean at SS and 28.4 ps before it at FF. Flat timing across both levels misses by 15.2 ps of setup on 3 inputs of the hop from `u_stop1` to `u_stop2`, where the stop tree splits, and by up to 2.4 ps of hold at FF on 18 endpoints. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
+The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 ps setup margin) gives `SIGNOFF PASS ring_stop` with 27 checks passed, setup +9.3 ps at SS and hold +10.0 ps at FF (`runs/route-18.rst`), and its rebuild from an empty build folder on a new machine (`route-19`, commit d332404) repeats every figure and the `SIGNOFF PASS`. The top level is **not signed off**. Its latest layout, `top-route-17` (commit 570e206, on the views of `route-20`, the stop rebuilt once more from an empty build folder with `route-18`'s figures and `SIGNOFF PASS`), times the line and management ports against `core_clk_out` at its pin in functional mode, balances that pin like one of the top's register groups, puts the reference domain's registers on scan chain 16, and removes the vias that the keep-out cut left without metal (`runs/top-route-17.rst`). Its flow ends with setup +21.7 ps at SS and hold +9.2 ps at FF and no router marker. Its sign-off run (`-j 12`, `--record`) ended `SIGNOFF FAIL ring_top` with 27 checks passed: slack in both modes at every corner (setup +29.7 ps, hold +2.4 ps in shift mode at FF) with the ports against the pin, clocks, IR (VDD 1.67%, VSS 1.70%, VDD_PLL 1.09%), LVS and every function check. DRC failed only on its stale pending row, with no marker under it, and crossings on one crossing that the reference domain's scan segment brought (its end latch, on `ref_clk`, to `scan_out[16]`), which is now listed with its reason in `signoff/ring_top.toml`. With the committed files, `--only crossings,drc` then passed both checks; the full run was not repeated. The project's clock tree check passes at both corners (skew 89.1 ps at SS, 88.9 ps at FF) and reports the pin 5.1 ps after the port registers' mean at SS and 28.4 ps before it at FF. Flat timing across both levels misses by 15.2 ps of setup on 3 inputs of the hop from `u_stop1` to `u_stop2`, where the stop tree splits, and by up to 2.4 ps of hold at FF on 18 endpoints. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
 
 ## Targets and results
 
@@ -37,7 +37,7 @@ The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 
 | SLVT share | at most 28% of cells | 3.5% stop, 3.0% top | `checks` on `route-19` and `top-route-17` |
 | PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes | `checks` on `top-route-17` |
 | Full scan | every flop that can be scanned on a chain | 18 chains pass the scan shift check; the top's 3,219 scan flops are all chained, the reference domain's ten on chain 16; 19 plain flops (the lock synchronizers' first stages and the asynchronously cleared reset synchronizer stages and port gates) | `checks` on `top-route-17` |
-| Sign-off | SIGNOFF PASS at both levels | stop: SIGNOFF PASS (27 checks, `route-18`, `route-19` and `route-20`); top (`top-route-17`): SIGNOFF FAIL with 27 passed, crossings failed on one crossing listed afterwards (`--only crossings` then passed) and DRC only on its stale pending row; not yet run whole with both corrected | `route-20`, `top-route-17` |
+| Sign-off | SIGNOFF PASS at both levels | stop: SIGNOFF PASS (27 checks, `route-18`, `route-19` and `route-20`); top (`top-route-17`): SIGNOFF FAIL with 27 passed, crossings failed on one crossing listed afterwards and DRC only on its stale pending row; `--only crossings,drc` with the committed files then passed; not yet run whole | `route-20`, `top-route-17` |
 
 ## What is done and what is open
 
@@ -70,7 +70,7 @@ Landed and working:
 
 Open, in the order in which they hold the design back:
 
-* The top's sign-off with the committed configuration: the `top-route-17` run failed crossings on the chain 16 end latch before its `[[crossing]]` entry was written, and DRC only on the pending row that its clean result made stale. A run of `--only crossings` with the entry passed; the whole run was not repeated.
+* The top's whole sign-off with the committed configuration: the `top-route-17` run failed crossings on the chain 16 end latch before its `[[crossing]]` entry was written, and DRC only on the pending row that its clean result made stale. `--only crossings,drc` with the committed files passed both; the whole run, which would give the top's verdict, was not repeated.
 * The flat checks across both levels (`top-route-17` with `route-20`): functional setup misses by 15.2 ps at SS on 3 inputs of `u_stop2`'s hop from `u_stop1`, the one hop of the top row that crosses from the stop tree's west branch to its east branch. Only the stop root is common to both ends, so the 5% derates act on both branches in full, and with twice the spacing on the stop tree's nets (commit a13e3f9) the east branch now comes out faster than the west one. Hold misses at FF by up to 2.4 ps on 17 port registers of `u_stop1` and `u_stop6` in shift mode and by 0.8 ps on one reset stage into `u_stop1` in functional mode. `top-route-16` missed setup by 9.2 ps on the same kind of hop. The clock tree check passes at both corners.
 * `core_clk_out` reaches its pin 28.4 ps ahead of the port registers' mean at FF (5.1 ps after it at SS), because it follows the top's registers, which are balanced 25 ps after the stops' flops at SS. The flow repairs the line inputs' hold against it, and no port path misses in the flat functional sessions.
 * The stop is 34,878 cells against about 22,000 at the depth nearest the plan. Most of the size is the 7,700 flops of the planned registers.
