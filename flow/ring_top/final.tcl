@@ -5,7 +5,7 @@ source flow/ring_top/setup.tcl
 # Read the routed top
 # ROUTE_DB can name a database whose detailed route left markers, so that
 # its final layout can be checked all the same.
-set route_db $build/5_5_eco.odb
+set route_db $build/5_6_balance.odb
 if {[info exists ::env(ROUTE_DB)]} {
   set route_db $::env(ROUTE_DB)
 }

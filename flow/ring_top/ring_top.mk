@@ -180,11 +180,23 @@ $(TOP)/5_5_eco.odb: $(TOP)/eco.hash $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef
 	$(TOP_BACK_ENV) ECO_PASS=3 openroad -no_init -exit flow/eco.tcl > $(TOP)/logs/5_5_eco.log 2>&1 || (tail -30 $(TOP)/logs/5_5_eco.log; false)
 	@grep "^eco:" $(TOP)/logs/5_5_eco.log
 
+# Stop tree balance and stop-pin hold on the last pass's wires
+# Threshold voltage swaps only, so nothing is routed again.
+$(TOP)/balance.hash: $(ABSTRACT)/ring_stop.lef $(TOP_STOP_VIEWS)/ring_stop.lef FORCE
+	$(call stamp,$@,$(TOP_BACK_COMMON) flow/ring_top/eco_balance.tcl,$(TOOLS) $(TOP_BACK_THREADS) $(TOP_STOP_VIEWS))
+
+$(TOP)/5_5_eco.spef: $(TOP)/balance.hash $(TOP)/5_5_eco.odb
+	$(TOP_BACK_ENV) openroad -no_init -exit flow/ring_top/eco_balance.tcl > $(TOP)/logs/5_6_extract.log 2>&1 || (tail -30 $(TOP)/logs/5_6_extract.log; false)
+
+$(TOP)/5_6_balance.odb: $(TOP)/balance.hash $(TOP)/5_5_eco.odb $(TOP)/5_5_eco.spef
+	$(TOP_BACK_ENV) BALANCE_STEP=balance openroad -no_init -exit flow/ring_top/eco_balance.tcl > $(TOP)/logs/5_6_balance.log 2>&1 || (tail -30 $(TOP)/logs/5_6_balance.log; false)
+	@grep "^balance:" $(TOP)/logs/5_6_balance.log
+
 # Fill, final database, DEF, netlist, GDS with the stop's, and parasitics
 $(TOP)/final.hash: $(ABSTRACT)/ring_stop.lef $(TOP_STOP_VIEWS)/ring_stop.lef FORCE
 	$(call stamp,$@,$(TOP_BACK_COMMON) flow/ring_top/final.tcl flow/net_names.tcl flow/ring_top/merge_gds.py $(wildcard $(STOP)/6_final.gds),$(TOOLS) $(TOP_BACK_THREADS))
 
-$(TOP)/6_final.odb: $(TOP)/final.hash $(TOP)/5_5_eco.odb
+$(TOP)/6_final.odb: $(TOP)/final.hash $(TOP)/5_6_balance.odb
 	$(TOP_BACK_ENV) openroad -no_init -exit flow/ring_top/final.tcl > $(TOP)/logs/6_final.log 2>&1 || (tail -30 $(TOP)/logs/6_final.log; false)
 	@grep -h "^final:\|ERROR" $(TOP)/logs/6_final.log $(TOP)/logs/6_gds.log || true
 	@cat $(TOP)/reports/final_timing.rpt
@@ -210,7 +222,7 @@ $(TOP_VIEWS)/ring_top_%.sdc: $(TOP)/views.hash $(TOP)/6_final.odb
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
-top-eco: $(TOP)/5_5_eco.odb
+top-eco: $(TOP)/5_6_balance.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.png
 top-views: $(TOP_VIEWS)/ring_top.lef $(TOP_VIEWS)/ring_top_func.sdc $(TOP_VIEWS)/ring_top_shift.sdc
 
