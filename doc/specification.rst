@@ -304,11 +304,30 @@ output nearest its target through a buffer of its own. The stop tree's root
 buffer stands midway between its two branches, so both chains to the stop
 columns have the same length.
 
-The balance is made twice. The clock tree stage balances on placement
+The balance is made three times. The clock tree stage balances on placement
 estimates, which were up to 36 ps off a branch's routed arrival. The first
 ECO pass then measures each stop column and each register group on the
 routed top's extracted parasitics, adds delay buffers ahead of the early
-columns and groups, and takes them out of the late groups' chains.
+columns and groups, and takes them out of the late groups' chains. The later
+passes route nets again around their new cells, and that can lengthen a net
+of the stop tree. After the last pass, the columns are brought together at SS
+by giving column and branch buffers a slower threshold voltage, which changes
+no wire.
+
+The ring hops from ``u_stop1`` to ``u_stop2`` and from ``u_stop5`` to
+``u_stop6`` cross from the stop tree's west branch to its east branch. Their
+launch and capture clocks share only the stop tree's root, so the 5% derates
+act on both branches in full, about 15 ps more than on a hop within one
+branch. These two hops therefore set the flat setup slack, and the columns
+are balanced so that both see the same clock difference.
+
+A stop's timing view holds its internal clock latency as a fixed check
+value, which the top's derates do not reach. Across both levels the capture
+clock inside the stop is late-derated as well, so a hold path from the top
+into a stop pin keeps the flow's 10 ps hold margin plus 5% of the stop's
+longest internal clock path at FF (20.1 ps with the current views). After
+the last ECO pass, the top's cells on such paths take slower threshold
+voltages up to that target, as far as setup at SS keeps a 20 ps guard.
 
 The reference domain holds the PLL control. Its registers drive the PLL's
 ``reset`` and ``div`` inputs directly to meet the PLL's 150 ps setup and

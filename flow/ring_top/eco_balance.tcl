@@ -2,112 +2,21 @@
 source flow/common.tcl
 source flow/ring_top/setup.tcl
 
-# Pick the step
-# The stage extracts the last ECO pass, routes again the stop tree's nets
-# that the passes changed, extracts that, and then balances. Extraction drops
-# the router's patches from the wires in memory, so it runs in a session of
-# its own and the database that it reads is never written again.
-set step $::env(BALANCE_STEP)
-set start [dict get {extract 5_5_eco restore 5_5_eco extract_restored 5_6_restore balance 5_6_restore} $step]
+# Extract the last ECO pass in a session of its own
+# Extraction drops the router's patches from the wires in memory, so the
+# database that this step reads is never written again.
+set step extract
+if {[info exists ::env(BALANCE_STEP)]} {
+  set step $::env(BALANCE_STEP)
+}
+set start 5_5_eco
+set result 5_6_balance
 read_db $build/$start.odb
 prepare_design
-set block [ord::get_db_block]
-if {[string match extract* $step]} {
+if {$step eq "extract"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/$start.spef
   puts "balance: wrote $build/$start.spef"
-  exit
-}
-
-# Return the total resistance of each named net in a SPEF file
-proc net_resistance {spef_file names} {
-  set ids [dict create]
-  set resistance [dict create]
-  set file [open $spef_file]
-  set current ""
-  set section ""
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\*(\d+) (\S+)$} $line -> id name] && $name in $names} {
-      dict set ids *$id $name
-    } elseif {[regexp {^\*D_NET (\S+)} $line -> id]} {
-      set current [expr {[dict exists $ids $id] ? [dict get $ids $id] : ""}]
-      set section ""
-      if {$current ne ""} {
-        dict set resistance $current 0.0
-      }
-    } elseif {$current ne ""} {
-      if {[regexp {^\*(CONN|CAP|RES|END)} $line -> section]} {
-        if {$section eq "END"} {
-          set current ""
-        }
-      } elseif {$section eq "RES" && [llength $line] == 4} {
-        dict set resistance $current [expr {[dict get $resistance $current] + [lindex $line 3]}]
-      }
-    }
-  }
-  close $file
-  foreach name $names {
-    if {![dict exists $resistance $name]} {
-      error "balance: no parasitics for $name in $spef_file"
-    }
-  }
-  return $resistance
-}
-
-# Route again the stop tree's nets that the ECO passes lengthened
-# The passes route nets again beside their new cells, and the router's own
-# repair moves wires around them, so a branch of the stop tree can change
-# after the first pass has balanced it. On top-route-17 the shift-mode pass
-# left the west branch's last two nets 29% and 55% more resistive, and
-# column 1 reached its stops 9.7 ps after column 2 at SS and 8.7 ps after
-# the others at FF. A net whose resistance grew by more than a tenth since
-# the detailed route loses its wire and is routed again alone, which gave
-# both nets back their first routes (probe on top-route-17).
-if {$step eq "restore"} {
-  set tree_nets {}
-  foreach net [$block getNets] {
-    if {[string match clknet_clkbuf_stop_* [$net getName]]} {
-      lappend tree_nets [$net getName]
-    }
-  }
-  set routed [net_resistance $build/5_route.spef $tree_nets]
-  set final [net_resistance $build/$start.spef $tree_nets]
-  set restored {}
-  foreach name $tree_nets {
-    set growth [expr {[dict get $final $name] / [dict get $routed $name] - 1.0}]
-    puts [format "balance: %s %.0f ohm after the detailed route, %.0f now (%+.0f%%)" $name \
-      [dict get $routed $name] [dict get $final $name] [expr {100 * $growth}]]
-    if {$growth > 0.1} {
-      lappend restored $name
-    }
-  }
-  if {[llength $restored] == 0} {
-    write_db $build/5_6_restore.odb
-    puts "balance: no stop tree net to route again"
-    exit
-  }
-  global_route -start_incremental
-  foreach name $restored {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
-  }
-  global_route -end_incremental
-  puts "balance: [llength $restored] stop tree nets to route again: $restored"
-
-  # Route in sessions of their own, as the ECO passes do
-  # The route is held to no marker, like the last pass.
-  write_db $build/5_6_restore_unrouted.odb
-  set ::env(ECO_PASS) 3
-  set ::env(ECO_RESULT) 5_6_restore
-  for {set try 1} {1} {incr try} {
-    if {![catch {exec openroad -no_init -exit flow/eco_route.tcl >@ stdout 2>@ stderr} message options]} {
-      break
-    }
-    set code [dict get $options -errorcode]
-    if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 3 || $try == 4} {
-      error "balance: detailed route stopped on try $try: $message"
-    }
-  }
-  file delete $build/5_6_restore_unrouted.odb
   exit
 }
 
@@ -116,6 +25,7 @@ read_sdc $flow_sdc
 foreach corner {ss ff} {
   read_spef -corner $corner $build/$start.spef
 }
+set block [ord::get_db_block]
 
 # Return the late arrival of the rising core clock at a pin, in ps
 proc clock_arrival {pin corner} {
@@ -183,16 +93,23 @@ proc slower_master {master} {
 }
 
 # Balance the stop columns at SS by threshold voltage
-# The hops from u_stop1 to u_stop2 and from u_stop5 to u_stop6 cross from
-# one branch to the other, with only the stop tree's root in common, so their
-# clocks take the 5% derates in full, and a few picoseconds between the
-# columns decide which of the two misses setup. The first pass balances in
-# steps of one delay buffer (about 24 ps), and the wires change after it. A
-# slower threshold voltage on a column buffer or a branch buffer keeps the
-# cell's footprint and pins, so this balance needs no new wire. Each round
-# takes the swap that brings the columns closest together at SS, by their
-# standard deviation, since one column alone can't narrow the spread when
-# two others stand as early.
+# The ECO passes route nets again beside their new cells, and the router's
+# repair moves wires nearby, so the stop tree's branch nets change after the
+# first pass has balanced them. On top-route-17 the shift-mode pass left the
+# west branch's last two nets 55% and 30% more resistive and the east
+# branch's last net 40% more, and column 1 reached its stops 9.7 ps after
+# column 2 at SS and 8.7 ps after the others at FF. The hops from u_stop1 to
+# u_stop2 and from u_stop5 to u_stop6 cross from one branch to the other,
+# with only the stop tree's root in common, so their clocks take the 5%
+# derates in full and the hop with the earlier capture missed setup. Routing
+# those three nets again gave them back their first resistance, but every
+# column then reached its stops about 8 ps earlier at FF, and the west wrap
+# station missed hold at FF from u_stop7 (top-eco-04). A slower threshold
+# voltage on a column buffer or a branch buffer keeps the cell's footprint
+# and pins, so the balance here needs no new wire. Each round takes the swap
+# that brings the columns closest together at SS, by their standard
+# deviation, since one column alone can't narrow the spread when two others
+# stand as early.
 set tree_buffers {}
 foreach column $columns {
   lappend tree_buffers clkbuf_stop_column$column
@@ -349,4 +266,4 @@ foreach corner {ss ff} {
     [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
 }
 close $timing_file
-write_db $build/5_6_balance.odb
+write_db $build/$result.odb

@@ -180,25 +180,17 @@ $(TOP)/5_5_eco.odb: $(TOP)/eco.hash $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef
 	$(TOP_BACK_ENV) ECO_PASS=3 openroad -no_init -exit flow/eco.tcl > $(TOP)/logs/5_5_eco.log 2>&1 || (tail -30 $(TOP)/logs/5_5_eco.log; false)
 	@grep "^eco:" $(TOP)/logs/5_5_eco.log
 
-# Stop tree restored and balanced, and stop-pin hold, on the last pass's wires
-# Only the stop tree's lengthened nets are routed again, and the balance and
-# the hold step swap threshold voltages alone.
+# Stop tree balance and stop-pin hold on the last pass's wires
+# Threshold voltage swaps only, so nothing is routed again.
 $(TOP)/balance.hash: $(ABSTRACT)/ring_stop.lef $(TOP_STOP_VIEWS)/ring_stop.lef FORCE
-	$(call stamp,$@,$(TOP_BACK_COMMON) flow/eco_route.tcl flow/ring_top/eco_balance.tcl,$(TOOLS) $(TOP_BACK_THREADS) $(TOP_STOP_VIEWS))
+	$(call stamp,$@,$(TOP_BACK_COMMON) flow/ring_top/eco_balance.tcl,$(TOOLS) $(TOP_BACK_THREADS) $(TOP_STOP_VIEWS))
 
 $(TOP)/5_5_eco.spef: $(TOP)/balance.hash $(TOP)/5_5_eco.odb
-	$(TOP_BACK_ENV) BALANCE_STEP=extract openroad -no_init -exit flow/ring_top/eco_balance.tcl > $(TOP)/logs/5_6_extract.log 2>&1 || (tail -30 $(TOP)/logs/5_6_extract.log; false)
+	$(TOP_BACK_ENV) openroad -no_init -exit flow/ring_top/eco_balance.tcl > $(TOP)/logs/5_6_extract.log 2>&1 || (tail -30 $(TOP)/logs/5_6_extract.log; false)
 
-$(TOP)/5_6_restore.odb: $(TOP)/balance.hash $(TOP)/5_5_eco.odb $(TOP)/5_5_eco.spef $(TOP)/5_route.spef
-	$(TOP_BACK_ENV) BALANCE_STEP=restore openroad -no_init -exit flow/ring_top/eco_balance.tcl > $(TOP)/logs/5_6_restore.log 2>&1 || (tail -30 $(TOP)/logs/5_6_restore.log; false)
-	@grep "^balance:\|^eco:" $(TOP)/logs/5_6_restore.log
-
-$(TOP)/5_6_restore.spef: $(TOP)/balance.hash $(TOP)/5_6_restore.odb
-	$(TOP_BACK_ENV) BALANCE_STEP=extract_restored openroad -no_init -exit flow/ring_top/eco_balance.tcl > $(TOP)/logs/5_6_extract_restored.log 2>&1 || (tail -30 $(TOP)/logs/5_6_extract_restored.log; false)
-
-$(TOP)/5_6_balance.odb: $(TOP)/balance.hash $(TOP)/5_6_restore.odb $(TOP)/5_6_restore.spef
+$(TOP)/5_6_balance.odb: $(TOP)/balance.hash $(TOP)/5_5_eco.odb $(TOP)/5_5_eco.spef
 	$(TOP_BACK_ENV) BALANCE_STEP=balance openroad -no_init -exit flow/ring_top/eco_balance.tcl > $(TOP)/logs/5_6_balance.log 2>&1 || (tail -30 $(TOP)/logs/5_6_balance.log; false)
-	@grep "^balance:" $(TOP)/logs/5_6_balance.log | grep -v " hold [-0-9.]* ps$$"
+	@grep "^balance:" $(TOP)/logs/5_6_balance.log
 
 # Fill, final database, DEF, netlist, GDS with the stop's, and parasitics
 $(TOP)/final.hash: $(ABSTRACT)/ring_stop.lef $(TOP_STOP_VIEWS)/ring_stop.lef FORCE
