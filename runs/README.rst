@@ -696,6 +696,16 @@ so every figure that involves a macro's timing rests on them.
      - 0
      - 0 (DRC check clean)
      - 70%
+   * - ``top-eco-04`` (top)
+     - ``top-route-17``'s routed top with the stop tree balanced and stop-pin hold padded by threshold voltage; final layout, full sign-off (SIGNOFF PASS) and flat checks
+     - 10,934
+     - 882.14 x 280.80
+     - +37.8 (sign-off); flat -7.0
+     - 0.0; flat -21.4
+     - +2.4 (sign-off, shift mode, FF); flat +1.7
+     - 0
+     - 0 (DRC check clean)
+     - 70%
 
 Records:
 
@@ -801,6 +811,11 @@ Records:
   ``core_clk_out`` at its pin, the reference domain on scan chain 16 and the
   keep-out's vias removed; its sign-off (DRC clean, one crossing listed
   afterwards) and flat checks, and the west-to-east hop's setup miss.
+* ``top-eco-04.rst``: the stop tree's columns balanced by threshold voltage
+  after the last ECO pass, and hold at the stop pins padded the same way;
+  flat hold passes and flat setup misses by 7.0 ps on the two hops that
+  cross between the stop tree's branches. Routing the lengthened tree nets
+  again was tried and not kept.
 * ``top-ir-05.rst``: the top's grid sized for the stops' current on an
   estimate of the floorplan (M8 and M9 meshes, M7 pairs every 5.4 um over
   the stops, bumps every 10.8 um), from 8.66% to 1.65% on ``VDD``.
@@ -813,7 +828,7 @@ placed database.
 with the same two scripts from ``4_cts.odb``.
 
 ``ring_stop_final.png`` is the final layout of ``route-18`` and
-``ring_top_final.png`` the final layout of ``top-route-17``, both made with
+``ring_top_final.png`` the final layout of ``top-eco-04``, both made with
 the same scripts from each level's ``6_final.odb``.
 
 ``ring_top_place.png`` is the layout of ``top-place-02``, made by

@@ -31,8 +31,8 @@ ring_top,exceptions,12
 ring_top,hold_slack_ns,0.002426
 ring_top,max_delays_ns,2.6664
 ring_top,period_ns,8
-ring_top,power_mw,826.407
-ring_top,setup_slack_ns,0.029671
+ring_top,power_mw,826.392
+ring_top,setup_slack_ns,0.037765
 ring_top,synth_cells,10934
 ring_top,timed_endpoints,29534
 ring_top,wire_length_um,332437

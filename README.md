@@ -4,7 +4,7 @@ This repository holds the multicast cell ring of a switch ASIC, from RTL to layo
 
 ![Routed top level: the stops in two rows, the spine with the PLL and its keep-out, the wrap stations at both ends](runs/ring_top_final.png)
 
-The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 ps setup margin) gives `SIGNOFF PASS ring_stop` with 27 checks passed, setup +9.3 ps at SS and hold +10.0 ps at FF (`runs/route-18.rst`), and its rebuild from an empty build folder on a new machine (`route-19`, commit d332404) repeats every figure and the `SIGNOFF PASS`. The top level is **not signed off**. Its latest layout, `top-route-17` (commit 570e206, on the views of `route-20`, the stop rebuilt once more from an empty build folder with `route-18`'s figures and `SIGNOFF PASS`), times the line and management ports against `core_clk_out` at its pin in functional mode, balances that pin like one of the top's register groups, puts the reference domain's registers on scan chain 16, and removes the vias that the keep-out cut left without metal (`runs/top-route-17.rst`). Its flow ends with setup +21.7 ps at SS and hold +9.2 ps at FF and no router marker. Its sign-off run (`-j 12`, `--record`) ended `SIGNOFF FAIL ring_top` with 27 checks passed: slack in both modes at every corner (setup +29.7 ps, hold +2.4 ps in shift mode at FF) with the ports against the pin, clocks, IR (VDD 1.67%, VSS 1.70%, VDD_PLL 1.09%), LVS and every function check. DRC failed only on its stale pending row, with no marker under it, and crossings on one crossing that the reference domain's scan segment brought (its end latch, on `ref_clk`, to `scan_out[16]`), which is now listed with its reason in `signoff/ring_top.toml`. With the committed files, `--only crossings,drc` then passed both checks; the full run was not repeated. The project's clock tree check passes at both corners (skew 89.1 ps at SS, 88.9 ps at FF) and reports the pin 5.1 ps after the port registers' mean at SS and 28.4 ps before it at FF. Flat timing across both levels misses by 15.2 ps of setup on 3 inputs of the hop from `u_stop1` to `u_stop2`, where the stop tree splits, and by up to 2.4 ps of hold at FF on 18 endpoints. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
+The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 ps setup margin) gives `SIGNOFF PASS ring_stop` with 27 checks passed, setup +9.3 ps at SS and hold +10.0 ps at FF (`runs/route-18.rst`), and its rebuild from an empty build folder on a new machine (`route-19`, commit d332404) repeats every figure and the `SIGNOFF PASS`. The top level passes its sign-off: `top-eco-04` (commit 64e8b3a) is the routed top of `top-route-17` (commit 570e206, on the views of `route-20`, the stop rebuilt from an empty build folder with `route-18`'s figures and `SIGNOFF PASS`) with a last flow stage that balances the stop tree's columns and pads hold at the stop pins by threshold voltage swaps, which change no wire (`runs/top-eco-04.rst`). Its sign-off run (`-j 12`, `--record`) gives `SIGNOFF PASS ring_top` with 29 checks passed: setup +37.8 ps at SS and hold +2.4 ps (shift mode, FF) with the line and management ports timed against `core_clk_out` at its pin, DRC clean, IR 1.67% (`VDD`), 1.70% (`VSS`) and 1.09% (`VDD_PLL`). The design as a whole is **not signed off**, because the project's flat timing across both levels still misses setup by 7.0 ps at SS on the two ring hops that cross from the stop tree's west branch to its east branch (`u_stop1` to `u_stop2` and `u_stop5` to `u_stop6`), where the 5% derates act on both branches below the stop tree's root. Flat hold passes in both modes at SS and FF (+2.9 ps functional, +1.7 ps shift at FF), and the clock tree, scan shift, four-state, keep-out and Vt checks pass. The bench figures were measured on this commit. Figures that involve the SRAM macros rest on their typical-only timing views and are estimates. RTL freeze is declared at commit 46f0044 (below).
 
 ## Targets and results
 
@@ -27,17 +27,17 @@ The stop partition is **signed off**: `route-18` (commit 1665549, ECO with a 25 
 | Stop hold, 8 ps | slack not negative | met in both modes at every corner (+10.0 ps) | sign-off on `route-18` |
 | Stop routing | no overflow, no DRC marker | 0 overflow, 0 markers after every ECO pass; routing, DRC and LVS checks pass | `route-18` |
 | Stop static IR drop | 1% of the 3% core budget | pass | sign-off on `route-18` |
-| Clock insertion, PLL output to any flop | at most 595 ps | 463.4 to 552.5 ps at SS, 319.3 to 408.2 ps at FF | flat check on `route-20` and `top-route-17` |
-| Clock skew across levels | at most 100 ps | 89.1 ps at SS, 88.9 ps at FF | flat check on `route-20` and `top-route-17` |
-| `core_clk_out` at its pin against the port registers | ports timed against the pin | pin minus the 2,440 port registers' mean: +5.1 ps at SS, -28.4 ps at FF (reported, not a limit) | flat check on `top-route-17` |
-| Top setup and hold | slack not negative | met in both modes at every corner, ports against `core_clk_out` at its pin (setup +29.7 ps at SS, hold +2.4 ps in shift mode at FF); flat across both levels: functional setup -15.2 ps at SS on 3 ring hop inputs, hold -2.4 ps at FF on 18 endpoints, the rest met | sign-off and flat check on `top-route-17` (on `route-20`'s views) |
-| Top routing | no overflow, no DRC marker | 0 overflow, 0 router markers after every ECO pass; DRC (517 windows), routing and LVS checks pass | sign-off on `top-route-17` |
-| Top static IR drop | 2% of the core budget, 2% on the PLL rail | VDD 1.67%, VSS 1.70% with the stops' power (0.83 W), VDD_PLL 1.09% | sign-off on `top-route-17` |
-| Top clock slew at TT | at most 60 ps | 41.3 ps | sign-off on `top-route-17` |
-| SLVT share | at most 28% of cells | 3.5% stop, 3.0% top | `checks` on `route-19` and `top-route-17` |
+| Clock insertion, PLL output to any flop | at most 595 ps | 472.0 to 552.4 ps at SS, 319.3 to 408.2 ps at FF | flat check on `route-20` and `top-eco-04` |
+| Clock skew across levels | at most 100 ps | 80.5 ps at SS, 88.9 ps at FF | flat check on `route-20` and `top-eco-04` |
+| `core_clk_out` at its pin against the port registers | ports timed against the pin | pin minus the 2,440 port registers' mean: -1.0 ps at SS, -30.5 ps at FF (reported, not a limit) | flat check on `top-eco-04` |
+| Top setup and hold | slack not negative | met in both modes at every corner, ports against `core_clk_out` at its pin (setup +37.8 ps at SS, hold +2.4 ps in shift mode at FF); flat across both levels: functional setup -7.0 ps at SS on 4 inputs of the two ring hops that cross between the stop tree's branches, hold met in both modes (+2.9 ps functional, +1.7 ps shift, at FF) | sign-off and flat check on `top-eco-04` (on `route-20`'s views) |
+| Top routing | no overflow, no DRC marker | 0 overflow, 0 router markers after every ECO pass; DRC (517 windows), routing and LVS checks pass | `top-route-17`, sign-off on `top-eco-04` |
+| Top static IR drop | 2% of the core budget, 2% on the PLL rail | VDD 1.67%, VSS 1.70% with the stops' power (0.83 W), VDD_PLL 1.09% | sign-off on `top-eco-04` |
+| Top clock slew at TT | at most 60 ps | 41.3 ps | sign-off on `top-eco-04` |
+| SLVT share | at most 28% of cells | 3.5% stop, 3.0% top | `checks` on `route-20` and `top-eco-04` |
 | PLL keep-out | no cells, no signal routing | 0 cells, 0 signal shapes, 0 other supply shapes | `checks` on `top-route-17` |
-| Full scan | every flop that can be scanned on a chain | 18 chains pass the scan shift check; the top's 3,219 scan flops are all chained, the reference domain's ten on chain 16; 19 plain flops (the lock synchronizers' first stages and the asynchronously cleared reset synchronizer stages and port gates) | `checks` on `top-route-17` |
-| Sign-off | SIGNOFF PASS at both levels | stop: SIGNOFF PASS (27 checks, `route-18`, `route-19` and `route-20`); top (`top-route-17`): SIGNOFF FAIL with 27 passed, crossings failed on one crossing listed afterwards and DRC only on its stale pending row; `--only crossings,drc` with the committed files then passed; not yet run whole | `route-20`, `top-route-17` |
+| Full scan | every flop that can be scanned on a chain | 18 chains pass the scan shift check; the top's 3,219 scan flops are all chained, the reference domain's ten on chain 16; 19 plain flops (the lock synchronizers' first stages and the asynchronously cleared reset synchronizer stages and port gates) | `checks` on `top-eco-04` |
+| Sign-off | SIGNOFF PASS at both levels, and the project's checks pass | stop: SIGNOFF PASS (27 checks, `route-18`, `route-19` and `route-20`); top: SIGNOFF PASS (29 checks, `top-eco-04`); the project's flat timing misses setup by 7.0 ps, so the design is not signed off | `route-20`, `top-eco-04` |
 
 ## What is done and what is open
 
@@ -60,19 +60,20 @@ Landed and working:
 * The ECO's route in sessions of its own: the router's DRT-1231 stop on a routed net's pin (`route-10`, no cause found) is passed by taking that net's wire off and routing again, so `make` gets past the stop's ECO.
 * A third ECO pass in shift mode (`top-eco-02`): the scan inputs' hold (-104.8 ps at SS on `top-route-06`) and `scan_mode`'s slew (1.50 ns) are repaired, and the nets beside an earlier pass's router markers are routed again, which cleared the two markers at the stop's edge. The top's routing, LVS, grid, placement and macro checks pass on it.
 * The top balanced on the routed stop's latency and again on its own routed parasitics in the first ECO pass (`top-route-06`): the stop columns and register groups, up to 38 ps and 102 ps apart on the routed wires, were brought to the stops' flops with 9 delay buffers added and 10 taken out. Its final layout meets setup in both modes (+13.9 ps at SS in the flow), and the flat check across both levels meets the insertion and skew targets (501.1 to 577.7 ps, 76.6 ps at SS). `ref_clk` has its port buffer, and the PLL keep-out and Vt mix pass.
-* The project's scan shift check passes on the routed stop (`route-09`) and through all 18 chains of the routed top (`top-route-13`, `top-route-14`, `top-route-16` and `top-route-17`, where chain 16 holds 1,620 flops with the reference domain's ten) with the routed stop in every position.
+* The project's scan shift check passes on the routed stop (`route-09`) and through all 18 chains of the routed top (`top-route-13`, `top-route-14`, `top-route-16`, `top-route-17` and `top-eco-04`, where chain 16 holds 1,620 flops with the reference domain's ten) with the routed stop in every position.
 * One shared delay chain for the top's register groups at the clock root (33 delay buffers instead of 211), the stop tree's root midway between its branches, and the top's registers balanced 25 ps after the stops' mean at SS (`top-route-14`): the clock tree check across both levels passes at SS and FF, no line port into a stop needs a hold pad at the top, and the top's whole sign-off run passes every check but IR (`SIGNOFF OPEN`, 28 passed).
 * The top's power grid sized for the stops' current (`top-ir-05`, `top-route-16`): M8 and M9 meshes of 1.6 um straps every 5.4 um, M7 pairs every 5.4 um over the stops with one astride each stop's middle, where the IR analysis draws the stop's current, and a bump every 10.8 um each way. The estimate on the floorplan fell from 8.66% and 10.69% to 1.65% and 1.69%, the routed top kept no router marker, and the sign-off's IR check passes on `top-route-16` (VDD 1.67%, VSS 1.72%, VDD_PLL 1.09%).
 * `make signoff`, which builds both levels to GDS and hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and runs both sign-offs and the project's checks. Its steps were run from an empty build folder on a new machine (`route-20` from commit 2f9efd2, then `top-route-17` at commit 570e206, both sign-offs and the project's checks), but not as one `make signoff` on one commit: the stop and the top took about 2 h 10 min and 2 h 45 min.
 * The line and management ports timed against `core_clk_out` at its pin in functional mode, in the sign-off and in the flat timing (commits 6ac3033 and 709094b, `top-route-17`): `core_clk_out`'s port buffer has a chain of its own from the clock root and is balanced like a register group at the tree step and again on routed parasitics; the flat sessions report the pin's arrival against the 2,440 port registers at each corner. The flow's two-corner sessions count the same budgets from the port buffer's output, because there the generated clock's latency at FF is the SS one.
 * The reference domain's registers on scan chain 16, behind the core registers and ahead of the chain's end latch, which runs on the reference clock (`flow/ring_top/scan_reference.tcl`); the scan link from the core into that domain has a functional-mode bound of one core period with its reason in `func.sdc`.
 * CI (`make ci`): the function and coverage checks of both levels with the stop's mutants, the stop's flow through placement with the floorplan and flow checks (the floorplan check is also seen to fail on a bad database), and the early constraint checks of both levels.
+* A last stage of the top's flow after the ECO passes (`flow/ring_top/eco_balance.tcl`, `top-eco-04`): it balances the stop tree's columns at SS by giving column and branch buffers slower threshold voltages (spread 10.6 to 2.6 ps), and gives the top's cells on hold paths into a stop pin slower threshold voltages up to the flow's margin plus 5% of the stop's internal clock latency at FF, which the stop's timing view does not derate. No wire changes. Flat hold then passes in both modes, flat setup improves from -15.2 to -7.0 ps, and the top's sign-off gives `SIGNOFF PASS ring_top` (29 checks).
 
 Open, in the order in which they hold the design back:
 
-* The top's whole sign-off with the committed configuration: the `top-route-17` run failed crossings on the chain 16 end latch before its `[[crossing]]` entry was written, and DRC only on the pending row that its clean result made stale. `--only crossings,drc` with the committed files passed both; the whole run, which would give the top's verdict, was not repeated.
-* The flat checks across both levels (`top-route-17` with `route-20`): functional setup misses by 15.2 ps at SS on 3 inputs of `u_stop2`'s hop from `u_stop1`, the one hop of the top row that crosses from the stop tree's west branch to its east branch. Only the stop root is common to both ends, so the 5% derates act on both branches in full, and with twice the spacing on the stop tree's nets (commit a13e3f9) the east branch now comes out faster than the west one. Hold misses at FF by up to 2.4 ps on 17 port registers of `u_stop1` and `u_stop6` in shift mode and by 0.8 ps on one reset stage into `u_stop1` in functional mode. `top-route-16` missed setup by 9.2 ps on the same kind of hop. The clock tree check passes at both corners.
-* `core_clk_out` reaches its pin 28.4 ps ahead of the port registers' mean at FF (5.1 ps after it at SS), because it follows the top's registers, which are balanced 25 ps after the stops' flops at SS. The flow repairs the line inputs' hold against it, and no port path misses in the flat functional sessions.
+* Flat setup across both levels (`top-eco-04` with `route-20`): the hops from `u_stop1` to `u_stop2` and from `u_stop5` to `u_stop6` miss by 7.0 and 6.6 ps at SS (`rx_payload[271]` and `[221]`). They cross from the stop tree's west branch to its east branch, and only the stop tree's root is common to their launch and capture clocks, so the 5% derates act on both branches in full, about 15 ps more than on a hop within one branch. The columns are balanced within 2.6 ps at SS, so both hops miss alike; the other hops meet setup by 6.3 ps or more. Three attempts were made on it (`top-route-14`: the stop tree's root midway between the branches, -8.8 ps; `top-route-17`: twice the spacing on the tree's nets, -15.2 ps, with three of them lengthened by the last ECO pass; `top-eco-04`: the balance by threshold voltage after the last pass, -7.0 ps). Any tree with two branches over the four columns puts one hop of each row across its root, so closing it needs a skew between the rows' stops or a deeper common path, which was not tried. The item stays in `signoff/pending`.
+* Column 1 (`u_stop1`, `u_stop6`) reaches its stops about 6 ps after the other columns at FF, because the last ECO pass lengthened its branch's nets and its buffers are SLVT already, so the balance can only slow the other columns, and at SS alone. Routing those nets again restored them but left the west wrap station 5.1 ps short of hold at FF (`runs/top-eco-04.rst`). Of the 28 stop pins whose hold at FF was below the stage's target (flow margin plus 5% of the stop's internal clock latency), 18 stay below it for want of a slower cell on the top's side; the flat hold check passes on all of them.
+* `core_clk_out` reaches its pin 30.5 ps ahead of the port registers' mean at FF (1.0 ps before it at SS), because it follows the top's registers, which are balanced 25 ps after the stops' flops at SS. The flow repairs the line inputs' hold against it, and no port path misses in the flat functional sessions.
 * The stop is 34,878 cells against about 22,000 at the depth nearest the plan. Most of the size is the 7,700 flops of the planned registers.
 * The bench cannot reach the PLL control's lock-lost branch, because the PLL model drops its lock only in reset; it is excluded from coverage with that reason. The branch's registers are on scan chain 16, and the scan shift check passes through them. Scan is not simulated by the bench.
 * The bench's bound on a paused port's backlog and its choice of safe thresholds use 21 cells of congestion headroom (`LATE_CELLS` in `tb/ring_ref_model.sv`), while the specification gives 22, the count that the RTL has. The paused-port check is therefore one cell stricter than the specification, and the threshold choice leaves one cell less margin than the bench assumes. It passes on every run.
@@ -88,7 +89,7 @@ You need the tools installed on the project's machine: Yosys (with its built-in 
 | `make place` | `ring_stop` through synthesis, scan flops, floorplan, placement |
 | `make signoff` | both levels from the RTL to GDS and views, then both sign-off runs and the project's checks (hours; outside CI) |
 | `make stop-cts stop-route stop-final stop-views` | the stop's clock tree, routing, extraction and three ECO passes, GDS and hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) |
-| `make top-place top-cts top-route top-final top-views` | the same for `ring_top`, on the stop's views |
+| `make top-place top-cts top-route top-final top-views` | the same for `ring_top`, on the stop's views, with a last stage after the ECO passes that balances the stop tree's columns and pads hold at the stop pins by threshold voltage |
 | `make stop-signoff top-signoff` | the full sign-off run of each level |
 | `make checks` | the project's own checks (four-state reset, scan shift, flat timing, clock tree, utilization and Vt mix, PLL keep-out), see `checks/README.rst` |
 | `make model` | the Rumur models of the ring protocol (outside CI, about 13 minutes) |
