@@ -93,23 +93,19 @@ proc slower_master {master} {
 }
 
 # Balance the stop columns at SS by threshold voltage
-# The ECO passes route nets again beside their new cells, and the router's
-# repair moves wires nearby, so the stop tree's branch nets change after the
-# first pass has balanced them. On top-route-17 the shift-mode pass left the
-# west branch's last two nets 55% and 30% more resistive and the east
-# branch's last net 40% more, and column 1 reached its stops 9.7 ps after
-# column 2 at SS and 8.7 ps after the others at FF. The hops from u_stop1 to
+# The later ECO passes route nets again beside their new cells, and the
+# router's repair moves wires nearby, so the stop tree's branch nets can
+# change after the first pass has balanced them. The hops from u_stop1 to
 # u_stop2 and from u_stop5 to u_stop6 cross from one branch to the other,
 # with only the stop tree's root in common, so their clocks take the 5%
-# derates in full and the hop with the earlier capture missed setup. Routing
-# those three nets again gave them back their first resistance, but every
-# column then reached its stops about 8 ps earlier at FF, and the west wrap
-# station missed hold at FF from u_stop7 (top-eco-04). A slower threshold
-# voltage on a column buffer or a branch buffer keeps the cell's footprint
-# and pins, so the balance here needs no new wire. Each round takes the swap
-# that brings the columns closest together at SS, by their standard
-# deviation, since one column alone can't narrow the spread when two others
-# stand as early.
+# derates in full and a few picoseconds between the columns decide which of
+# them misses setup. Routing a changed net again moves every column against
+# the top's registers, which the first pass balanced, so the columns are
+# brought together here by slower threshold voltages on column and branch
+# buffers, which keep each cell's footprint and pins and change no wire.
+# Each round takes the swap that brings the columns closest together at SS,
+# by their standard deviation, since one column alone can't narrow the
+# spread when two others stand as early.
 set tree_buffers {}
 foreach column $columns {
   lappend tree_buffers clkbuf_stop_column$column
@@ -160,13 +156,12 @@ puts [format "balance: columns at FF %s ps, spread %.1f ps" [join [lmap value $a
 
 # Pad hold at the stops' input pins by threshold voltage
 # The stop's timing view holds its internal clock latency as a fixed check
-# value, so the top's derates never reach it. Across both levels the capture
-# clock inside the stop is late-derated by 5%, and on top-route-17 a reset
-# stage into u_stop1 met hold at FF by 9.2 ps here and missed by 0.8 ps in
-# the flat timing. Paths from the top into a stop pin therefore keep the
-# flow's hold margin plus 5% of the stop's longest internal clock path at FF.
-# Each top cell of such a path takes a slower threshold voltage, nearest the
-# stop first, while every setup path through it keeps the guard at SS.
+# value, so the top's derates never reach it, while across both levels the
+# capture clock inside the stop is late-derated by 5%. Paths from the top
+# into a stop pin therefore keep the flow's hold margin plus 5% of the
+# stop's longest internal clock path at FF. Each top cell of such a path
+# takes a slower threshold voltage, nearest the stop first, while every
+# setup path through it keeps the guard at SS.
 set stop_lib [open $stop_views/ring_stop_ff.lib]
 set stop_text [read $stop_lib]
 close $stop_lib
